@@ -1,0 +1,9 @@
+// Model of the kit's INVx1 cell for simulations outside sign-off.
+module INVx1_ASAP7_75t_L (
+  input  wire A,
+  output wire Y
+);
+
+  assign Y = !A;
+
+endmodule
