@@ -1,0 +1,394 @@
+set flow_dir [file dirname [info script]]
+set level $::env(LEVEL)
+set stage $::env(CHECK_STAGE)
+source $flow_dir/$level.tcl
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set misses 0
+
+proc miss {text} {
+  global misses level stage
+  puts "FLOORPLAN CHECK MISS ($level, $stage): $text"
+  incr misses
+}
+
+proc um {value} {
+  expr {$value / double([[ord::get_db_block] getDefUnits])}
+}
+
+# Counts of the specification, from the design package.
+set channel [open [file join $flow_dir .. rtl juneberry_pkg.sv]]
+set package [read $channel]
+close $channel
+foreach name {SCAN_CHAINS DECODER_CHAINS} {
+  if {![regexp "localparam int $name = (\\d+);" $package -> value]} {
+    miss "$name not found in the design package"
+    set value 0
+  }
+  set spec($name) $value
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# UTILIZATION AND OUTLINE
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+puts [format "Utilization: %.1f%% of a %.1f x %.1f um core (target %.1f%%)" [expr {100 * $utilization}] \
+  [um [$core dx]] [um [$core dy]] [expr {100 * $core_utilization}]]
+if {$stage eq "floorplan"} {
+  set raised 0
+  if {[info exists block_master]} {
+    set tile [[ord::get_db] findMaster $block_master]
+    set least [expr {[um [$tile getHeight]] + $channel_height + $macro_halo}]
+    set raised [expr {[um [$core dy]] < $least + 0.3}]
+  }
+  if {$utilization > $core_utilization + 0.015 || (!$raised && $utilization < $core_utilization - 0.015)} {
+    miss [format "utilization %.1f%% is not within 1.5 points of %.1f%%" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+  }
+}
+if {[info exists die_aspect]} {
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  if {abs($aspect - $die_aspect) > 0.02 * $die_aspect} {
+    miss [format "die aspect %.2f, not %.2f" $aspect $die_aspect]
+  }
+}
+
+# MACROS INSIDE THE CORE AND APART
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    miss "[$inst getName] lies outside the core"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    miss "[$inst getName] is [$inst getPlacementStatus], not fixed"
+  }
+}
+set least_gap [expr {round(2 * $macro_halo * $dbu) - 1}]
+foreach first $macros {
+  foreach second $macros {
+    if {[$first getId] >= [$second getId]} continue
+    set a [$first getBBox]
+    set b [$second getBBox]
+    set gap_x [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]
+    set gap_y [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]
+    if {max($gap_x, $gap_y) < $least_gap} {
+      miss "[$first getName] and [$second getName] are [format %.2f [um [expr {max($gap_x, $gap_y)}]]] um apart"
+    }
+  }
+}
+
+# KEEP-OUTS
+foreach inst $macros {
+  set halo [$inst getHalo]
+  if {$halo eq "NULL"} {
+    miss "[$inst getName] has no halo"
+    continue
+  }
+  foreach side {xMin yMin xMax yMax} {
+    if {[$halo $side] < round($macro_halo * $dbu)} {
+      miss "[$inst getName] halo $side is [um [$halo $side]] um, less than $macro_halo"
+    }
+  }
+}
+set keepouts {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set margin [expr {round($macro_halo * $dbu)}]
+  lappend keepouts [list $inst [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  foreach keepout $keepouts {
+    lassign $keepout macro x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      if {[incr intruders] <= 5} { miss "[$inst getName] lies in the keep-out of [$macro getName]" }
+    }
+  }
+}
+if {$intruders > 5} { miss "$intruders cells in all lie in keep-outs" }
+
+# MACRO ORIENTATION
+# SRAM pins are on the west edge of the unrotated macro: R0 faces west, MY faces east.
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+foreach inst $macros {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set orient [$inst getOrient]
+  set box [$inst getBBox]
+  set west [expr {([$box xMin] + [$box xMax]) / 2 < $centre_x}]
+  if {[info exists block_master] && $master eq $block_master} {
+    set expected [expr {$west ? "MY" : "R0"}]
+    if {$orient ne $expected} { miss "tile $name is $orient, expected $expected" }
+    continue
+  }
+  if {$orient ni {R0 MY}} {
+    miss "$name is $orient: its pins must stay upright on a side edge"
+    continue
+  }
+  set channel [expr {[info exists pin_channel] ? $pin_channel : 2 * $macro_halo}]
+  set reach [expr {round($channel * $dbu)}]
+  if {$orient eq "R0"} {
+    set strip [list [expr {[$box xMin] - $reach}] [$box yMin] [$box xMin] [$box yMax]]
+  } else {
+    set strip [list [$box xMax] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
+  }
+  lassign $strip x0 y0 x1 y1
+  if {$x0 < [$core xMin] || $x1 > [$core xMax]} {
+    miss "$name faces the core edge with its pins"
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set b [$other getBBox]
+    if {[$b xMax] > $x0 && [$b xMin] < $x1 && [$b yMax] > $y0 && [$b yMin] < $y1} {
+      miss "the pin channel of $name is blocked by [$other getName]"
+    }
+  }
+  if {$level eq "row_decoder"} {
+    set facing [expr {$orient eq "MY" ? $west : !$west}]
+    if {!$facing} { miss "$name turns its pins away from the datapath" }
+  }
+}
+
+# PIN SIDES
+set die_x0 [$die xMin]
+set die_y0 [$die yMin]
+set die_x1 [$die xMax]
+set die_y1 [$die yMax]
+set placed_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set box [$bterm getBBox]
+  set side ""
+  if {[$box yMax] >= $die_y1} { set side top }
+  if {[$box yMin] <= $die_y0} { set side bottom }
+  if {[$box xMin] <= $die_x0} { set side left }
+  if {[$box xMax] >= $die_x1} { set side right }
+  set wanted ""
+  foreach {edge patterns} $pin_sides {
+    foreach pattern $patterns {
+      if {$wanted eq "" && [string match $pattern $name]} { set wanted $edge }
+    }
+  }
+  if {$wanted eq ""} {
+    miss "pin $name has no side in the settings"
+  } elseif {$side ne $wanted} {
+    miss "pin $name is on the [expr {$side eq "" ? "inside" : $side}] edge, not $wanted"
+  } elseif {$side in {top bottom} && [info exists stream_pin_span]} {
+    set middle [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set begin [expr {$die_x0 + ($die_x1 - $die_x0) * (1 - $stream_pin_span) / 2}]
+    set end [expr {$die_x0 + ($die_x1 - $die_x0) * (1 + $stream_pin_span) / 2}]
+    if {$middle < $begin || $middle > $end} { miss "pin $name is off the centre of the $side edge" }
+  }
+  incr placed_pins
+}
+puts "Pins: $placed_pins on their edges"
+
+# ROUTING LAYERS
+# Signals stop at M7 at the top and at M6 in the row decoder. M8 and M9 carry only the grid.
+set signal_limit [expr {$level eq "row_decoder" ? 6 : 7}]
+regexp {M(\d+)-M(\d+)} $signal_layers -> lowest highest
+if {$highest > $signal_limit} {
+  miss "signal layers $signal_layers reach above M$signal_limit"
+}
+proc layer_number {layer} {
+  if {[regexp {^M(\d+)$} [$layer getName] -> number]} { return $number }
+  return 0
+}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set number [layer_number [$box getTechLayer]]
+      if {[$bterm getSigType] ni {POWER GROUND} && $number > $signal_limit} {
+        miss "pin [$bterm getName] is on M$number"
+      }
+    }
+  }
+}
+set grid_layers {}
+foreach net [$block getNets] {
+  set supply [expr {[$net getSigType] in {POWER GROUND}}]
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} continue
+      set number [layer_number [$wire getTechLayer]]
+      if {$supply} {
+        dict set grid_layers [$net getName] $number 1
+      } elseif {$number > $signal_limit} {
+        miss "signal net [$net getName] has a special wire on M$number"
+      }
+    }
+  }
+}
+set grid_top [expr {$level eq "row_decoder" ? 6 : 9}]
+foreach supply {VDD VSS} {
+  set layers [expr {[dict exists $grid_layers $supply] ? [lsort -integer [dict keys [dict get $grid_layers $supply]]] : {}}]
+  if {[lindex $layers end] != $grid_top} {
+    miss "the $supply grid reaches M[lindex $layers end], not M$grid_top"
+  }
+}
+
+# SCAN CHAINS
+# Chains are followed from each scan_in port through buffers and SI pins to a scan_out port or a tile.
+proc net_loads {net} {
+  set loads {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    if {[dict exists $seen [$current getId]]} continue
+    dict set seen [$current getId] 1
+    foreach bterm [$current getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend loads [list port [$bterm getName]] }
+    }
+    foreach iterm [$current getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+      } elseif {$pin eq "SI"} {
+        lappend loads [list flop $inst]
+      } elseif {[$master isBlock] && [string match scan_in* $pin]} {
+        lappend loads [list tile [list $inst $pin]]
+      }
+    }
+  }
+  return $loads
+}
+
+proc clock_source {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set next ""
+    foreach driver [$net getITerms] {
+      if {[[$driver getMTerm] getIoType] ne "OUTPUT"} continue
+      foreach input [[$driver getInst] getITerms] {
+        if {[[$input getMTerm] getName] in {CLK A}} { set next $input }
+      }
+    }
+    if {$next eq ""} { return "" }
+    set iterm $next
+  }
+  return ""
+}
+
+proc synchronizer_first_stage {flop} {
+  set iterm [$flop findITerm D]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    set source ""
+    foreach driver [$net getITerms] {
+      if {[[$driver getMTerm] getIoType] eq "OUTPUT"} { set source [$driver getInst] }
+    }
+    if {$source eq ""} { return 0 }
+    set master [[$source getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      return [expr {[clock_source [$source findITerm CLK]] ne [clock_source [$flop findITerm CLK]]}]
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} { return 0 }
+    set iterm [$source findITerm A]
+  }
+  return 0
+}
+
+if {$stage eq "place"} {
+  set chains 0
+  set chained 0
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
+  }
+  foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]] {
+    if {![regexp {^scan_in\[(\d+)\]$} $bterm -> index]} continue
+    set net [[$block findBTerm $bterm] getNet]
+    set length 0
+    set last ""
+    set end ""
+    for {set step 0} {$step < 100000} {incr step} {
+      set loads [net_loads $net]
+      if {[llength $loads] != 1} {
+        set end "a fork or break after $length flops ([llength $loads] scan loads)"
+        break
+      }
+      lassign [lindex $loads 0] kind object
+      if {$kind eq "port"} {
+        set end $object
+        break
+      }
+      if {$kind eq "tile"} {
+        lassign $object tile pin
+        regexp {\[(\d+)\]} $pin -> tile_index
+        set out_net [[$tile findITerm "scan_out\[$tile_index\]"] getNet]
+        set out_loads [expr {$out_net eq "NULL" ? {} : [net_loads $out_net]}]
+        set end [expr {[llength $out_loads] == 1 ? [lindex $out_loads 0 1] : "nothing"}]
+        set length "tile [$tile getName]"
+        break
+      }
+      incr length
+      set last $object
+      set net [[$object findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set end "an unconnected QN"
+        break
+      }
+    }
+    if {$end ne "scan_out\[$index\]"} {
+      miss "chain from $bterm ends at $end"
+      continue
+    }
+    if {$last ne "" && [synchronizer_first_stage $last]} {
+      miss "chain $index ends on the synchronizer first stage [$last getName]"
+    }
+    if {[string is integer $length]} { incr chained $length }
+    puts "Scan: chain $index, $length"
+    incr chains
+  }
+  set tiles [llength [lsearch -all -inline [lmap inst $macros {[$inst getMaster] getName}] row_decoder]]
+  set expected [expr {$level eq "row_decoder" ? $spec(DECODER_CHAINS) : $spec(SCAN_CHAINS)}]
+  if {$chains != $expected} {
+    miss "$chains scan chains, expected $expected"
+  }
+  if {$chained != $scan_flops} {
+    miss "$chained flops are on chains, out of $scan_flops scan flops"
+  }
+  puts "Scan: $chains chains with $chained flops ($tiles tiles)"
+}
+
+if {$misses} {
+  puts "FLOORPLAN CHECK FAILED: $misses misses"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASSED ($level, $stage)"

@@ -1,0 +1,244 @@
+# SDFH's QN is the inverse of D, or of SI in shift, as DFFHQN's is of D. The swap therefore keeps the
+# function, and each chain inverts at every flop.
+proc scan_twin {master_name} {
+  if {[regexp {^DFF([HL])QNx(\d)_(ASAP7_75t_\w+)$} $master_name -> edge drive flavour]} {
+    return SDF${edge}x${drive}_$flavour
+  }
+  return ""
+}
+
+# Follows a clock pin back through clock gates, buffers and inverters to the port that drives it.
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    set bterm [$net get1stBTerm]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set iterm ""
+    foreach input [$inst getITerms] {
+      if {[[$input getMTerm] getName] in {CLK A}} { set iterm $input }
+    }
+    if {$iterm eq ""} { return "" }
+  }
+  return ""
+}
+
+proc pin_of {inst name} {
+  $inst findITerm $name
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { return $iterm }
+  }
+  return NULL
+}
+
+# Flops outside the core clock (the TAP) and those in scan_exclude keep their cells, and so do the flops
+# with an asynchronous reset, which have no twin.
+proc swap_scan_flops {} {
+  global scan_exclude
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set swapped 0
+  set kept {}
+  foreach inst [$block getInsts] {
+    set twin [scan_twin [[$inst getMaster] getName]]
+    if {$twin eq ""} continue
+    set name [$inst getName]
+    set excluded [expr {[clock_root [pin_of $inst CLK]] ne "clk"}]
+    foreach pattern $scan_exclude {
+      if {[string match $pattern $name]} { set excluded 1 }
+    }
+    if {$excluded} {
+      lappend kept $name
+      continue
+    }
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[pin_of $inst $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set new [odb::dbInst_create $block [$db findMaster $twin] $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} { [pin_of $new $pin] connect $net }
+    }
+    [pin_of $new SE] connect $scan_enable
+    incr swapped
+  }
+  puts "Scan: $swapped flops swapped for their scan twins, [llength $kept] kept"
+  foreach name $kept { puts "Scan: not scanned $name" }
+}
+
+# Follows a data pin back through buffers and inverters to the flop that drives it.
+proc driving_flop {iterm} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} { return $inst }
+    if {![regexp {^(BUF|INV|HB)} $master]} { return "" }
+    set iterm [pin_of $inst A]
+  }
+  return ""
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc stitch_scan_chains {} {
+  set block [ord::get_db_block]
+
+  # CHAIN PORTS
+  # A scan_in port that drives nothing yet starts one of this level's own chains. The others feed the tiles.
+  set chains {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index] && [[$bterm getNet] getITermCount] == 0} {
+      lappend chains $index
+    }
+  }
+  set chains [lsort -integer $chains]
+  set chain_count [llength $chains]
+
+  # SCAN FLOPS
+  set flops {}
+  set falling {}
+  set first_stages {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match SDF* $master] || [[pin_of $inst SI] getNet] ne "NULL"} continue
+    set source [driving_flop [pin_of $inst D]]
+    if {$source ne "" && [clock_root [pin_of $source CLK]] ne [clock_root [pin_of $inst CLK]]} {
+      dict set first_stages [$inst getName] $inst
+    } elseif {[string match SDFL* $master]} {
+      lappend falling $inst
+    } else {
+      lappend flops $inst
+    }
+  }
+
+  # A synchronizer's first stage goes just ahead of the flop that it feeds, so no chain ends on it
+  # and its output reaches nothing new.
+  set ahead {}
+  foreach {name inst} $first_stages {
+    set net [[pin_of $inst QN] getNet]
+    set target ""
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "D" && [string match SDF* [[$load getMaster] getName]]} { set target $load }
+    }
+    if {$target eq ""} {
+      foreach iterm [$net getITerms] {
+        set next [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$next getMaster] getName]]} {
+          foreach far [[[pin_of $next Y] getNet] getITerms] {
+            if {[[$far getMTerm] getName] eq "D"} { set target [$far getInst] }
+          }
+        }
+      }
+    }
+    if {$target eq ""} {
+      error "Scan: synchronizer first stage $name feeds no scan flop"
+    }
+    dict lappend ahead [$target getName] $inst
+  }
+
+  # ORDER BY LOCATION
+  # Each chain takes a strip of flops that runs away from the scan pins. It goes out along one half of the
+  # strip and comes back along the other, so both of its ends lie near the pins.
+  set die [$block getDieArea]
+  set pin [[$block findBTerm "scan_in\[[lindex $chains 0]\]"] getBBox]
+  set edge [expr {[$pin xMin] <= [$die xMin] ? "left" : [$pin xMax] >= [$die xMax] ? "right" :
+    [$pin yMin] <= [$die yMin] ? "bottom" : "top"}]
+  set ranked {}
+  foreach inst $flops {
+    lassign [location $inst] x y
+    switch $edge {
+      left { lappend ranked [list $y $x $inst] }
+      right { lappend ranked [list $y [expr {-$x}] $inst] }
+      bottom { lappend ranked [list $x $y $inst] }
+      top { lappend ranked [list $x [expr {-$y}] $inst] }
+    }
+  }
+  set ranked [lsort -integer -index 0 $ranked]
+  set total [llength $ranked]
+  set chain_lists {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    set middle [expr {($first + $last) / 2}]
+    set out [lsort -integer -index 1 [lrange $ranked $first $middle]]
+    set back [lsort -integer -decreasing -index 1 [lrange $ranked $middle+1 $last]]
+    set ordered {}
+    foreach item [concat $out $back] {
+      set inst [lindex $item 2]
+      if {[dict exists $ahead [$inst getName]]} {
+        lappend ordered {*}[dict get $ahead [$inst getName]]
+      }
+      lappend ordered $inst
+    }
+    lappend chain_lists $ordered
+  }
+
+  # Falling-edge flops go last in a chain, so that shift passes them after the rising-edge ones.
+  foreach inst $falling {
+    set last [expr {$chain_count - 1}]
+    lset chain_lists $last [concat [lindex $chain_lists $last] [list $inst]]
+  }
+
+  # STITCH
+  foreach index $chains ordered $chain_lists {
+    set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+    foreach inst $ordered {
+      [pin_of $inst SI] connect $previous
+      set previous [[pin_of $inst QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_[$inst getName]"]
+        [pin_of $inst QN] connect $previous
+      }
+    }
+    connect_scan_out [$block findBTerm "scan_out\[$index\]"] $previous
+    puts "Scan: chain $index has [llength $ordered] flops"
+  }
+  remove_idle_ties
+}
+
+# A scan output that synthesis tied low keeps its port buffer, which now takes the last flop's output.
+proc connect_scan_out {bterm last_net} {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  set driver [net_driver $net]
+  if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    set input [pin_of [$driver getInst] A]
+    $input disconnect
+    $input connect $last_net
+    return
+  }
+  if {$driver ne "NULL"} { $driver disconnect }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_[$bterm getId]"]
+  [pin_of $buffer A] connect $last_net
+  [pin_of $buffer Y] connect $net
+}
+
+proc remove_idle_ties {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} continue
+    set output [lindex [$inst getITerms] 0]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set output $iterm }
+    }
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getITermCount] == 1 && [$net getBTermCount] == 0} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
