@@ -1,0 +1,100 @@
+.PHONY: reset-x reset-x-netlist sram-idle sram-idle-netlist clock-gating vt-mix scan-shift
+
+CHECK_DIR := $(BUILD)/checks
+CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_MACRO_MODELS := macros/fakeram_256x64.v macros/fakeram7_64x256.v macros/fakeregfile_64x64.v
+CHECK_ROW_DECODERS := $(shell sed -n 's/.*int ROW_DECODERS = \([0-9]*\);.*/\1/p' rtl/juneberry_pkg.sv)
+CHECK_LEFS := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# The last netlist of each level, and for the scan check the last one with the chains stitched.
+last_of = $(firstword $(wildcard $(BUILD)/$(1)/final/$(1).$(2) $(BUILD)/$(1)/place/$(1).$(2)) $(3))
+CHECK_TOP_NETLIST ?= $(call last_of,juneberry_ecc,v,$(BUILD)/juneberry_ecc/synth/juneberry_ecc.v)
+CHECK_DECODER_NETLIST ?= $(call last_of,row_decoder,v,$(BUILD)/row_decoder/synth/row_decoder.v)
+SCAN_TOP_NETLIST ?= $(call last_of,juneberry_ecc,v,$(BUILD)/juneberry_ecc/place/juneberry_ecc.v)
+SCAN_DECODER_NETLIST ?= $(call last_of,row_decoder,v,$(BUILD)/row_decoder/place/row_decoder.v)
+VT_TOP_INPUT ?= $(call last_of,juneberry_ecc,def,$(CHECK_TOP_NETLIST))
+VT_DECODER_INPUT ?= $(call last_of,row_decoder,def,$(CHECK_DECODER_NETLIST))
+
+# CELL MODELS
+# The kit models only its RVT cells, so copies named for every threshold are made here. The flops get 20 ps from
+# clock to output, because a zero-delay flop races the flops behind a clock gate or tree buffer.
+CHECK_CELLS := $(CHECK_DIR)/cells/asap7_cells.v
+KIT_CELL_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
+    asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+    asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
+
+$(CHECK_CELLS): $(KIT_CELL_MODELS)
+	@mkdir -p $(@D)
+	{ cat $^; for vt in L SL; do sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $^; done; } \
+	    | sed 's/buf (QN, int_fwire_IQN);/buf #0.02 (QN, int_fwire_IQN);/' > $@.new
+	mv -f $@.new $@
+
+CHECK_RTL_SOURCES := $(CHECK_RTL) $(CHECK_MACRO_MODELS) tests/unit/icg_cell.sv tests/unit/inv_cell.sv tests/unit/ao22_cell.sv
+CHECK_GATE_SOURCES = rtl/juneberry_pkg.sv $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(CHECK_DECODER_NETLIST) $(CHECK_TOP_NETLIST)
+
+# run_check,LOG,NAME,COMMAND: passes only when the command exits 0 and printed the check's PASS line.
+# The simulator's own options come from tools/tools.mk: SIM_TOP names the root module, SIM_GATE_OPTIONS sets up a
+# netlist run on the kit's cell models, and SIM_THREADS limits the threads.
+define run_check
+	@mkdir -p $(dir $(1))
+	@test -n "$(SIM_TOP)" || { echo "$(2) FAIL: cannot run: tools/tools.mk sets no SIM_TOP"; exit 1; }
+	@$(3) > $(1) 2>&1; status=$$?; \
+	grep -hE '$(2)( PASS| FAIL|:)' $(1); \
+	if [ $$status -ne 0 ] || ! grep -q '^$(2) PASS' $(1); then \
+	    grep -q '$(2) FAIL' $(1) || { tail -20 $(1); echo "$(2) FAIL: cannot run (exit $$status), see $(1)"; }; \
+	    exit 1; \
+	fi
+endef
+
+require_files = @for file in $(1); do test -f $$file || { echo "$(2) FAIL: cannot run: $$file is missing"; exit 1; }; done
+
+# FOUR-STATE RESET
+# Each reset from an unknown start, first on the RTL and then on the last netlists of both levels.
+RESET_X_RTL = $(PIN) $(SIM) $(SIM_THREADS) $(CHECK_RTL_SOURCES) checks/reset_x_tb.sv $(SIM_TOP) reset_x_tb
+RESET_X_NETLIST = $(PIN) $(SIM) $(SIM_THREADS) $(SIM_GATE_OPTIONS) $(CHECK_GATE_SOURCES) checks/reset_x_tb.sv \
+    $(SIM_TOP) reset_x_tb
+
+reset-x: reset-x-rtl-rst_n reset-x-rtl-trst_n
+
+reset-x-netlist: reset-x-netlist-rst_n reset-x-netlist-trst_n
+
+reset-x-rtl-%: FORCE
+	$(call run_check,$(CHECK_DIR)/reset_x/rtl_$*.log,reset_x,$(RESET_X_RTL) +reset=$*)
+
+reset-x-netlist-%: $(CHECK_CELLS) FORCE
+	$(call require_files,$(CHECK_TOP_NETLIST) $(CHECK_DECODER_NETLIST),reset_x)
+	$(call run_check,$(CHECK_DIR)/reset_x/netlist_$*.log,reset_x,$(RESET_X_NETLIST) +reset=$*)
+
+# SRAM IDLE
+SRAM_IDLE_RTL = $(PIN) $(SIM) $(SIM_THREADS) $(CHECK_RTL_SOURCES) checks/sram_idle_tb.sv $(SIM_TOP) sram_idle_tb
+SRAM_IDLE_NETLIST = $(PIN) $(SIM) $(SIM_THREADS) $(SIM_GATE_OPTIONS) $(CHECK_GATE_SOURCES) checks/sram_idle_tb.sv \
+    $(SIM_TOP) sram_idle_tb
+
+sram-idle:
+	$(call run_check,$(CHECK_DIR)/sram_idle/rtl.log,sram_idle,$(SRAM_IDLE_RTL))
+
+sram-idle-netlist: $(CHECK_CELLS)
+	$(call require_files,$(CHECK_TOP_NETLIST) $(CHECK_DECODER_NETLIST),sram_idle)
+	$(call run_check,$(CHECK_DIR)/sram_idle/netlist.log,sram_idle,$(SRAM_IDLE_NETLIST))
+
+# CLOCK GATING AND THRESHOLD MIX
+clock-gating:
+	$(PIN) python3 checks/clock_gating.py --top $(CHECK_TOP_NETLIST) --decoder $(CHECK_DECODER_NETLIST) \
+	    --row-decoders $(CHECK_ROW_DECODERS) --lef $(CHECK_LEFS)
+
+vt-mix:
+	$(PIN) python3 checks/vt_mix.py --top $(VT_TOP_INPUT) --decoder $(VT_DECODER_INPUT) \
+	    --row-decoders $(CHECK_ROW_DECODERS)
+
+# SCAN SHIFT
+# The chains are traced in the netlists first, which gives each chain's latency and inversion to the testbench.
+SCAN_ARGUMENTS := $(CHECK_DIR)/scan_shift/chains.args
+SCAN_SHIFT = $(PIN) $(SIM) $(SIM_THREADS) $(SIM_GATE_OPTIONS) $(CHECK_CELLS) $(CHECK_MACRO_MODELS) \
+    $(SCAN_DECODER_NETLIST) $(SCAN_TOP_NETLIST) checks/scan_shift_tb.sv $(SIM_TOP) scan_shift_tb
+
+scan-shift: $(CHECK_CELLS)
+	@mkdir -p $(dir $(SCAN_ARGUMENTS))
+	$(PIN) python3 checks/scan_chains.py --top $(SCAN_TOP_NETLIST) --decoder $(SCAN_DECODER_NETLIST) \
+	    --lef $(CHECK_LEFS) --arguments $(SCAN_ARGUMENTS)
+	$(call run_check,$(CHECK_DIR)/scan_shift/netlist.log,scan_shift,$(SCAN_SHIFT) $$(cat $(SCAN_ARGUMENTS)))
