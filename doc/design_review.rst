@@ -1,0 +1,202 @@
+Design review
+=============
+
+The plan was reviewed before any RTL was written, by working concrete cases
+through it. Each finding below was fixed in the plan, and each has the test or
+run that covers it. The last column gives the result on the design as it
+stands, from the runs at commit 8fc7217.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 20 14
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - DR1
+     - high
+     - Stage 1 at the reference configuration needs about 970 cycles a row with
+       depths 1 to 4 in the single-port tree memory, against the 860 that a
+       14,000-cycle stage allows.
+     - Only the channel and the shallow depths stay in the memory, deeper
+       depths are flops with 8 processing elements a path, the deepest memory
+       depth's g operands are prefetched, leaf pairs are decided in the loop,
+       frozen bits take one cycle and all-frozen subtrees one metric update.
+       The schedule is counted per depth in the row decoder note before RTL.
+     - row decoder schedule table; unit testbench ``tb_row_decoder`` (T_row);
+       ``test=workload`` (FIGURE stage_cycles) and the throughput goal
+     - open: 1,116 cycles a row in stage 1, 18,439 against 14,700
+   * - DR2
+     - medium
+     - A path that keeps both extensions while another keeps none would need
+       its whole history copied inside a two-cycle loop.
+     - Path memory in 8-bit segments with a pointer for each segment of each
+       path, copied by the survivor crossbar.
+     - ``tb_row_decoder`` rows where paths fork and die, compared bit for bit;
+       mutants in the pointer logic
+     - unit testbench passes (95 rows, 21 of them forking); mutant bars met at both levels
+   * - DR3
+     - high
+     - ``trst_n`` held low on a board without a tester held ``in_ready`` low for
+       good, and a held ``rst_n`` broke the JTAG chain.
+     - Each reset quiets only its own domain's ports.
+     - ``test=core_reset``, ``test=tap_reset`` (pulse in mid-traffic, held low
+       through a decode, access right after release)
+     - both runs pass
+   * - DR4
+     - high
+     - A clock gate closed by a stalled drain kept its flops out of reset, so
+       stale beats came out after the reset. A gate whose enable resets to 0
+       never clocks its flops at power-up.
+     - Every gate enable is forced on during the synchronized reset, ``rst_n``
+       lasts at least 8 cycles, and the port handshakes are gated by the
+       synchronized reset.
+     - four-state reset simulation; ``test=backpressure`` (reset during a
+       stalled drain); gate simulation from random and all-ones starts
+     - reset simulation and backpressure run pass on RTL; gate starts not run
+   * - DR5
+     - high
+     - With every SRAM gate closed March C- saw no clock edge. BIST during
+       traffic overwrote the buffers, and two codewords reported normal status
+       with wrong data.
+     - BIST starts only with no codeword in flight, otherwise it is refused
+       and the refusal is readable through the TAP; ``in_ready`` is low and every
+       gate open during the run; buffers are empty afterwards.
+     - ``test=mbist`` on RTL and on the final netlist
+     - passes on RTL; final netlist not yet
+   * - DR6
+     - medium
+     - A core reset after 500 beats of a codeword made beat 501 a header, and
+       framing was lost for every later packet.
+     - Framing by ``in_last``, a check field in the header, and a bad header or
+       length drops beats through ``in_last`` with one error status.
+     - ``test=malformed``; ``test=core_reset`` (reset in mid-packet, then a good
+       codeword)
+     - both runs pass
+   * - DR7
+     - medium
+     - ``p_2 = 18`` passed the configuration checks and left the RS decoder with
+       no defined result; ``t + 1`` errors had no defined outcome.
+     - ``p_s`` even and at most 16 is checked; an RS failure keeps the decided
+       symbols, sets the stage's failure bit, and the codeword completes.
+     - ``test=config_change`` (``p_2 = 18`` rejected); ``test=rs_limits`` (``t`` and
+       ``t + 1`` errors in every stage)
+     - both runs pass
+   * - DR8
+     - medium
+     - The output buffer stacked over two rows of input buffer needed 126 um in
+       a 104 um core.
+     - Output buffer beside the input buffer, facing SRAMs share pin channels,
+       utilization stated for each level.
+     - floorplan check script in CI; layout picture
+     - floorplan check passes on both placed levels
+   * - DR9
+     - medium
+     - With one source point a bump the tiles' SRAM current alone dropped about
+       2.5%, over the top's 2.1% share.
+     - Each bump is given as points over its pad area, M8 and M9 straps are
+       widened where needed, and the 2.1/0.3 split may move with the sum held
+       at 2.4%.
+     - sign-off IR drop at both levels; the project's IR map at 1.25 x full
+       load with the specification's SRAM powers
+     - not run: no routed layout
+
+Findings of the second review
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 20 14
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - DR10
+     - high
+     - A wrong SCL path in stage 4 carries wrong data bits along with the wrong
+       symbol bit. The RS code corrects the symbol, nothing corrects the data,
+       and the codeword leaves with a clean status.
+     - Every row whose stage 4 symbol is corrected is decoded once more with
+       ``F_4`` and ``S_4`` frozen to their known values, and its output row is
+       replaced. The model does the same.
+     - model test of a codeword whose stage 4 correction also mends data bits;
+       ``test=workload`` and ``test=rs_limits`` compare every output bit
+     - model test and both runs pass
+   * - DR11
+     - high
+     - ``rst_n`` falling just before a ``clk`` edge reached ``out_valid``,
+       ``sts_valid`` and ``in_ready`` asynchronously, inside the neighbours' setup
+       window.
+     - ``reset_sync`` synchronizes the assertion as well as the release, and the
+       port gating, synchronous resets and gate overrides all come from its
+       clocked output.
+     - ``test=core_reset`` (ports low within three edges, in step with ``clk``);
+       crossing check of the reset
+     - run passes; crossing check not run
+   * - DR12
+     - medium
+     - A core reset during BIST left the TAP waiting for an answer, and a TAP
+       reset during BIST left the controller waiting for an acknowledge.
+     - A request still high when a core reset ends is answered ``aborted`` and
+       starts nothing; a TAP reset drops the request, and the run ends
+       ``bist_active`` without an acknowledge.
+     - ``test=mbist`` (core reset during a run, TAP reset during a run); TAP and
+       BIST unit testbench
+     - run and unit testbench pass
+   * - DR13
+     - medium
+     - BIST was granted over a codeword whose status had been taken but whose
+       output beats were still waiting, or whose data was half received.
+     - For BIST a packet is in flight from the cycle its header is accepted
+       until its data beats, status word and output beats have all been
+       transferred, so a grant never coincides with a header.
+     - ``test=mbist`` (request during traffic refused)
+     - run passes
+   * - DR14
+     - medium
+     - Syndromes ``S_1 = 1`` and ``S_2`` to ``S_8 = 0`` give a locator of degree 0
+       with 0 roots, which the degree and root tests accept as error-free.
+     - The stage fails unless the Berlekamp-Massey length ``L`` is at most ``t``
+       and both the degree and the number of roots equal ``L``.
+     - RS model test and RS unit testbench with that syndrome pattern
+     - model test and unit testbench pass
+
+Findings while writing the specification
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 20 14
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - DR15
+     - medium
+     - Paths 1 to 7 start at a saturated metric. With a 10-bit saturating
+       metric a real path that saturates ties with them, and the list keeps a
+       path that never existed.
+     - Path metrics are 13 bits, which a real path never saturates
+       (256 x 31 = 7936), with the start value 8191.
+     - ``tb_row_decoder`` rows at high noise, compared bit for bit
+     - unit testbench passes
+   * - DR16
+     - low
+     - A row decoder whose clock gate is closed while idle loses the first load
+       beat, because the enable can only be registered after the beat arrives.
+     - The boundary input flops of the row decoder stay on the free clock, and
+       their ``ld_valid`` opens the gate for the rest.
+     - ``tb_row_decoder`` loads after idle; ``test=quarter``
+     - both pass

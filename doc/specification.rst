@@ -1,0 +1,416 @@
+Juneberry-ecc specification
+===========================
+
+Juneberry-ecc is the soft-decision decoder of the read-retry path of an SSD
+controller. It decodes a 2 KB codeword of 64 rows of 256 bits. Each row is a
+polar code, decoded by successive-cancellation list (SCL) decoding with eight
+paths, and the rows are tied together by four Reed-Solomon codes over
+GF(2^8), one for each of four decoding stages. The ports, packets and
+registers are in the interface note. This document gives the arithmetic, the
+units and their schedule, clocks, modes, the floorplan and the budgets.
+
+Code structure
+--------------
+
+A row's bit vector ``u`` (positions 0 to 255) is encoded as
+``x = u F^(⊗8)`` with ``F = [[1, 0], [1, 1]]`` and no bit reversal, so for a
+node of size ``n`` the left half of its code bits is ``(u_L ⊕ u_R) G`` and the
+right half ``u_R G``.
+
+The positions of a row fall into base-frozen positions ``F_1`` (value 0), four
+symbol sets ``S_1`` to ``S_4`` of eight positions each, and data positions.
+Stage s decodes every row with the frozen set ``F_s``, where
+``F_(s+1) = F_s ∪ S_s``. A frozen position takes its known value: 0 in ``F_1``,
+and the corrected stage symbol bit in ``S_1`` to ``S_(s-1)``.
+
+The stage symbols of the 64 rows form a codeword of a Reed-Solomon code with
+``p_s`` parity symbols. The symbol of row ``r`` is the coefficient of
+``x^(63 - r)``, so rows ``64 - p_s`` to 63 hold the parity. The field is
+GF(2^8) with the primitive polynomial ``x^8 + x^4 + x^3 + x^2 + 1`` (0x11D) and
+``α = 2``. The generator polynomial has the roots ``α^1`` to ``α^(p_s)``.
+
+Frozen sets
+~~~~~~~~~~~
+
+The reference model orders the 256 positions by their Bhattacharyya parameter
+at one design SNR, as in "Rate-Adaptive Concatenated Polar-Staircase Codes for
+Data Center Interconnects", section 2, and moves the rate by freezing more or
+fewer positions of that one order. With ``Z_1 = exp(-Es/N0)``, a node of size
+``n`` gives ``2 Z - Z^2`` to each position of its left half and ``Z^2`` to the
+matching position of its right half. The least reliable 24 positions form
+``F_1``, the next 8 form ``S_1``, and so on to ``S_4``. This reference
+configuration has 200 data positions a row and parity counts
+``p = (16, 12, 8, 8)``. The design SNR is 2 dB.
+
+Quantization and arithmetic
+---------------------------
+
+The decoder is bit-true to the rules below, so the testbench compares every
+decided bit.
+
+- Channel LLRs are 4-bit and are sign-extended to 6 bits. Tree LLRs are 6-bit
+  two's complement, saturated to -31 to 31.
+- ``f(a, b)``: magnitude ``min(|a|, |b|)``, negative exactly when one of ``a``,
+  ``b`` is negative.
+- ``g(a, b, β)``: ``sat(b + a)`` for ``β = 0`` and ``sat(b - a)`` for ``β = 1``,
+  with ``sat`` clamping to -31 to 31.
+- The hard decision of ``λ`` is 1 when ``λ < 0`` and 0 otherwise. The penalty of
+  deciding ``v`` at a leaf with LLR ``λ`` is ``|λ|`` when ``v`` differs from the
+  hard decision, and 0 otherwise.
+- Path metrics are 13-bit unsigned and saturate at 8191. A row starts with path
+  0 at metric 0 and paths 1 to 7 at 8191. A real path never reaches 8191,
+  because its metric is at most 256 x 31 = 7936.
+
+List decoding
+~~~~~~~~~~~~~
+
+The decoder keeps eight slots, numbered 0 to 7, each with a path metric, a
+decided bit vector and the tree values that SC decoding needs.
+
+- Data bit ``i``: slot ``k`` gives the candidates ``c = 2 k`` (bit 0) and
+  ``c = 2 k + 1`` (bit 1), with metric ``m_c = min(8191, PM_k + penalty)``. The
+  rank of candidate ``c`` is the number of candidates ``d`` with ``m_d < m_c``, or
+  ``m_d = m_c`` and ``d < c``. Slot ``j`` of the next step takes the candidate of
+  rank ``j``, for ``j`` = 0 to 7: the path of slot ``c / 2`` extended by bit
+  ``c mod 2``.
+- Frozen bit ``i`` with known value ``v``: each slot decides ``v`` and adds its
+  penalty, saturating. Slots keep their places.
+- All-frozen node: a node of size 2 to 128 whose leaves are all frozen, and
+  whose parent node is not, is decided in one step. Its code bits ``β`` are the
+  encoding of the known values of its leaves, and each slot adds
+  ``Σ penalty(λ_j, β_j)`` over the node's LLRs to its metric, saturating once.
+  Its leaves take their known values.
+- At the end of the row the slot with the smallest metric is taken, the lowest
+  slot on a tie.
+
+The row decoder returns the decided bits of the stage symbol, and in stage 4
+and in the repeat decoding all 256 decided bits.
+
+Reed-Solomon decoding
+~~~~~~~~~~~~~~~~~~~~~
+
+For stage s with ``p = p_s`` and ``t = p / 2``:
+
+- Syndromes ``S_j = Σ_r c_r α^(j (63 - r))`` for ``j`` = 1 to ``p``. All zero
+  means the stage is correct as decided.
+- Berlekamp-Massey gives the error locator ``Λ`` and its register length ``L``.
+- The stage succeeds when ``L ≤ t``, the degree of ``Λ`` is ``L``, and the Chien
+  search finds exactly ``L`` roots among the 64 positions ``α^-(63 - r)``.
+- Error values follow from Forney's formula, ``e = Ω(X^-1) / Λ'(X^-1)`` with
+  ``X = α^(63 - r)`` and ``Ω = S Λ mod x^p``.
+- On success each located symbol is XORed with its error value, and the count
+  of corrected symbols grows by ``L``. On failure no symbol changes and the
+  stage's failure bit is set. ``p = 0`` always succeeds.
+
+The length test rejects locators that the degree and root tests alone accept,
+for example syndromes ``S_1 = 1`` and ``S_2`` to ``S_8 = 0``, whose locator
+returns to 1.
+
+Repeat decoding
+~~~~~~~~~~~~~~~
+
+After the stage 4 correction, every row whose corrected stage 4 symbol differs
+from the decided one is decoded
+once more with the frozen set ``F_4 ∪ S_4`` and the known values of all four
+stages. Its 256 decided bits replace the row in the output buffer. A wrong SCL
+path usually also carries wrong data bits, and no outer code would mend them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - memories
+   * - input buffer
+     - ``input_buffer``
+     - 8 x ``sram_256x64``: slot A and slot B of 4 each
+   * - stage sequencer
+     - ``stage_sequencer``
+     - flops: configuration, symbol store, status queue
+   * - row decoder, ``ROW_DECODERS`` copies
+     - ``row_decoder``
+     - ``sram_64x256`` tree memory, 2 x ``rf_64x64`` (partial sums, path memory)
+   * - Reed-Solomon stage decoder
+     - ``rs_decoder``
+     - flops
+   * - output buffer
+     - ``output_buffer``
+     - 2 x ``sram_256x64``, one a codeword
+   * - test access port
+     - ``jtag_tap``
+     - flops on ``tck``
+   * - memory BIST
+     - ``mbist_controller``
+     - flops
+
+``ROW_DECODERS`` is set in ``juneberry_pkg``. Row ``r`` of a stage goes to decoder
+``r mod ROW_DECODERS``.
+
+Row decoder ports
+~~~~~~~~~~~~~~~~~
+
+The row decoder is hardened once and placed ``ROW_DECODERS`` times. Every port
+is registered at its boundary, with no logic between pin and flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock, synchronized core reset (active low, synchronous)
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - scan controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 3
+     - the decoder's own three scan chains
+   * - ``ld_valid``
+     - in
+     - 1
+     - load beat for this decoder
+   * - ``ld_kind``
+     - in
+     - 2
+     - 0 frozen mask, 1 known values, 2 channel LLRs, 3 stage symbol mask (the eight positions of ``S_s``)
+   * - ``ld_index``
+     - in
+     - 4
+     - beat number within the kind: 0 to 3 for masks, 0 to 15 for LLRs
+   * - ``ld_data``
+     - in
+     - 64
+     - mask and known-value beats as in the configuration packet, LLR beats as in the codeword packet
+   * - ``ctl_start``
+     - in
+     - 1
+     - one-cycle pulse: decode the loaded row
+   * - ``ctl_full``
+     - in
+     - 1
+     - with ``ctl_start``: return all 256 decided bits (stage 4 and repeat decoding)
+   * - ``ctl_busy``
+     - out
+     - 1
+     - high from the second cycle after ``ctl_start`` at the pins until the last result beat has been sent
+   * - ``res_request``
+     - out
+     - 1
+     - the result is ready and waits for the bus
+   * - ``res_grant``
+     - in
+     - 1
+     - one-cycle pulse: the decoder sends its result beats from the second cycle after it at the pins
+   * - ``res_valid``
+     - out
+     - 1
+     - result beat
+   * - ``res_data``
+     - out
+     - 64
+     - beat 0: stage symbol in bits 7:0; with ``ctl_full``, beats 1 to 4: decided bits as in the output stream
+   * - ``res_last``
+     - out
+     - 1
+     - last result beat
+   * - ``bist_active``, ``bist_clear``, ``bist_valid``, ``bist_write``, ``bist_pattern``
+     - in
+     - 1
+     - BIST broadcast
+   * - ``bist_address``
+     - in
+     - 8
+     - BIST broadcast
+   * - ``bist_fail``
+     - out
+     - 3
+     - sticky fail flags: tree, partial-sum and path memory
+
+The frozen mask and the symbol mask are loaded once a stage (and again after a
+core reset, which clears them), the known values and LLRs once a row, in any
+order, and only while ``ctl_busy`` is low. Because both sides register the
+ports, every handshake takes two cycles from pin to pin. The sequencer grants the
+result bus in row order.
+
+Infrastructure wrappers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM, clock gate and synchronizer is behind a wrapper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - ports
+   * - ``clock_gate``
+     - ``clk``, ``enable``, ``test_enable`` (``scan_en``), ``gated_clk``
+   * - ``sync_2ff``
+     - ``clk``, ``rst_n``, ``d``, ``q`` (parameter ``WIDTH``)
+   * - ``reset_sync``
+     - ``clk``, ``rst_n_in``, ``test_mode``, ``rst_n_out``
+   * - ``sram_256x64``
+     - ``clk``, ``rst_n``, ``scan_en``, ``clock_enable``, ``ce``, ``we``,
+       ``address[7:0]``, ``write_data[63:0]``, ``read_data[63:0]``, BIST
+       broadcast, ``bist_fail``
+   * - ``sram_64x256``
+     - as ``sram_256x64`` with ``address[5:0]`` and 256-bit data
+   * - ``rf_64x64``
+     - ``clk``, ``rst_n``, ``scan_en``, ``clock_enable``, ``read_enable``,
+       ``read_address[5:0]``, ``read_data[63:0]``, ``write_enable``,
+       ``write_address[5:0]``, ``write_data[63:0]``, BIST broadcast, ``bist_fail``
+
+``clock_enable`` opens the SRAM's clock gate. It must come from a register of
+the unit, rise at least two cycles before the first access, and may fall in the
+cycle after the last access, because the wrapper registers it beside its gate. Read data appears in
+the cycle after the access and is held until the next read. The BIST collar in
+each SRAM wrapper registers the broadcast, drives the SRAM while
+``bist_active`` is high, and compares the read data with the expected pattern
+itself, so the broadcast may reach each collar through any number of pipeline
+registers. A 64-word memory ignores BIST operations with addresses 64 and
+above.
+
+Reed-Solomon decoder ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - in
+     - 1
+     - clock, synchronized reset, clock gate test enable
+   * - ``start``
+     - in
+     - 1
+     - one-cycle pulse: a stage begins, take ``parity``
+   * - ``parity``
+     - in
+     - 5
+     - ``p_s``, even, 0 to 16
+   * - ``symbol_valid``, ``symbol``
+     - in
+     - 1, 8
+     - the stage symbols of rows 0 to 63, in row order, gaps allowed
+   * - ``correction_valid``, ``correction_row``, ``correction_value``
+     - out
+     - 1, 6, 8
+     - one located error: XOR the value into the row's symbol
+   * - ``done``
+     - out
+     - 1
+     - one-cycle pulse after the last correction
+   * - ``failed``, ``corrected_count``
+     - out
+     - 1, 4
+     - valid with ``done``
+
+``done`` comes at most 200 cycles after the symbol of row 63. Corrections are
+only given when the stage succeeds.
+
+Memory BIST and TAP ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - ports
+   * - ``jtag_tap``
+     - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``,
+       ``mbist_request`` (out), ``mbist_acknowledge``, ``mbist_result[2:0]``,
+       ``mbist_fail[24:0]`` (in, from the ``clk`` domain)
+   * - ``mbist_controller``
+     - ``clk``, ``rst_n``, ``scan_en``, ``request`` (from ``tck``),
+       ``acknowledge``, ``result[2:0]``, ``fail_flags[24:0]``,
+       ``codeword_in_flight``, ``bist_active``, BIST broadcast out,
+       ``sram_fail[24:0]`` (in, from the collars)
+
+``result`` and ``fail_flags`` are stable while ``acknowledge`` is high, so the
+TAP samples them once its synchronized copy of ``acknowledge`` is high.
+``codeword_in_flight`` is high from the cycle in which a packet header is
+accepted (that cycle included) until the packet's data beats, status word and
+output beats have all been transferred, so a grant never coincides with a new
+header.
+
+BIST broadcast
+~~~~~~~~~~~~~~
+
+``bist_clear`` (a one-cycle pulse) clears the fail flags. ``bist_valid`` with
+``bist_write`` writes the pattern (all ones when ``bist_pattern`` is 1) at
+``bist_address``. ``bist_valid`` without ``bist_write`` reads the address and
+compares it with the pattern. ``bist_active`` stays high through the run,
+opens every unit and SRAM clock gate, and gives the SRAMs to the collars.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - modes
+   * - ``clk``
+     - ``clk``
+     - 0.952 ns
+     - func, mbist
+   * - ``clk``
+     - ``clk``
+     - 10 ns
+     - shift
+   * - ``tck``
+     - ``tck``
+     - 20 ns
+     - all
+
+- func: ``test_mode`` 0, ``scan_en`` 0. shift: ``test_mode`` 1, ``scan_en`` free.
+  mbist: functional settings with the collars driving the SRAMs.
+- ``rst_n`` enters ``reset_sync``, which registers it twice on ``clk`` in both
+  directions. Its output resets every ``clk`` flop synchronously, forces every
+  clock gate open, and holds ``in_ready``, ``out_valid`` and ``sts_valid`` low.
+  In ``test_mode`` the output follows ``rst_n`` directly.
+- ``trst_n`` resets the TAP asynchronously through its own ``reset_sync``.
+- The request from the TAP to the BIST controller and the answer back are
+  levels, each crossing through ``sync_2ff``. The TAP raises the request, the
+  controller answers by raising the acknowledge with a stable result, and the
+  TAP then drops the request and the controller the acknowledge. After a core
+  reset the controller answers a request that is still high with result 4
+  (aborted) and starts nothing. A TAP reset drops the request; a run in
+  progress completes and then ends ``bist_active`` without an acknowledge.
+
+Clock gating
+------------
+
+Each unit has a clock gate at its clock entry (each row decoder, the RS decoder,
+the input buffer write side, the output buffer, the sequencer datapath, the bus
+pipeline registers, and each SRAM clock pin), and register groups inside units
+have their own gates. Each enable is registered next to its gate, and every
+enable is forced on by the synchronized reset and by ``bist_active``. At least
+95% of the flops are behind a gate, and every SRAM is disabled and its clock
+stopped while no codeword is in flight.
+
+Floorplan
+---------
+
+The block is a 4:1 strip of 541.5 x 135.5 um at 62% starting utilization, with
+one row decoder tile (142.6 x 114.5 um) at each end, the input and output buffer
+SRAMs and the top-level logic between them, and a 10 um bus channel along the
+north edge. LLRs, ``clk`` and ``rst_n`` enter at the middle of the south edge,
+decisions and status words leave at the middle of the north edge, and the TAP
+and scan pins are on the west edge. Signals use M1 to M7 (M2 to M6 inside the
+row decoder), and M8 and M9 carry the grid from the bumps. The floorplan note
+derives these sizes from the synthesized netlists.

@@ -1,0 +1,173 @@
+Runs
+====
+
+Every run that decided something, with its record. Slack is at the slow corner
+with 5% derates and 30 ps setup uncertainty. Hold is the worst of both corners.
+Hold, overflow and DRC counts come after clock tree and routing. Overflow is
+the count of gcell edges over capacity after global routing and repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - S1
+     - row_decoder
+     - synthesis
+     - -65 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``first_synthesis.rst``
+   * - S2
+     - juneberry_ecc, four decoders
+     - synthesis
+     - -133 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``first_synthesis.rst``
+   * - S3
+     - row_decoder
+     - synthesis
+     - -18 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 9,435
+     - ``first_synthesis.rst``
+   * - S4
+     - juneberry_ecc, two decoders
+     - synthesis
+     - -104 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``first_synthesis.rst``
+   * - P1
+     - row_decoder
+     - placement
+     - +19
+     - 0
+     - 
+     - 
+     - 
+     - 10,814
+     - ``first_placement.rst``
+   * - P2
+     - juneberry_ecc
+     - placement
+     - -255
+     - -4,738
+     - 
+     - 
+     - 
+     - 44,955
+     - ``first_placement.rst``
+   * - P3
+     - row_decoder
+     - placement
+     - +22
+     - 0
+     - 
+     - 
+     - 
+     - 10,725
+     - ``first_placement.rst``
+   * - P4
+     - juneberry_ecc
+     - placement
+     - +125
+     - 0
+     - 
+     - 
+     - 
+     - 44,514
+     - ``first_placement.rst``
+   * - R1
+     - row_decoder
+     - final, GDS
+     - +7.8
+     - 0
+     - +9.2
+     - 3
+     - 0
+     - 11,609
+     - ``first_route.rst``
+   * - R2
+     - row_decoder
+     - final, GDS
+     - +7.4
+     - 0
+     - +8.3
+     - 2
+     - 0
+     - 11,551
+     - ``first_route.rst``
+   * - R3
+     - juneberry_ecc
+     - global route
+     - +9.0
+     - 0
+     - +10.0
+     - 1,774
+     - 
+     - 45,370
+     - ``first_route.rst``
+   * - R4
+     - juneberry_ecc
+     - clock tree
+     - +25.3
+     - 0
+     - +10.0
+     - 
+     - 
+     - 44,776
+     - ``first_route.rst``
+   * - R5
+     - juneberry_ecc
+     - final, GDS
+     - +88.7
+     - 0
+     - +8.9
+     - 8
+     - 0
+     - 45,062
+     - ``first_route.rst``
+   * - R6
+     - row_decoder
+     - final, GDS
+     - +6.7
+     - 0
+     - +9.4
+     - 4
+     - 0
+     - 11,564
+     - ``first_route.rst``
+   * - R7
+     - juneberry_ecc
+     - final, GDS
+     - +130.7
+     - 0
+     - +6.4
+     - 3
+     - 0
+     - 45,084
+     - ``first_route.rst``
+
+Areas are the design area that the layout reports, macros included at the top.
