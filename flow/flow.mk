@@ -1,4 +1,4 @@
-.PHONY: floorplan place cts global-route route final views floorplan-check picture
+.PHONY: floorplan place cts global-route route final views floorplan-check route-check picture
 
 FLOW_SCRIPTS := flow/setup.tcl flow/$(LEVEL).tcl
 FLOORPLAN_DIR := $(LEVEL_DIR)/floorplan
@@ -166,6 +166,14 @@ floorplan-check: $(PLACED_DB)
 	    grep -hE '^(Utilization|Pins|Scan|FLOORPLAN|Error)' $(LEVEL_DIR)/$$stage/check.txt; \
 	    test $$status -eq 0 || exit 1; \
 	done
+
+# ROUTE CHECK
+# The final database against the hand-off rules: constraints that match, no unconstrained endpoint, legal macros,
+# connected supplies, routed nets, no router violation and no negative slack that signoff/pending does not list.
+route-check: $(FINAL_DB)
+	$(call run_stage,flow/check_route.tcl,$(FINAL_DIR)/check,DESIGN_DB=$(FINAL_DB) SPEF=$(FINAL_SPEF) \
+	    DRC_REPORT=$(ROUTE_DIR)/reports/drc.rpt)
+	@grep -hE '^(Constraints|Macros|Supplies|Routing|Slack|ROUTE CHECK)' $(FINAL_DIR)/check/log.txt
 
 # PICTURE
 # OpenROAD draws the placed DEF, since the router's database is not readable there. The top's picture is the
