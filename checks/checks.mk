@@ -98,3 +98,6 @@ scan-shift: $(CHECK_CELLS)
 	$(PIN) python3 checks/scan_chains.py --top $(SCAN_TOP_NETLIST) --decoder $(SCAN_DECODER_NETLIST) \
 	    --lef $(CHECK_LEFS) --arguments $(SCAN_ARGUMENTS)
 	$(call run_check,$(CHECK_DIR)/scan_shift/netlist.log,scan_shift,$(SCAN_SHIFT) $$(cat $(SCAN_ARGUMENTS)))
+
+# POWER, IR MAP, FLAT TIMING AND MBIST ON THE FINAL NETLISTS
+-include checks/power.mk checks/ir_map.mk checks/flat_timing.mk

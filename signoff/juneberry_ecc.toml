@@ -1,4 +1,4 @@
-include = "signoff/juneberry_ecc.limits.toml"
+include = ["signoff/juneberry_ecc.limits.toml", "signoff/juneberry_ecc_power.toml"]
 design = "design.json"
 
 [files]
