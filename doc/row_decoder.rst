@@ -12,13 +12,18 @@ Structure
 ---------
 
 The decoder walks the code tree depth first. A node at depth ``d`` has
-``256 >> d`` LLRs for each of the eight paths. We keep the tree in three
+``256 >> d`` LLRs for each of the eight paths. We keep the tree in these
 places:
 
-- the tree memory (``sram_64x256``) holds the channel LLRs, the live depth 1
-  node and the live depth 2 node;
-- flops hold the live nodes of depths 3 to 6, one copy for each of the eight
-  physical slots;
+- flops hold the 256 channel LLRs as they were loaded, one register group for
+  each load beat;
+- the depth 1 nodes are never stored. A shared unit forms, for a channel pair
+  ``q`` and ``q + 128``, the left depth 1 value ``f`` and both right depth 1
+  values ``sat(b + a)`` and ``sat(b - a)``, and each path takes its right value
+  by the depth 1 partial sum of its parent slot;
+- the tree memory (``sram_64x256``) holds the live depth 2 node of each of the
+  eight physical slots;
+- flops hold the live nodes of depths 3 to 6, one copy for each slot;
 - the two LLRs of a depth 7 node never reach a register. The processing
   elements that compute them also form the three leaf values of each slot: the
   left leaf ``f(a, b)`` and the right leaf for both values of the left bit,
@@ -27,10 +32,12 @@ places:
 Each path reads its LLRs through a pointer for each depth (lazy copy). A path
 that takes over another slot's history copies that slot's pointers, and a node
 that is computed is written to the path's own slot, so no LLR is ever copied.
-Eight processing elements for each path (64 in all) serve the memory passes
-and depths 4 to 6, and two more for each path serve depth 7. Each computes
-``f`` or ``g`` on two 6-bit operands, and an 8:1 crossbar in front of them picks
-each path's parent slot.
+Eight processing elements for each path (64 in all) serve the depth 2 and
+depth 3 passes and depths 4 to 6, and two more for each path serve depth 7.
+Each computes ``f`` or ``g`` on two 6-bit operands, and an 8:1 crossbar in
+front of them picks each path's parent slot. The depth 1 unit has 24 more,
+three for each of the eight channel pairs that it takes in a cycle, and three
+for each path form the right depth 7 leaf inside the decision loop.
 
 Decided bits go to the path memory (``rf_64x64``) in 8-bit segments. The
 partial-sum memory (the second ``rf_64x64``) holds, for every finished
@@ -57,6 +64,18 @@ A frozen bit takes one cycle. Each slot adds the penalty of the known value,
 and the slots keep their places. The right leaf's LLR is ready for both values
 of the left bit, so the two leaves of a depth 7 node take four cycles when both
 are data bits.
+
+While the second leaf of a left depth 7 node is extended, the depth 7
+processing elements and the three extra ones of each path form the first leaf
+of the right sibling for both values of the bit in work. The first leaf's
+decided bit, kept for each slot, supplies the other half of the sibling's
+partial sums. The two values wait in the right leaf registers, and the
+decision copies them into the leaf register as it does for a right leaf, so
+the walk goes from that decision straight to the sibling's first leaf and the
+right depth 7 node takes no cycle of its own. We do this only when the second
+leaf and the sibling's first leaf are both data bits, so that the leaf
+register gains no new source. Otherwise the right depth 7 node is computed in
+one cycle as before.
 
 An all-frozen node (2 to 128 leaves) is computed like any other node, but its
 LLRs go to a penalty adder instead of a register. The code bits of its known
@@ -103,6 +122,14 @@ decided, and then every path writes its own slot of the same word, so no write
 can reach a segment that another path still uses. The partial-sum memory is
 written at the same time and with the same pointers.
 
+Two depth pointers are set without a node being stored. The depth 1 pointers
+are set to the paths' own slots when the walk enters a depth 1 node that is
+not all-frozen, because the depth 1 partial sums are built for the paths as
+they are then, and the depth 2 node at 192 finds each path's sums through its
+depth 1 pointer. The depth 2 pointers are set after the right depth 2
+node at position 64 even when it is all-frozen, because the first-quarter code
+bits kept in the path memory are read through them.
+
 Partial sums
 ------------
 
@@ -111,11 +138,10 @@ left sibling of ``M`` segments starting at segment ``F``, chunk ``c`` of ``x``
 is the XOR of ``e[F + c']`` over every ``c'`` below ``M`` whose bits include
 those of ``c``. When the walk enters a right child of depth 1, 2 or 3, a build
 engine forms these chunks, two terms a cycle (one from the partial-sum memory,
-and one from the path memory, encoded on arrival), and writes chunk ``c`` of
-every path to word ``32 + c`` of the partial-sum memory. The memory pass starts
-at the same time and waits for a chunk only when it is not yet written. The
-last chunk of the sibling is the open segment itself, so the pass takes it from
-the flops.
+and one from the path memory, encoded on arrival). The pass that follows
+starts at the same time and waits for a chunk only when it has not landed
+yet. The last chunk of the sibling is the open segment itself, so it
+needs no read.
 
 .. list-table::
    :header-rows: 1
@@ -124,25 +150,60 @@ the flops.
      - sibling segments ``M``
      - terms read
      - build order
+     - chunks go to
    * - 1
      - 16
      - 65
-     - chunks 15 down to 0
+     - 15, 7, 11, 3, then 14, 6, 10, 2 and so on (groups of four)
+     - depth 1 partial-sum flops
+   * - 1, first quarter kept
+     - 8 (the second quarter)
+     - 19, and the 8 kept chunks
+     - 7, 3, 6, 2, 5, 1, 4, 0
+     - depth 1 partial-sum flops, chunks ``c`` and ``c + 8``
    * - 2
      - 8
      - 19
      - 7, 3, 6, 2, 5, 1, 4, 0 (the order of the pass)
+     - the four partial-sum holds, and at position 64 also path memory
+       words 40 to 47
    * - 3
      - 4
      - 5
      - 3 down to 0
+     - partial-sum memory words 32 to 35
    * - 4
      - 2
      - 1
      - read while the first half is computed
+     - operand of the flop pass
 
 Right children of depths 5, 6 and 7 take their partial sums from the open
 segment.
+
+The right depth 1 node needs the code bits of all 128 left positions. For
+``c`` below 8, chunk ``c`` of them is chunk ``c`` of the first quarter's code
+bits XOR chunk ``c`` of the second quarter's, and chunk ``c + 8`` is the second
+quarter's alone. The first quarter's chunks are built anyway for the right
+depth 2 node at position 64, so they are also written to the path memory as
+they land, each path in its own field. At the right depth 1 node only the
+second quarter is built, and the last issue of each chunk also reads the kept
+chunk, in which each path takes its field through its depth 2 pointer. The
+last issue of a chunk of an eight-segment build never has a second term, so
+the path memory's read port is free for it. When the left depth 1 node is
+all-frozen, the walk never enters the node at 64, and the full 65-term build
+runs.
+
+The depth 1 chunks are written to 16 flop groups of 64 bits (chunk ``c`` of
+path ``k`` in bits ``8 k + 7`` to ``8 k``), where every word of the right depth 1
+node's children finds them.
+
+A right depth 2 node takes its chunks into four holds of 64 bits as they land,
+instead of reading them back from a memory. Chunk ``c`` goes to hold
+``{c[2], ~c[0]}``, which serves words ``2 c`` and ``2 c + 1``, so consecutive
+chunks of each half alternate between two holds. A hold is released when the
+second of its words is issued, and the build does not start a chunk while its
+hold still serves the chunk of two groups before.
 
 Memory maps
 -----------
@@ -154,24 +215,14 @@ Tree memory (64 words of 256 bits, one access a cycle):
 
    * - words
      - content
-   * - 0 to 15
-     - channel LLR beat ``k`` (positions ``16 k`` to ``16 k + 15``) in bits 63:0
-       of word ``k``, 4 bits each as loaded
-   * - 16 to 19
-     - left depth 1 node, compact: word ``16 + w`` holds positions ``32 w`` to
-       ``32 w + 31``, four in each 24-bit field
-   * - 16 to 47
-     - right depth 1 node: word ``16 + j`` holds positions ``4 j`` to
-       ``4 j + 3`` of every slot
+   * - 0 to 47
+     - not used
    * - 48 to 63
      - depth 2 node: word ``48 + j`` holds positions ``4 j`` to ``4 j + 3`` of
        every slot
 
-In a slot word, position ``4 j + t`` of slot ``s`` is in bits ``24 s + 6 t + 5``
-to ``24 s + 6 t``. In a compact word, position ``32 w + 4 f + t`` is in the same
-bits of field ``f``. Bits 255:192 of a depth word and 255:64 of a channel word
-are zero. The left depth 1 node is the same for every path, so it is stored
-once.
+Position ``4 j + t`` of slot ``s`` is in bits ``24 s + 6 t + 5`` to
+``24 s + 6 t``, and bits 255:192 are zero.
 
 Partial-sum memory (64 words of 64 bits):
 
@@ -182,10 +233,10 @@ Partial-sum memory (64 words of 64 bits):
      - content
    * - 0 to 31
      - ``e`` of segment ``c`` of slot ``s`` in bits ``8 s + 7`` to ``8 s``
-   * - 32 to 47
-     - chunk ``c`` of the left sibling's code bits, path ``k`` in bits
-       ``8 k + 7`` to ``8 k``
-   * - 48 to 63
+   * - 32 to 35
+     - chunk ``c`` of a right depth 3 node's left sibling code bits, path ``k``
+       in bits ``8 k + 7`` to ``8 k``
+   * - 36 to 63
      - not used
 
 Path memory (64 words of 64 bits):
@@ -201,14 +252,28 @@ Path memory (64 words of 64 bits):
      - stage symbol mask, positions ``64 w`` to ``64 w + 63`` in word ``32 + w``
    * - 36 to 39
      - result beats 1 to 4 of a row with ``ctl_full``
-   * - 40 to 63
+   * - 40 to 47
+     - chunk ``c`` of the code bits of positions 0 to 63 in word ``40 + c``, for
+       the slot ``s`` that computed the depth 2 node at 64 in bits ``8 s + 7`` to
+       ``8 s``
+   * - 48 to 63
      - not used
 
 Schedule
 --------
 
-A node's LLRs are computed when the walk enters it. The memory passes use the
-single port of the tree memory as follows.
+A node's LLRs are computed when the walk enters it. A depth 2 pass takes one
+word a cycle from the channel flops, in the order 15, 7, 14, 6 and so on. The
+depth 1 unit forms the word's depth 1 values (positions ``4 j`` to ``4 j + 3``
+and the same plus 64) in the cycle after its issue, the processing elements
+form the word in the next cycle, and the word is written in the cycle after
+that. Words ``j + 8`` and ``j`` follow each other, so the four free processing
+elements of each path form positions ``4 j`` to ``4 j + 3`` of the left depth 3
+child the cycle after word ``j``, and unless that child is all-frozen the walk
+then goes on to depth 4. A word
+under the right depth 1 node waits until the two depth 1 chunks of its
+positions have landed, and a word of a right depth 2 node until its hold is
+full. The single port of the tree memory is used as follows.
 
 .. list-table::
    :header-rows: 1
@@ -217,18 +282,15 @@ single port of the tree memory as follows.
      - source
      - port cycles
      - cycles a node
-   * - left depth 1
-     - channel
-     - 16 reads, 4 writes
-     - 21
-   * - right depth 1
-     - channel
-     - 16 reads, 32 writes
-     - 56, 64 with the partial-sum build
+   * - depth 1, left or right
+     - channel flops
+     - none
+     - not computed, 34 when all-frozen, and more for the right one while it
+       waits for its partial sums
    * - depth 2, with its left depth 3 child
-     - depth 1
-     - 32 reads, 16 writes
-     - 50, a few more for a right child
+     - channel flops
+     - 16 writes
+     - 19, more while its words wait for partial sums
    * - right depth 3
      - depth 2
      - 16 reads
@@ -237,23 +299,27 @@ single port of the tree memory as follows.
      - depth 3 flops
      - none
      - 2
-   * - depths 5, 6, 7
+   * - depths 5, 6 and left depth 7
      - flops
      - none
      - 1
+   * - right depth 7
+     - flops
+     - none
+     - 1, none when it is formed in the decision loop
 
-The depth 2 pass takes its words in the order 15, 7, 14, 6 and so on, so that
-the two halves of each left depth 3 LLR come out in adjacent cycles and the
-four free processing elements of each path form it the cycle after. A data bit
-takes 2 cycles, a frozen bit 1, and an all-frozen node 3 cycles after its
-LLRs, with one more a segment for a node of 16 leaves or more. A row also
-spends 1 cycle to start, 3 to find the best path, 10 to 24 to read the result,
-and 3 in the boundary registers.
+An all-frozen depth 1 node takes two steps a word, the low half of its
+positions first, and its values go to the penalty adder. A data bit takes 2
+cycles, a frozen bit 1, and an all-frozen node 3 cycles after its LLRs, with
+one more a segment for a node of 16 leaves or more. A row also spends 1 cycle
+to start, 3 to find the best path, 10 to 24 to read the result, and 3 in the
+boundary registers.
 
 The table below gives the cycles of each kind measured by the unit testbench,
 from ``ctl_start`` to ``res_request``, for the reference configuration
 (``F_1`` the 24 least reliable positions of the Bhattacharyya order at 2 dB,
-``S_1`` to ``S_4`` the next eight each).
+``S_1`` to ``S_4`` the next eight each). The cycles of a pass are counted at
+the depth of the node that it computes, and "other" is the rest of ``T_row``.
 
 .. list-table:: Cycles a row, reference configuration
    :header-rows: 1
@@ -271,98 +337,84 @@ from ``ctl_start`` to ``res_request``, for the reference configuration
      - other
      - ``T_row``
    * - 1
-     - 85
-     - 206
+     - 0
+     - 90
      - 76
      - 32
      - 32
      - 62
-     - 122
+     - 63
      - 472
      - 12
      - 17
-     - 1116
+     - 856
    * - 2
-     - 85
-     - 206
+     - 0
+     - 90
      - 76
      - 32
      - 32
      - 62
-     - 120
+     - 64
      - 456
      - 21
      - 19
-     - 1109
+     - 852
    * - 3
-     - 85
-     - 206
+     - 0
+     - 90
      - 76
      - 32
      - 32
      - 62
-     - 118
+     - 65
      - 440
      - 30
      - 20
-     - 1101
+     - 847
    * - 4
-     - 85
-     - 206
+     - 0
+     - 90
      - 76
      - 32
      - 30
      - 60
-     - 114
+     - 62
      - 426
      - 29
      - 31
-     - 1089
+     - 836
    * - repeat
-     - 85
-     - 206
+     - 0
+     - 90
      - 76
      - 32
      - 30
      - 58
-     - 112
+     - 62
      - 412
      - 32
      - 31
-     - 1074
+     - 823
 
 Stage 4 and the repeat decoding return all 256 bits, which takes 14 more
-cycles of readout. The stage 1 figure is 256 cycles (30%) above the
-specification's 860.
+cycles of readout. The stage 1 figure is 4 cycles below the specification's
+860.
 
-What limits the row time
-~~~~~~~~~~~~~~~~~~~~~~~~
+Where the row time goes
+~~~~~~~~~~~~~~~~~~~~~~~
 
-In stage 1 the decision loop alone takes 472 cycles and the flop depths 248.
-The memory passes take 367 more, and none of them can overlap the decisions:
+In stage 1 the decision loop takes 472 cycles, the flop depths 189 and the
+memory passes 166. The four depth 2 passes take 76 cycles and wait 14 more
+for partial sums, and the right depth 3 passes are bound by the port at 16
+reads each. The depth 7 figure is 63 against 122 without the in-loop right
+leaf, which takes 59 right depth 7 nodes out of the walk.
 
-- a pass that computes a right child needs the left sibling's partial sums,
-  so it starts after the sibling's last bit;
-- a pass that computes a left child needs its parent, which is computed just
-  before;
-- prefetching the operands of a right depth 3 child while its sibling is
-  decided takes 64 LLRs of every slot (3,072 flop bits), more than the whole
-  flop tree.
-
-The passes are bound by the single port: a depth 2 node needs 48 port cycles
-and a right depth 1 node 48. Two further steps were weighed and not taken,
-because neither gives more rows for each cell:
-
-- computing a right depth 7 child inside the loop, for all 16 candidates of
-  the previous bit, saves about 58 cycles, and we estimate its cost at 7,500
-  cells;
-- prefetching half of a right depth 3 child's operands into the depth 3 flops
-  once the sibling no longer needs them saves 32 cycles, and we estimate its
-  cost at 1,500 cells.
-
-With both, stage 1 would take about 1,030 cycles. Reaching 860 would need the
-memory passes almost entirely hidden, which takes a second tree memory port or
-about 3,000 more flops.
+Before this schedule the tree memory also held the channel LLRs and both
+depth 1 nodes, and stage 1 took 1,116 cycles, 85 of them in depth 1 passes
+and 206 in depth 2 passes. Taking the channel into flops removes the depth 1
+passes and turns each depth 2 pass from 48 port cycles into 16 writes, and the
+kept first quarter cuts the right depth 1 node's build from 65 terms to 19.
 
 Loads and results
 -----------------
@@ -389,8 +441,9 @@ symbol, so we use the spare ``ld_kind`` code for it.
      - flops
    * - 2
      - 16
-     - channel LLRs
-     - tree memory words 0 to 15
+     - channel LLRs, beat ``k`` holding positions ``16 k`` to ``16 k + 15``, 4 bits
+       each
+     - flops, one group of 64 a beat
    * - 3
      - 4
      - stage symbol mask (the eight positions of ``S_s``, ``S_4`` in stage 4 and
@@ -450,9 +503,10 @@ its flops.
      - ``clk``
      - all but the free registers
      - a load or start arrives, or the decoder is not idle
-   * - 8
+   * - 24
      - entry
-     - a quarter of the frozen mask or of the known values
+     - a quarter of the frozen mask or of the known values, or one channel
+       beat
      - its load beat is registered
    * - 1
      - entry
@@ -466,76 +520,111 @@ its flops.
      - tree
      - one row of segment pointers
      - a data decision, or a write of its segment
+   * - 1
+     - entry
+     - depth 1 unit registers
+     - the next cycle takes a word of a depth 1 or 2 pass
+   * - 16
+     - entry
+     - one chunk of the depth 1 partial sums
+     - the next cycle lands that chunk
    * - 2, 2, 1, 1, 1
      - entry or tree
      - operand holds, write data halves, decision registers, right leaf values,
        all-frozen LLRs
      - the next cycle writes them
 
+The four partial-sum holds are written in the cycle a chunk lands, from
+either the build or a partial-sum memory read, so they sit on the entry clock
+with a load enable. The channel flops are clocked only by their own load
+beat (and, like every gated group, during a reset or a BIST run), so they stay
+still while the decoder decodes and while it is idle.
+
 The three memories get one registered ``clock_enable`` on the free clock,
 which rises with the first load beat or with the start and falls with the
-return to idle. Channel and symbol beats wait one more register so that they
-reach their memory three cycles after the enable rises.
+return to idle. Symbol beats wait one more register so that they reach their
+memory three cycles after the enable rises.
 
 Cell count and timing
 ---------------------
 
-A trial synthesis of the decoder alone (slow corner libraries, LVT cells only,
-the project's functional constraints) gave the figures below. They include the
-three memory wrappers but not the macros.
+Synthesis of the decoder alone (``make LEVEL=row_decoder synth``, slow corner
+libraries, the project's functional constraints) gave the figures below, for
+the RTL before this schedule and for the present one. They include the three
+memory wrappers but not the macros. The slacks are estimates before layout.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - previous schedule
+     - present schedule
    * - cells
-     - 54,149
+     - 54,342
+     - 61,894
    * - flops
-     - 7,505
+     - 7,680
+     - 10,053
    * - clock gates
      - 64
+     - 97
    * - cell area
-     - 9,326 um2
-   * - worst internal setup slack (estimate before layout)
-     - -18 ps
-   * - output registers against the port budget (estimate)
-     - -23 ps
+     - 9,435 um2
+     - 10,736 um2
+   * - worst internal setup slack, layout estimate of synthesis
+     - -9 ps
+     - +7 ps
+   * - output registers against the port budget, layout estimate
+     - -20 ps
+     - -22 ps
+   * - worst setup slack with ideal clocks, before repair
+     - -93 ps
+     - -117 ps
 
-.. list-table:: Flops by group (from the netlist)
+.. list-table:: Flops by group (from the netlist of the present schedule)
    :header-rows: 1
 
    * - group
      - flops
    * - on the free clock: boundary registers, output registers, gate enables
-     - 242
+     - 256
    * - frozen mask, known values, symbol segment flags
      - 544
+   * - channel LLRs
+     - 1,024
+   * - depth 1 partial sums (1,024) and depth 1 unit registers (208)
+     - 1,232
    * - flop tree, depths 3 to 6
      - 2,880
-   * - leaf values
-     - 144
+   * - leaf values, right leaf values, first-leaf bits
+     - 152
    * - all-frozen penalty pipeline
-     - 560
+     - 562
    * - metrics, open segments, pointers
-     - 1,154
+     - 1,176
    * - decision loop registers
-     - 328
-   * - memory operands, write data, memory port registers, load stage
-     - 1,003
+     - 464
+   * - memory operands, partial-sum holds, write data, memory port registers,
+       load stage
+     - 1,065
    * - partial-sum build, readout, gate enables, control
-     - 650
+     - 698
 
-The count is more than two and a half times the 20,000 cells planned for each
-decoder. The flop tree, the operand crossbars, the segment pointers with their
-copy at every decision, and the 120 comparators of the decision loop make up
-most of it. 3.2% of the flops are on the free clock.
+The count is three times the 20,000 cells planned for each decoder. The flop
+tree, the operand crossbars, the segment pointers with their copy at every
+decision, and the 120 comparators of the decision loop make up most of it.
+The schedule change adds 2,373 flops, nearly all in the channel flops and the
+depth 1 partial sums, and 7,552 cells. 2.5% of the flops are on the free
+clock.
 
-The worst internal paths run from the depth flags through the operand
-selection and a processing element into the depth 3 flops, a path that no pass
-uses, and through the all-frozen penalty adder. The output paths are a flop and
-the pin, so their miss is left to the port buffers and the budget of the
-constraints.
+With ideal clocks the worst path still runs from the state register through
+the operand selection and a processing element into the depth 3 flops, and it
+is 25 ps worse than before. In the layout estimate the worst internal paths
+now end at the leaf registers: from the node position through the condition of
+the in-loop right leaf into the leaf register (+7 ps), and from a depth 7
+pointer through the depth 6 crossbar and two processing elements into the
+right leaf registers (+8 ps). The output paths are a flop and the pin, so
+their miss is left to the port buffers and the budget of the constraints.
 
 Simulation speed
 ----------------
@@ -546,7 +635,8 @@ We form each copy in a local variable with blocking assignments and give the
 register a single non-blocking assignment, and a row of segment pointers is a
 packed vector that is written whole. A non-blocking assignment inside the loop
 over the source slots would make the simulator keep a pending write for every
-source and settle each of them at the end of the time step.
+source and settle each of them at the end of the time step. The figures below
+were measured with the previous schedule.
 
 .. list-table:: Workload run of the top-level testbench, best of several runs on one core
    :header-rows: 1
@@ -573,27 +663,33 @@ Unit testbench
 The unit testbench (``tests/tb_row_decoder.sv``) loads rows as the sequencer
 does, in three different orders of the load kinds and with the masks only when
 they change, and checks every result beat against vectors from the reference
-model. ``model/gen_row_cases.py``
-writes the vectors to ``tests/cases/rows/rows.hex``. The cases are:
+model. ``model/gen_row_cases.py`` writes the vectors to
+``tests/cases/rows/rows.hex``. The cases are:
 
 - four rows of each of stages 1 to 4 and of the repeat decoding, three of them
   at the reference noise (sigma 0.47) and one at sigma 0.60. Every row above
   stage 3, and two rows of each lower stage, return all 256 bits;
 - six rows with all-frozen nodes of 16 to 128 leaves at depths 1 to 4, as left
   and as right children, one row without frozen bits and one with every bit
-  frozen;
+  frozen. Three of them reach the special cases of the depth 1 schedule: the
+  whole left half frozen (the full 65-term build), the depth 2 node at 64
+  all-frozen (its first-quarter code bits kept), and the whole right half
+  frozen (an all-frozen right depth 1 node);
+- rows of blocked frozen sets (all-frozen nodes after the list has forked),
+  half of them contradictory, and rows of random frozen sets;
+- rows of alternating frozen and data blocks of every size from 1 to 128,
+  with the right or the left child of each node all-frozen;
 - a core reset 300 cycles into a row, with the next row loaded in the first
   cycle after it;
 - a short BIST run, which writes and reads back ones and then zeros at every
-  address of the three memories and must leave the fail flags clear.
+  address of the three memories and must leave the fail flags clear. It then
+  checks that operations above address 63 change nothing, and that reads
+  against the wrong pattern set every fail flag until ``bist_clear``.
 
 The testbench prints the row time of the first row of each stage as
 ``FIGURE row_cycles_stage<S>`` (and ``row_cycles_repeat``) and ends with
 ``BENCH PASS`` or ``BENCH FAIL``. With ``+corrupt`` it changes one expected
-symbol and one expected bit, and it then fails. It checks 95 rows, among them
-21 with at least one data bit at which a path forked while another died, and
-60 rows of blocked frozen sets (all-frozen nodes after the list has forked),
-half of them contradictory.
+symbol and one expected bit, and it then fails.
 
 .. list-table:: Measured row time
    :header-rows: 1
@@ -601,12 +697,12 @@ half of them contradictory.
    * - stage
      - ``T_row`` (cycles)
    * - 1
-     - 1116
+     - 856
    * - 2
-     - 1109
+     - 852
    * - 3
-     - 1101
+     - 847
    * - 4
-     - 1089
+     - 836
    * - repeat
-     - 1074
+     - 823

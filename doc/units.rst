@@ -283,9 +283,11 @@ the first loads of the decoders before it (30 load cycles each, with the
 masks). The RS tail was measured at 93 to 111 cycles from the last symbol,
 and the last term covers the result path and the masks of the next stage.
 With four decoders and ``T_row = 860`` this gives 14,600 cycles a stage, and
-with two decoders 28,800, about the same throughput. The repeat decoding
-adds one ``T_row`` for up to ``D`` rows. The next codeword fills the other
-input slot while a codeword is decoded.
+with two decoders 28,800, about the same throughput. The measured row times,
+856 cycles in stage 1 down to 836 in stage 4, give about 28,750 to 28,100
+cycles a stage with two decoders. The repeat decoding adds one ``T_row`` for
+up to ``D`` rows. The next codeword fills the other input slot while a
+codeword is decoded.
 
 Clock gating
 ------------
@@ -367,12 +369,13 @@ Tests
 The top testbench was run with all its runs (workload, quarter, idle,
 core_reset, tap_reset, config_change, malformed, rs_limits, backpressure,
 mbist) through the sign-off bench check with two decoders, and every run
-passed. The same runs also passed in the four-state simulator. The workload
-run printed ``stage_cycles`` 36,877, which is 18,439 for four decoders and
-above the specification's goal of 14,700, because the row decoder takes about
-1,100 cycles a row instead of 860. The runs took 63 seconds in all, over the
-40 seconds that the bench check asks for, nearly all of it in the row
-decoders.
+passed. The workload run printed ``stage_cycles`` 28,622, which is 14,311 for
+four decoders and meets the specification's goal of 14,700. With the previous
+row decoder schedule, which took about 1,100 cycles a row, the same run gave
+36,877, or 18,439 for four decoders. The runs took 113 seconds in all, over
+the 40 seconds that the bench check asks for, nearly all of it in the row
+decoders. The same runs also passed in the four-state simulator, where the
+workload gave the same ``stage_cycles``.
 
 From a random start state the ports may show stale values in the first two
 cycles, until the reset synchronizer output falls. The testbench reads the

@@ -32,11 +32,11 @@ module row_decoder (
   localparam logic [1:0] KIND_LLR = 2'd2;
   localparam logic [1:0] KIND_SYMBOL = 2'd3;
 
-  localparam logic [5:0] WORD_DEPTH1 = 6'd16;
   localparam logic [5:0] WORD_DEPTH2 = 6'd48;
   localparam logic [5:0] WORD_SPARE = 6'd32;
   localparam logic [5:0] WORD_SYMBOL = 6'd32;
   localparam logic [5:0] WORD_RESULT = 6'd36;
+  localparam logic [5:0] WORD_QUARTER = 6'd40;
 
   typedef enum logic [3:0] {
     S_IDLE,
@@ -148,7 +148,7 @@ module row_decoder (
   state_t state;
   state_t state_next;
   logic   entry_enable;
-  logic [7:0] load_enable;
+  logic [23:0] load_enable;
   logic   tree_enable;
   logic   memory_enable;
   logic   load_pipe_valid;
@@ -163,7 +163,11 @@ module row_decoder (
       load_enable[group] <= reset | bist_active_q
                             | (ld_valid_q & rst_n_q & (ld_kind_q == ((group < 4) ? KIND_MASK : KIND_KNOWN))
                                & (ld_index_q[1:0] == 2'(group % 4)));
-    memory_enable <= ~reset & (ld_valid_q | ld_valid_d | load_pipe_valid | ctl_start_d | (state != S_IDLE));
+    for (int beat = 0; beat < 16; beat++)
+      load_enable[8 + beat] <= reset | bist_active_q
+                               | (ld_valid_q & rst_n_q & (ld_kind_q == KIND_LLR) & (ld_index_q == 4'(beat)));
+    memory_enable <= ~reset & ((ld_valid_q & (ld_kind_q == KIND_SYMBOL)) | (ld_valid_d & (ld_kind_d == KIND_SYMBOL))
+                               | load_pipe_valid | ctl_start_d | (state != S_IDLE));
   end
 
   clock_gate u_entry_gate (
@@ -186,12 +190,13 @@ module row_decoder (
   );
 
   // LOAD REGISTERS
-  // Each quarter of the frozen mask and of the known values has its own clock gate, opened by
-  // the first register of its load beat.
-  logic [255:0] mask_q;
-  logic [255:0] known_q;
+  // Each quarter of the frozen mask and of the known values, and each channel beat, has its own
+  // clock gate, opened by the first register of its load beat.
+  logic [255:0]  mask_q;
+  logic [255:0]  known_q;
+  logic [1023:0] channel_q;
 
-  for (genvar group = 0; group < 8; group++) begin : g_load
+  for (genvar group = 0; group < 24; group++) begin : g_load
     logic        clk_group;
     logic [63:0] value;
 
@@ -208,13 +213,16 @@ module row_decoder (
     if (group < 4) begin : g_mask
       assign mask_q[64 * group +: 64] = value;
     end
-    else begin : g_known
+    else if (group < 8) begin : g_known
       assign known_q[64 * (group - 4) +: 64] = value;
+    end
+    else begin : g_channel
+      assign channel_q[64 * (group - 8) +: 64] = value;
     end
   end
 
-  // The memories' clock enables must rise two cycles before the first write, so channel and
-  // symbol beats wait one more register here.
+  // The memories' clock enables must rise two cycles before the first write, so symbol beats
+  // wait one more register here.
   logic [1:0]  load_pipe_kind;
   logic [3:0]  load_pipe_index;
   logic [63:0] load_pipe_data;
@@ -223,7 +231,7 @@ module row_decoder (
     if (reset)
       load_pipe_valid <= 1'b0;
     else
-      load_pipe_valid <= ld_valid_d & (ld_kind_d[1]);
+      load_pipe_valid <= ld_valid_d & (ld_kind_d == KIND_SYMBOL);
     load_pipe_kind <= ld_kind_d;
     load_pipe_index <= ld_index_d;
     load_pipe_data <= ld_data_d;
@@ -354,12 +362,18 @@ module row_decoder (
   // NODE ENTRY
   // The walk enters a node from several states; this block gives the state that computes it.
   logic       enter;
+  logic [2:0] walk_depth;
   logic [2:0] enter_depth;
   logic [7:0] enter_first;
   logic [8:0] enter_size;
   logic       enter_right;
+  logic       enter_skip;
   state_t     enter_state;
 
+  // A depth 1 node is never stored: unless it is all-frozen, the walk goes on to its left child,
+  // which is computed from the channel flops.
+  assign enter_skip = (walk_depth == 3'd1) && !frozen_level[1][{7'd0, enter_first[7]}];
+  assign enter_depth = enter_skip ? 3'd2 : walk_depth;
   assign enter_size = 9'd256 >> enter_depth;
   assign enter_right = (enter_first & enter_size[7:0]) != 8'd0;
 
@@ -413,6 +427,8 @@ module row_decoder (
   logic [3:0] build_following;
   logic [3:0] build_landed_chunk;
   logic [15:0] build_built;
+  logic       build_reuse;
+  logic       quarter_ready;
   logic       spare_ready;
   logic       pass_stall;
   logic       pass_open;
@@ -431,6 +447,7 @@ module row_decoder (
 
   build_tag_t build_tag [2];
   logic [7:0] build_term_value [8];
+  logic [7:0] quarter_value [8];
 
   always_comb
     for (int k = 0; k < 8; k++) begin
@@ -439,13 +456,14 @@ module row_decoder (
         build_term_value[k] = ps_read_data[8 * build_tag[1].row[3 * k +: 3] +: 8];
       if (build_tag[1].second)
         build_term_value[k] = build_term_value[k] ^ encode8(pm_read_data[8 * build_tag[1].second_row[3 * k +: 3] +: 8]);
+      quarter_value[k] = pm_read_data[8 * build_tag[1].second_row[3 * k +: 3] +: 8];
     end
 
-  assign build_last = 4'((size >> 3) - 9'd1);
-  assign build_base = 5'((first - size[7:0]) >> 3);
   // Chunks are built in the order in which the pass takes them: falling, but alternating
-  // between the two halves for a depth 2 node.
+  // between the two halves for a depth 2 node, and in groups of four for a depth 1 node.
   function automatic logic [3:0] build_chunk_of(input logic [3:0] order, input logic [3:0] last);
+    if (last == 4'd15)
+      return {~order[0], ~order[1], 2'(2'd3 - order[3:2])};
     if (last == 4'd7)
       return order[0] ? 4'(4'd3 - {1'b0, order[3:1]}) : 4'(4'd7 - {1'b0, order[3:1]});
     return last - order;
@@ -462,13 +480,13 @@ module row_decoder (
   assign build_final = !build_second || (build_third_term == build_last);
 
   // PASS SCHEDULE
-  typedef enum logic [1:0] {OP_NONE, OP_READ_A, OP_READ_B, OP_WRITE} op_t;
+  typedef enum logic [2:0] {OP_NONE, OP_READ_A, OP_READ_B, OP_WRITE, OP_COMPUTE} op_t;
+  typedef enum logic [1:0] {GROUP_PLAIN, GROUP_SPARE, GROUP_BUILD} group_t;
 
   typedef struct packed {
     logic       valid;
     op_t        op;
     logic [4:0] word;
-    logic [2:0] phase;
     logic       spare;
     logic       open;
   } pass_tag_t;
@@ -476,133 +494,45 @@ module row_decoder (
   op_t        pass_op;
   logic [5:0] pass_address;
   logic [4:0] pass_word;
-  logic [2:0] pass_phase;
   logic       pass_spare;
   logic [5:0] pass_spare_address;
   logic [6:0] pass_last;
   pass_tag_t  pass_tag [2];
   logic       pass_compute;
-  logic       compact;
-  logic       compact_parent;
+  logic       group_pass;
+  group_t     group_kind;
 
-  assign compact = (depth == 3'd1) && !node_right && !node_all_frozen;
-  assign compact_parent = (depth == 3'd2) && !first[7];
+  // Depths 1 and 2 are computed from the channel flops, one word of a depth 2 node a cycle, in
+  // groups of four words that share their partial-sum chunks. A word waits until the build has
+  // delivered its chunks.
+  assign group_pass = depth <= 3'd2;
+
+  always_comb begin
+    if (depth == 3'd2 && first[6])
+      group_kind = GROUP_SPARE;
+    else if (first[7])
+      group_kind = GROUP_BUILD;
+    else
+      group_kind = GROUP_PLAIN;
+  end
 
   always_comb begin
     pass_op = OP_NONE;
     pass_address = '0;
     pass_word = '0;
-    pass_phase = '0;
     pass_spare = 1'b0;
     pass_spare_address = '0;
     pass_last = '0;
     case (depth)
-      3'd1: if (compact) begin
-        // The left depth 1 node is the same for every path, so each word holds 32 positions, four
-        // in each slot field, and takes four channel beats.
-        logic [1:0] word;
-        pass_last = 7'd20;
-        if (step < 7'd4) begin
-          word = 2'd0;
-          pass_phase = {2'b00, step[1]};
-          pass_op = step[0] ? OP_READ_B : OP_READ_A;
-        end
-        else if (step == 7'd19) begin
-          word = 2'd3;
-          pass_op = OP_NONE;
-        end
-        else if (step == 7'd20) begin
-          word = 2'd3;
-          pass_op = OP_WRITE;
-        end
-        else begin
-          logic [2:0] part;
-          word = 2'(2'd1 + 2'((step - 7'd4) / 7'd5));
-          part = 3'((step - 7'd4) % 7'd5);
-          case (part)
-            3'd0: pass_op = OP_READ_A;
-            3'd1: begin
-              pass_op = OP_WRITE;
-              word = word - 2'd1;
-            end
-            3'd2: pass_op = OP_READ_B;
-            3'd3: pass_op = OP_READ_A;
-            default: pass_op = OP_READ_B;
-          endcase
-          pass_phase = {2'b00, part >= 3'd3};
-        end
-        pass_word = {3'b000, word};
-        case (pass_op)
-          OP_READ_A: pass_address = {3'b000, word, pass_phase[0]};
-          OP_READ_B: pass_address = {3'b001, word, pass_phase[0]};
-          default: pass_address = WORD_DEPTH1 + {4'b0000, word};
-        endcase
-      end
-      else begin
-        // Channel beats g and g + 8 give positions 16 g to 16 g + 15 of depth 1 in four words
-        logic [2:0] group;
-        group = 3'(3'd7 - 3'(step / 7));
-        pass_phase = 3'(step % 7);
-        pass_word = {group, 2'b00};
-        pass_last = 7'd55;
-        case (pass_phase)
-          3'd0: begin
-            pass_op = OP_READ_A;
-            pass_address = {3'b000, group};
-            pass_spare = node_right;
-            pass_spare_address = WORD_SPARE + {1'b0, group, 1'b1};
-          end
-          3'd1: begin
-            pass_op = OP_READ_B;
-            pass_address = {3'b001, group};
-            pass_spare = node_right;
-            pass_spare_address = WORD_SPARE + {1'b0, group, 1'b0};
-          end
-          3'd2:
-            pass_op = OP_NONE;
-          default: begin
-            pass_op = OP_WRITE;
-            pass_address = WORD_DEPTH1 + {1'b0, group, 2'(3'd6 - pass_phase)};
-          end
-        endcase
-      end
-      3'd2: begin
-        // Words j + 8 and j follow each other, so the left depth 3 child is formed on the way
-        logic [3:0] word;
+      3'd1, 3'd2: begin
+        // Words j + 8 and j follow each other, so the left depth 3 child is formed on the way.
+        // An all-frozen depth 1 node takes the positions of each word in two steps, the low
+        // half first (word bit 4).
         logic [3:0] order;
-        pass_last = 7'd48;
-        if (step < 7'd2) begin
-          order = 4'd0;
-          pass_op = (step == 7'd0) ? OP_READ_A : OP_READ_B;
-        end
-        else if (step == 7'd47) begin
-          order = 4'd15;
-          pass_op = OP_NONE;
-        end
-        else if (step == 7'd48) begin
-          order = 4'd15;
-          pass_op = OP_WRITE;
-        end
-        else begin
-          order = 4'(4'd1 + 4'((step - 7'd2) / 7'd3));
-          case ((step - 7'd2) % 7'd3)
-            7'd0: pass_op = OP_READ_A;
-            7'd1: begin
-              pass_op = OP_WRITE;
-              order = order - 4'd1;
-            end
-            default: pass_op = OP_READ_B;
-          endcase
-        end
-        word = order[0] ? {1'b0, 3'(3'd7 - order[3:1])} : {1'b1, 3'(3'd7 - order[3:1])};
-        pass_word = {1'b0, word};
-        case (pass_op)
-          OP_READ_A: pass_address = compact_parent ? (WORD_DEPTH1 + {5'd0, word[3]}) : (WORD_DEPTH1 + {2'b00, word});
-          OP_READ_B: pass_address = compact_parent ? (WORD_DEPTH1 + {4'd1, word[3]}) : (WORD_DEPTH1 + 6'd16 + {2'b00, word});
-          default: pass_address = WORD_DEPTH2 + {2'b00, word};
-        endcase
-        pass_spare = node_right && (pass_op == OP_READ_A) && word[0];
-        pass_spare_address = WORD_SPARE + {3'b000, word[3:1]};
+        order = step[3:0];
+        pass_last = (depth == 3'd1) ? 7'd31 : 7'd15;
+        pass_word = order[0] ? {step[4], 1'b0, 3'(3'd7 - order[3:1])} : {step[4], 1'b1, 3'(3'd7 - order[3:1])};
+        pass_op = OP_COMPUTE;
       end
       default: begin
         logic [2:0] word;
@@ -617,13 +547,38 @@ module row_decoder (
     endcase
   end
 
-  // A pass that needs a chunk that is not yet in the partial-sum memory waits for it, and has
-  // the memory's read port before the build does. The sibling's last chunk is the open segment
-  // itself, so it needs neither the build nor a read.
+  // A depth 3 pass that needs a chunk that is not yet in the partial-sum memory waits for it,
+  // and has the memory's read port before the build does. The sibling's last chunk is the open
+  // segment itself, so it needs neither the build nor a read.
+  //
+  // A word under the right depth 1 node waits for the two chunks of the depth 1 build that
+  // hold its partial sums. A right depth 2 node takes its chunks into four holds as they land:
+  // chunk c goes to hold {c[2], ~c[0]}, which serves words 2 c and 2 c + 1, so consecutive
+  // groups alternate. The build does not start a chunk while its hold is claimed by the chunk
+  // of two groups before.
+  logic       group_waits;
+  logic [1:0] word_hold;
+  logic [1:0] chunk_hold;
+  logic [3:0] hold_full;
+  logic [3:0] hold_claimed;
+
+  assign word_hold = {pass_word[3], ~pass_word[1]};
+  assign chunk_hold = {build_chunk[2], ~build_chunk[0]};
+
   assign spare_ready = build_built[4'(pass_spare_address - WORD_SPARE)];
   assign pass_open = 4'(pass_spare_address - WORD_SPARE) == build_last;
-  assign pass_stall = (state == S_PASS) && (step <= pass_last) && pass_spare && !pass_open && !spare_ready;
-  assign build_go = build_issuing && !((state == S_PASS) && (step <= pass_last) && pass_spare && !pass_open && spare_ready);
+
+  always_comb begin
+    group_waits = 1'b0;
+    if (group_pass && group_kind == GROUP_BUILD)
+      group_waits = !(build_built[{1'b0, pass_word[3:1]}] && build_built[{1'b1, pass_word[3:1]}]);
+    if (group_pass && group_kind == GROUP_SPARE)
+      group_waits = !hold_full[word_hold];
+  end
+  assign pass_stall = (state == S_PASS) && (step <= pass_last)
+                      && ((pass_spare && !pass_open && !spare_ready) || group_waits);
+  assign build_go = build_issuing && !((state == S_PASS) && (step <= pass_last) && pass_spare && !pass_open && spare_ready)
+                    && !(build_last == 4'd7 && !build_reuse && build_term == build_chunk && hold_claimed[chunk_hold]);
 
   // MEMORY OPERANDS
   logic [23:0]       pair_hold [8];
@@ -631,41 +586,113 @@ module row_decoder (
   logic              bypass_used;
   // hold_a keeps the first operand word of a pair; the second is used straight from the memory.
   logic [23:0]       hold_a [8];
-  logic [63:0]       hold_channel;
-  logic [7:0]        beta_high [8];
-  logic [7:0]        beta_low [8];
+  logic [7:0]        beta_hold [4][8];
   logic signed [5:0] memory_a [8][4];
   logic signed [5:0] memory_b [8][4];
-  logic [1:0]        channel_part;
   logic [2:0]        parent_pointer [8];
 
-  assign channel_part = 2'(3'd4 - pass_tag[1].phase);
+  // DEPTH 1 VALUES
+  // For positions q = 4 w + t and 4 w + 64 + t of word w, one shared unit forms f of the channel
+  // pair q and q + 128, which is the left depth 1 node, and both g values, and takes the depth 1
+  // partial sums of those positions for every slot. Each path then takes its right depth 1 value
+  // by the partial sums of its parent slot.
+  logic              depth1_enable;
+  logic              clk_depth1;
+  logic signed [5:0] depth1_left [2][4];
+  logic signed [5:0] depth1_sum [2][4];
+  logic signed [5:0] depth1_difference [2][4];
+  logic [1:0][3:0]   depth1_beta [8];
+  logic signed [5:0] unit_left [2][4];
+  logic signed [5:0] unit_sum [2][4];
+  logic signed [5:0] unit_difference [2][4];
+  logic [1:0][3:0]   unit_beta [8];
+  logic [63:0]       beta1 [16];
+  logic signed [5:0] depth1_value [8][2][4];
 
-  // Slot field of a memory word that each path reads: its parent pointer, or, from the compact
-  // depth 1 node, the field that holds the word's positions.
-  logic [1:0] channel_select [8];
-  logic [2:0] read_field [8];
+  for (genvar r = 0; r < 2; r++) begin : g_depth1_half
+    for (genvar t = 0; t < 4; t++) begin : g_depth1_position
+      logic [7:0]        position;
+      logic [3:0]        channel_low;
+      logic [3:0]        channel_high;
+      logic signed [5:0] low;
+      logic signed [5:0] high;
+
+      assign position = {1'b0, 1'(r), pass_tag[0].word[3:0], 2'(t)};
+      assign channel_low = channel_q[4 * position +: 4];
+      assign channel_high = channel_q[4 * (position + 8'd128) +: 4];
+      assign low = {{2{channel_low[3]}}, channel_low};
+      assign high = {{2{channel_high[3]}}, channel_high};
+
+      row_decoder_pe u_left (
+        .a    (low),
+        .b    (high),
+        .is_g (1'b0),
+        .beta (1'b0),
+        .y    (unit_left[r][t])
+      );
+
+      row_decoder_pe u_sum (
+        .a    (low),
+        .b    (high),
+        .is_g (1'b1),
+        .beta (1'b0),
+        .y    (unit_sum[r][t])
+      );
+
+      row_decoder_pe u_difference (
+        .a    (low),
+        .b    (high),
+        .is_g (1'b1),
+        .beta (1'b1),
+        .y    (unit_difference[r][t])
+      );
+    end
+  end
+
+  clock_gate u_depth1_gate (
+    .clk         (clk_core),
+    .enable      (depth1_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_depth1)
+  );
 
   always_comb
-    for (int k = 0; k < 8; k++) begin
-      channel_select[k] = compact ? 2'(k) : channel_part;
-      read_field[k] = compact_parent ? pass_tag[1].word[2:0] : parent_pointer[k];
-    end
+    for (int s = 0; s < 8; s++)
+      for (int r = 0; r < 2; r++) begin
+        logic [63:0] chunk;
+        chunk = beta1[{1'(r), pass_tag[0].word[3:1]}];
+        unit_beta[s][r] = chunk[8 * s + 4 * pass_tag[0].word[0] +: 4];
+      end
+
+  always_ff @(posedge clk_depth1) begin
+    depth1_left <= unit_left;
+    depth1_sum <= unit_sum;
+    depth1_difference <= unit_difference;
+    depth1_beta <= unit_beta;
+  end
+
+  always_comb
+    for (int k = 0; k < 8; k++)
+      for (int r = 0; r < 2; r++)
+        for (int t = 0; t < 4; t++) begin
+          logic [1:0][3:0] beta;
+          beta = depth1_beta[parent_pointer[k]];
+          if (!first[7])
+            depth1_value[k][r][t] = depth1_left[r][t];
+          else
+            depth1_value[k][r][t] = beta[r][t] ? depth1_difference[r][t] : depth1_sum[r][t];
+        end
 
   always_comb
     for (int k = 0; k < 8; k++)
       for (int i = 0; i < 4; i++) begin
-        logic [3:0] channel_a;
-        logic [3:0] channel_b;
-        channel_a = hold_channel[16 * channel_select[k] + 4 * i +: 4];
-        channel_b = tm_read_data[16 * channel_select[k] + 4 * i +: 4];
-        if (depth == 3'd1) begin
-          memory_a[k][i] = {{2{channel_a[3]}}, channel_a};
-          memory_b[k][i] = {{2{channel_b[3]}}, channel_b};
+        if (group_pass) begin
+          memory_a[k][i] = depth1_value[k][0][i];
+          memory_b[k][i] = depth1_value[k][1][i];
         end
         else begin
           memory_a[k][i] = hold_a[k][6 * i +: 6];
-          memory_b[k][i] = tm_read_data[24 * read_field[k] + 6 * i +: 6];
+          memory_b[k][i] = tm_read_data[24 * parent_pointer[k] + 6 * i +: 6];
         end
       end
 
@@ -715,7 +742,7 @@ module row_decoder (
   // A right child of depth 6 starts at bit 4 of its segment and one of depth 7 at bit 2 or 6, so
   // their left siblings are bits 0 to 3 and the pair two bits below.
   assign sibling_pair = first[2:1] - 2'd1;
-  assign pass_beta_offset = ((depth == 3'd1) ? pass_tag[1].phase[0] : pass_tag[1].word[0]) ? 3'd4 : 3'd0;
+  assign pass_beta_offset = pass_tag[1].word[0] ? 3'd4 : 3'd0;
 
   always_comb
     for (int k = 0; k < 8; k++) begin
@@ -730,12 +757,10 @@ module row_decoder (
         flop_beta[k] = {4'd0, encode8({4'd0, segment[k][3:0]})[3:0]};
       else
         flop_beta[k] = {6'd0, pair[1], pair[0] ^ pair[1]};
-      if (depth == 3'd1)
-        pass_beta[k] = (pass_tag[1].phase > 3'd2) ? beta_low[k] : beta_high[k];
-      else if (depth == 3'd2)
-        pass_beta[k] = pass_tag[1].word[3] ? beta_high[k] : beta_low[k];
+      if (depth == 3'd2)
+        pass_beta[k] = beta_hold[{pass_tag[1].word[3], ~pass_tag[1].word[1]}][k];
       else
-        pass_beta[k] = beta_high[k];
+        pass_beta[k] = beta_hold[0][k];
     end
 
   // PROCESSING ELEMENTS
@@ -760,6 +785,21 @@ module row_decoder (
       end
   logic signed [5:0] leaf_g0 [8];
   logic signed [5:0] leaf_g1 [8];
+
+  // RIGHT DEPTH 7 LEAF IN THE LOOP
+  // While the second leaf of a left depth 7 node is decided, the depth 7 processing elements
+  // form the first leaf of its right sibling for both values of that leaf, so the right
+  // sibling needs no cycle of its own. The two values wait in the right leaf registers and the
+  // decision copies them like a right leaf. This is done only when the second leaf and the
+  // right sibling's first leaf are both data bits, so that the leaf register gains no source.
+  logic              right_ahead;
+  logic              ahead_cycle;
+  logic              ahead_bit [8];   // first leaf's decided bit of each slot
+  logic signed [5:0] ahead_y [8][2];
+  logic signed [5:0] ahead_one [8];
+
+  assign right_ahead = (depth == 3'd7) && !first[1] && !mask_q[{first[7:2], 2'b01}] && !mask_q[{first[7:2], 2'b10}];
+  assign ahead_cycle = (state == S_LEAF_EXTEND) && leaf_right && right_ahead;
 
   assign memory_mode = state == S_PASS;
 
@@ -796,11 +836,37 @@ module row_decoder (
       row_decoder_pe u_pe (
         .a    (last_a[k][i]),
         .b    (last_b[k][i]),
-        .is_g (node_right),
-        .beta (flop_beta[k][i]),
+        .is_g (node_right || ahead_cycle),
+        .beta (ahead_cycle ? ((i == 0) ? ahead_bit[k] : 1'b0) : flop_beta[k][i]),
         .y    (last_y[k][i])
       );
     end
+
+    // Right sibling's first leaf for a decided bit of one; the depth 7 processing elements and
+    // the left leaf's f form it for a zero.
+    row_decoder_pe u_ahead_g0 (
+      .a    (last_a[k][0]),
+      .b    (last_b[k][0]),
+      .is_g (1'b1),
+      .beta (~ahead_bit[k]),
+      .y    (ahead_y[k][0])
+    );
+
+    row_decoder_pe u_ahead_g1 (
+      .a    (last_a[k][1]),
+      .b    (last_b[k][1]),
+      .is_g (1'b1),
+      .beta (1'b1),
+      .y    (ahead_y[k][1])
+    );
+
+    row_decoder_pe u_ahead_f (
+      .a    (ahead_y[k][0]),
+      .b    (ahead_y[k][1]),
+      .is_g (1'b0),
+      .beta (1'b0),
+      .y    (ahead_one[k])
+    );
 
     row_decoder_pe u_leaf_f (
       .a    (last_y[k][0]),
@@ -835,30 +901,29 @@ module row_decoder (
   logic [7:0] flop_known_beta;
   logic [7:0] known_beta;
 
-  always_comb begin
-    if (depth == 3'd1)
-      pass_position = {1'b0, pass_tag[0].word[4:2], 2'(3'd4 - pass_tag[0].phase), 2'b00};
-    else
-      pass_position = {1'b0, pass_tag[0].word[4:0], 2'b00};
-  end
-
-  always_ff @(posedge clk_tree) begin
+  function automatic logic [3:0] known_code(input logic [255:0] known, input logic [7:0] node_first,
+                                            input logic [8:0] node_size, input logic [7:0] position);
     logic [7:0] sum;
     logic [4:0] base;
     logic [4:0] count;
     logic [4:0] chunk;
     sum = '0;
-    base = 5'(first >> 3);
-    count = 5'((size >> 3) - 9'd1);
-    chunk = 5'(pass_position >> 3);
+    base = 5'(node_first >> 3);
+    count = 5'((node_size >> 3) - 9'd1);
+    chunk = 5'(position >> 3);
     for (int g = 0; g < 32; g++) begin
       logic [4:0] offset;
       offset = 5'(g) - base;
       if ((5'(g) >= base) && (offset <= count) && ((offset & chunk) == chunk))
-        sum = sum ^ known_q[8 * g +: 8];
+        sum = sum ^ known[8 * g +: 8];
     end
-    pass_known_beta <= encode8(sum) >> pass_position[2:0];
-  end
+    return 4'(encode8(sum) >> position[2:0]);
+  endfunction
+
+  assign pass_position = {1'b0, pass_tag[0].word[4:0], 2'b00};
+
+  always_ff @(posedge clk_tree)
+    pass_known_beta <= {4'd0, known_code(known_q, first, size, pass_position)};
 
   always_comb begin
     logic [7:0] low;
@@ -952,6 +1017,10 @@ module row_decoder (
       leaf_masks <= mask_q[{first[7:1], 1'b0} +: 2];
       leaf_knowns <= known_q[{first[7:1], 1'b0} +: 2];
     end
+    else if (enter) begin
+      leaf_masks <= mask_q[{enter_first[7:1], 1'b0} +: 2];
+      leaf_knowns <= known_q[{enter_first[7:1], 1'b0} +: 2];
+    end
 
   assign leaf_frozen = leaf_masks[leaf_right];
   assign leaf_known = leaf_knowns[leaf_right];
@@ -997,20 +1066,19 @@ module row_decoder (
 
   assign pass_issue_done = (step > pass_last) || pass_stall;
 
-  // A pass ends when its last result is in place: the last depth 1 write is issued with the last
-  // step, the left depth 3 child of a depth 2 pass is formed one cycle after, and a depth 3 result
-  // arrives two cycles after.
+  // A pass ends when its last result is in place: a depth 3 result arrives two cycles after the
+  // last step, and the last word of a depth 2 node three cycles after, with the left depth 3 child
+  // formed as it is written. An all-frozen node needs only its values.
   always_comb
-    case (depth)
-      3'd1: pass_done = step == pass_last;
-      3'd2: pass_done = step == pass_last + 7'd1;
-      default: pass_done = step == pass_last + 7'd2;
-    endcase
+    if (group_pass)
+      pass_done = step == pass_last + (node_all_frozen ? 7'd2 : 7'd3);
+    else
+      pass_done = step == pass_last + 7'd2;
 
   always_comb begin
     state_next = state;
     enter = 1'b0;
-    enter_depth = depth + 3'd1;
+    walk_depth = depth + 3'd1;
     enter_first = first;
     case (state)
       S_IDLE:
@@ -1021,7 +1089,7 @@ module row_decoder (
           state_next = S_FROZEN_WRITE;
         else begin
           enter = 1'b1;
-          enter_depth = 3'd1;
+          walk_depth = 3'd1;
           enter_first = 8'd0;
         end
       S_PASS, S_FLOP:
@@ -1033,7 +1101,7 @@ module row_decoder (
           else begin
             enter = 1'b1;
             if (bypass_used)
-              enter_depth = 3'd4;
+              walk_depth = 3'd4;
           end
         end
       S_ALL_FROZEN:
@@ -1045,7 +1113,7 @@ module row_decoder (
           state_next = S_BEST;
         else begin
           enter = 1'b1;
-          enter_depth = exit_depth;
+          walk_depth = exit_depth;
           enter_first = exit_end[7:0];
         end
       S_FROZEN_WRITE:
@@ -1054,7 +1122,7 @@ module row_decoder (
             state_next = S_BEST;
           else begin
             enter = 1'b1;
-            enter_depth = exit_depth;
+            walk_depth = exit_depth;
             enter_first = exit_end[7:0];
           end
         end
@@ -1067,7 +1135,7 @@ module row_decoder (
           state_next = S_BEST;
         else begin
           enter = 1'b1;
-          enter_depth = exit_depth;
+          walk_depth = exit_depth;
           enter_first = exit_end[7:0];
         end
       S_BEST:
@@ -1085,7 +1153,9 @@ module row_decoder (
       default:
         state_next = S_IDLE;
     endcase
-    if (enter)
+    if (enter && right_ahead && (state == S_LEAF_EXTEND || state == S_LEAF_SELECT))
+      state_next = S_LEAF_EXTEND;
+    else if (enter)
       state_next = enter_state;
   end
 
@@ -1119,7 +1189,7 @@ module row_decoder (
       leaf_right <= 1'b1;
     else if (state == S_LEAF_SELECT && !leaf_right)
       leaf_right <= 1'b1;
-    else if (state_next == S_LEAF_EXTEND && state != S_LEAF_EXTEND && state != S_LEAF_SELECT)
+    else if (state_next == S_LEAF_EXTEND && (enter || (state != S_LEAF_EXTEND && state != S_LEAF_SELECT)))
       leaf_right <= 1'b0;
   end
 
@@ -1151,6 +1221,10 @@ module row_decoder (
         parent_pointer[k] <= 3'(k);
       else if (state != S_PASS && state != S_FLOP && (enter || (state == S_LEAF_EXTEND && leaf_right)))
         parent_pointer[k] <= exit_row[k];
+    // Below a depth 1 node each path reads its own slot
+    if (enter && walk_depth == 3'd1)
+      for (int k = 0; k < 8; k++)
+        parent_pointer[k] <= 3'(k);
     for (int k = 0; k < 8; k++)
       if (state == S_LEAF_SELECT && leaf_right) begin
         logic [2:0] copy;
@@ -1158,6 +1232,14 @@ module row_decoder (
         for (int s = 0; s < 8; s++)
           if (select_slot[k][s])
             copy = exit_row[s];
+        last_pointer[k] <= copy;
+      end
+      else if (state == S_LEAF_SELECT) begin
+        logic [2:0] copy;
+        copy = '0;
+        for (int s = 0; s < 8; s++)
+          if (select_slot[k][s])
+            copy = last_pointer[s];
         last_pointer[k] <= copy;
       end
       else if ((state == S_PASS || state == S_FLOP) && enter)
@@ -1177,10 +1259,25 @@ module row_decoder (
       build_tag[1].valid <= 1'b0;
     end
     else begin
-      if (enter && enter_depth <= 3'd3 && enter_right) begin
+      if (enter && ((enter_depth <= 3'd3 && enter_right) || (walk_depth == 3'd1 && enter_first[7]))) begin
+        logic [8:0] sibling_size;
+        logic [4:0] sibling_base;
+        // The right depth 1 node needs the code bits of all 128 left positions. When those of the
+        // first quarter are kept from the right depth 2 node before, only the second quarter is
+        // built, and the last issue of each chunk also reads its kept first-quarter chunk. The
+        // last issue of a depth 2 chunk never has a second term, so the path memory is free then.
+        sibling_size = (walk_depth == 3'd1) ? 9'd128 : enter_size;
+        sibling_base = 5'((enter_first - sibling_size[7:0]) >> 3);
+        if (walk_depth == 3'd1 && quarter_ready) begin
+          sibling_size = 9'd64;
+          sibling_base = 5'd8;
+        end
         build_issuing <= 1'b1;
         build_order <= '0;
-        build_term <= 4'(((enter_size >> 3) - 9'd1));
+        build_term <= 4'((sibling_size >> 3) - 9'd1);
+        build_last <= 4'((sibling_size >> 3) - 9'd1);
+        build_base <= sibling_base;
+        build_reuse <= walk_depth == 3'd1 && quarter_ready;
       end
       else if (build_go) begin
         if (build_final) begin
@@ -1200,16 +1297,67 @@ module row_decoder (
       build_tag[0].chunk <= build_chunk;
       for (int k = 0; k < 8; k++) begin
         build_tag[0].row[3 * k +: 3] <= segment_pointer[build_base + {1'b0, build_term}][k];
-        build_tag[0].second_row[3 * k +: 3] <= segment_pointer[build_base + {1'b0, build_next_term}][k];
+        if (build_reuse && build_final)
+          build_tag[0].second_row[3 * k +: 3] <= depth_pointer[2][k];
+        else
+          build_tag[0].second_row[3 * k +: 3] <= segment_pointer[build_base + {1'b0, build_next_term}][k];
       end
       build_tag[1] <= build_tag[0];
       build_landed <= build_tag[1].valid && build_tag[1].last_term;
       build_landed_chunk <= build_tag[1].chunk;
       if (enter)
         build_built <= '0;
-      else if (build_landed)
+      else if (build_landed) begin
         build_built[build_landed_chunk] <= 1'b1;
+        if (build_reuse)
+          build_built[build_landed_chunk + 4'd8] <= 1'b1;
+      end
     end
+  end
+
+  // The code bits of the first quarter, built for the right depth 2 node below the left depth 1
+  // node, are kept in the path memory with the depth 2 pointers as their rows.
+  always_ff @(posedge clk_core)
+    if (state == S_WAKE)
+      quarter_ready <= 1'b0;
+    else if (enter && enter_depth == 3'd2 && enter_first == 8'd64)
+      quarter_ready <= 1'b1;
+
+  // DEPTH 1 PARTIAL SUMS
+  // The chunks of a depth 1 build go to flops, where every word of the right depth 1 node's
+  // children finds them. Each chunk is written whole, so it has its own clock gate.
+  logic [7:0]  build_result [8];
+  logic [15:0] beta1_enable;
+
+  always_comb
+    for (int k = 0; k < 8; k++) begin
+      logic [7:0] term;
+      term = open_code[k] ^ build_term_value[k];
+      build_result[k] = build_tag[1].first_term ? term : (build_accumulator[k] ^ term);
+    end
+
+  always_ff @(posedge clk_core)
+    for (int c = 0; c < 16; c++)
+      beta1_enable[c] <= reset | bist_active_q
+                         | (build_tag[0].valid && build_tag[0].last_term && build_last == 4'd15 && build_tag[0].chunk == 4'(c))
+                         | (build_tag[0].valid && build_tag[0].last_term && build_reuse && build_tag[0].chunk == 4'(c % 8));
+
+  for (genvar c = 0; c < 16; c++) begin : g_beta1
+    logic clk_chunk;
+
+    clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (beta1_enable[c]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_chunk)
+    );
+
+    always_ff @(posedge clk_chunk)
+      for (int k = 0; k < 8; k++)
+        if (c < 8 && build_reuse)
+          beta1[c][8 * k +: 8] <= build_result[k] ^ quarter_value[k];
+        else
+          beta1[c][8 * k +: 8] <= build_result[k];
   end
 
   // PASS TAGS
@@ -1222,7 +1370,6 @@ module row_decoder (
       pass_tag[0].valid <= (state == S_PASS) && !pass_issue_done && !enter;
       pass_tag[0].op <= pass_op;
       pass_tag[0].word <= pass_word;
-      pass_tag[0].phase <= pass_phase;
       pass_tag[0].spare <= pass_spare;
       pass_tag[0].open <= pass_open;
       pass_tag[1] <= pass_tag[0];
@@ -1249,13 +1396,8 @@ module row_decoder (
       pm_read_enable <= 1'b0;
       pm_write_enable <= 1'b0;
 
-      // Channel and symbol beats
-      if (load_pipe_valid && load_pipe_kind == KIND_LLR) begin
-        tm_ce <= 1'b1;
-        tm_we <= 1'b1;
-        tm_address <= {2'b00, load_pipe_index};
-      end
-      if (load_pipe_valid && load_pipe_kind == KIND_SYMBOL) begin
+      // Symbol beats
+      if (load_pipe_valid) begin
         pm_write_enable <= 1'b1;
         pm_write_address <= WORD_SYMBOL + {4'd0, load_pipe_index[1:0]};
         pm_write_data <= load_pipe_data;
@@ -1267,17 +1409,18 @@ module row_decoder (
           tm_ce <= 1'b1;
           tm_address <= pass_address;
         end
-        if (pass_op == OP_WRITE && !node_all_frozen) begin
-          tm_ce <= 1'b1;
-          tm_we <= 1'b1;
-          tm_address <= pass_address;
-        end
         if (pass_spare && !pass_open) begin
           ps_read_enable <= 1'b1;
           ps_read_address <= pass_spare_address;
         end
       end
 
+      // A depth 2 word is written in the cycle after it is computed
+      if (pass_compute && depth == 3'd2 && !node_all_frozen) begin
+        tm_ce <= 1'b1;
+        tm_we <= 1'b1;
+        tm_address <= WORD_DEPTH2 + {2'b00, pass_tag[1].word[3:0]};
+      end
 
       segment_write_pending <= exit_write;
       segment_write_chunk <= exit_chunk;
@@ -1311,18 +1454,25 @@ module row_decoder (
         pm_read_enable <= 1'b1;
         pm_read_address <= {1'b0, build_base + {1'b0, build_next_term}};
       end
+      if (build_go && build_reuse && build_final) begin
+        pm_read_enable <= 1'b1;
+        pm_read_address <= WORD_QUARTER + {2'b00, build_chunk};
+      end
+      if (build_tag[1].valid && build_tag[1].last_term && build_last == 4'd7 && build_base == 5'd0) begin
+        pm_write_enable <= 1'b1;
+        pm_write_address <= WORD_QUARTER + {2'b00, build_tag[1].chunk};
+        for (int k = 0; k < 8; k++)
+          pm_write_data[8 * k +: 8] <= build_result[k];
+      end
       if (build_go && build_read) begin
         ps_read_enable <= 1'b1;
         ps_read_address <= {1'b0, build_base + {1'b0, build_term}};
       end
-      if (build_tag[1].valid && build_tag[1].last_term) begin
+      if (build_tag[1].valid && build_tag[1].last_term && build_last == 4'd3) begin
         ps_write_enable <= 1'b1;
         ps_write_address <= WORD_SPARE + {2'b00, build_tag[1].chunk};
-        for (int k = 0; k < 8; k++) begin
-          logic [7:0] term;
-          term = open_code[k] ^ build_term_value[k];
-          ps_write_data[8 * k +: 8] <= build_tag[1].first_term ? term : (build_accumulator[k] ^ term);
-        end
+        for (int k = 0; k < 8; k++)
+          ps_write_data[8 * k +: 8] <= build_result[k];
       end
 
       // Depth 4 right child: the older chunk of its sibling
@@ -1378,9 +1528,9 @@ module row_decoder (
   always_ff @(posedge clk_core) begin
     hold_enable <= reset | bist_active_q
                    | (!enter && state_next == S_PASS && pass_tag[0].valid && pass_tag[0].op == OP_READ_A);
-    pair_enable <= reset | bist_active_q
-                   | (!enter && state_next == S_PASS && depth == 3'd2 && pass_tag[0].valid
-                      && pass_tag[0].op == OP_READ_B && !pass_tag[0].word[3]);
+    pair_enable <= reset | bist_active_q | (pass_compute && depth == 3'd2 && pass_tag[1].word[3]);
+    depth1_enable <= reset | bist_active_q
+                     | (state == S_PASS && !pass_issue_done && !enter && group_pass && pass_op == OP_COMPUTE);
   end
 
   clock_gate u_hold_gate (
@@ -1397,29 +1547,25 @@ module row_decoder (
     .gated_clk   (clk_pair)
   );
 
-  always_ff @(posedge clk_hold) begin
-    hold_channel <= tm_read_data[63:0];
+  always_ff @(posedge clk_hold)
     for (int k = 0; k < 8; k++)
-      hold_a[k] <= tm_read_data[24 * read_field[k] +: 24];
-  end
+      hold_a[k] <= tm_read_data[24 * parent_pointer[k] +: 24];
 
   always_ff @(posedge clk_pair)
     for (int k = 0; k < 8; k++)
       pair_hold[k] <= tm_write_data[24 * k +: 24];
 
-  // Tree memory write data, in two halves of four slots; a compact word fills one half at a time
+  // Tree memory write data, in two halves of four slots
   logic       compute_next;
   logic [1:0] write_enable;
   logic [1:0] clk_write;
 
-  assign compute_next = !enter && state_next == S_PASS && pass_tag[0].valid && depth != 3'd3
-                        && ((depth == 3'd1 && !compact) ? (pass_tag[0].phase >= 3'd1 && pass_tag[0].phase <= 3'd4)
-                                                        : (pass_tag[0].op == OP_READ_B));
+  assign compute_next = !enter && state_next == S_PASS && pass_tag[0].valid && depth == 3'd2 && !node_all_frozen
+                        && pass_tag[0].op == OP_COMPUTE;
 
   always_ff @(posedge clk_core)
     for (int h = 0; h < 2; h++)
-      write_enable[h] <= reset | bist_active_q | (ld_valid_d && ld_kind_d == KIND_LLR)
-                         | (compute_next && (!compact || pass_tag[0].phase[0] == 1'(h)));
+      write_enable[h] <= reset | bist_active_q | compute_next;
 
   for (genvar h = 0; h < 2; h++) begin : g_write_half
     logic [95:0] half;
@@ -1438,32 +1584,53 @@ module row_decoder (
           results[24 * k + 6 * i +: 6] = pe_y[4 * h + k][i];
 
     always_ff @(posedge clk_write[h])
-      if (load_pipe_valid)
-        half <= (h == 0) ? {32'd0, load_pipe_data} : 96'd0;
-      else
-        half <= results;
+      half <= results;
 
     assign tm_write_data[96 * h +: 96] = half;
   end
 
-  always_ff @(posedge clk_core)
-    if (state == S_PASS && pass_tag[1].valid) begin
-      if (pass_tag[1].spare)
-        for (int k = 0; k < 8; k++) begin
-          if ((depth == 3'd1 && pass_tag[1].op == OP_READ_B) || (depth == 3'd2 && !pass_tag[1].word[3]))
-            beta_low[k] <= pass_tag[1].open ? open_code[k] : ps_read_data[8 * k +: 8];
-          else
-            beta_high[k] <= pass_tag[1].open ? open_code[k] : ps_read_data[8 * k +: 8];
-        end
-    end
+  // Partial sums of a depth 3 pass are read from the partial-sum memory into the first hold,
+  // those of a depth 2 node are taken as they land.
+  logic hold_landing;
+  logic hold_release;
+  logic [1:0] landing_hold;
 
-  assign pass_compute = (state == S_PASS) && pass_tag[1].valid &&
-                        ((depth == 3'd1 && !compact) ? (pass_tag[1].phase >= 3'd1 && pass_tag[1].phase <= 3'd4)
-                                                     : (pass_tag[1].op == OP_READ_B));
+  assign hold_landing = build_tag[1].valid && build_tag[1].last_term && build_last == 4'd7 && !build_reuse;
+  assign landing_hold = {build_tag[1].chunk[2], ~build_tag[1].chunk[0]};
+  assign hold_release = state == S_PASS && !pass_issue_done && !enter && group_pass && group_kind == GROUP_SPARE
+                        && !pass_word[0];
+
+  always_ff @(posedge clk_core)
+    if (state == S_PASS && pass_tag[1].valid && pass_tag[1].spare)
+      for (int k = 0; k < 8; k++)
+        beta_hold[0][k] <= pass_tag[1].open ? open_code[k] : ps_read_data[8 * k +: 8];
+    else if (hold_landing)
+      for (int k = 0; k < 8; k++)
+        beta_hold[landing_hold][k] <= build_result[k];
+
+  always_ff @(posedge clk_core)
+    if (reset || enter) begin
+      hold_full <= '0;
+      hold_claimed <= '0;
+    end
+    else
+      for (int h = 0; h < 4; h++) begin
+        if (hold_landing && landing_hold == 2'(h))
+          hold_full[h] <= 1'b1;
+        else if (hold_release && word_hold == 2'(h))
+          hold_full[h] <= 1'b0;
+        if (build_go && build_last == 4'd7 && !build_reuse && build_term == build_chunk && chunk_hold == 2'(h))
+          hold_claimed[h] <= 1'b1;
+        else if (hold_release && word_hold == 2'(h))
+          hold_claimed[h] <= 1'b0;
+      end
+
+  assign pass_compute = (state == S_PASS) && pass_tag[1].valid
+                        && (pass_tag[1].op == OP_READ_B || pass_tag[1].op == OP_COMPUTE);
 
   // LEFT DEPTH 3 CHILD OF A DEPTH 2 PASS
-  // Word j + 8 is kept while word j is computed; the cycle after, the free processing elements
-  // form positions 4 j to 4 j + 3 of the left child.
+  // Word j + 8 is kept from the cycle after it is computed; the cycle after word j is computed,
+  // the free processing elements form positions 4 j to 4 j + 3 of the left child.
   assign bypass_used = (depth == 3'd2) && !left_child_frozen;
 
   always_ff @(posedge clk_core)
@@ -1578,14 +1745,18 @@ module row_decoder (
     frozen_active <= pe_active;
     for (int k = 0; k < 8; k++)
       for (int i = 0; i < 8; i++)
-        frozen_values[k][i] <= (at_depth[7] && i < 2) ? last_y[k][i] : pe_y[k][i];
+        if (memory_mode && depth == 3'd1)
+          frozen_values[k][i] <= depth1_value[k][pass_tag[1].word[4]][i % 4];
+        else
+          frozen_values[k][i] <= (at_depth[7] && i < 2) ? last_y[k][i] : pe_y[k][i];
   end
 
   logic right_enable;
   logic clk_right;
 
   always_ff @(posedge clk_core)
-    right_enable <= reset | bist_active_q | (enter && enter_depth == 3'd7 && !enter_all_frozen);
+    right_enable <= reset | bist_active_q | (enter && enter_depth == 3'd7 && !enter_all_frozen)
+                    | (right_ahead && !leaf_right && ((state == S_LEAF_EXTEND && leaf_frozen) || state == S_LEAF_SELECT));
 
   clock_gate u_right_gate (
     .clk         (clk_tree),
@@ -1596,8 +1767,8 @@ module row_decoder (
 
   always_ff @(posedge clk_right)
     for (int k = 0; k < 8; k++) begin
-      right_zero[k] <= leaf_g0[k];
-      right_one[k] <= leaf_g1[k];
+      right_zero[k] <= ahead_cycle ? leaf_f[k] : leaf_g0[k];
+      right_one[k] <= ahead_cycle ? ahead_one[k] : leaf_g1[k];
     end
 
   always_ff @(posedge clk_tree) begin
@@ -1627,7 +1798,7 @@ module row_decoder (
     if (state == S_LEAF_EXTEND && leaf_frozen && !leaf_right)
       for (int k = 0; k < 8; k++)
         leaf[k] <= leaf_known ? right_one[k] : right_zero[k];
-    if (state == S_LEAF_SELECT && !leaf_right)
+    if (state == S_LEAF_SELECT && (!leaf_right || right_ahead))
       for (int j = 0; j < 8; j++) begin
         logic [5:0] copy;
         copy = '0;
@@ -1663,6 +1834,12 @@ module row_decoder (
     if (state == S_LEAF_EXTEND && leaf_frozen)
       for (int k = 0; k < 8; k++)
         segment[k][leaf_position] <= leaf_known;
+    if (state == S_LEAF_EXTEND && leaf_frozen && !leaf_right)
+      for (int k = 0; k < 8; k++)
+        ahead_bit[k] <= leaf_known;
+    if (state == S_LEAF_SELECT && !leaf_right)
+      for (int j = 0; j < 8; j++)
+        ahead_bit[j] <= chosen_bit[j];
     if (state == S_LEAF_SELECT)
       for (int j = 0; j < 8; j++) begin
         logic [7:0] chosen;
@@ -1675,8 +1852,10 @@ module row_decoder (
       end
 
     // Depth pointers
+    // The kept first-quarter code bits use the depth 2 pointers, so they are set after the right
+    // depth 2 node below the left depth 1 node even when it is all-frozen.
     if ((state == S_PASS && pass_done) || (state == S_FLOP && (depth != 3'd4 || step == 7'd1)))
-      if (!node_all_frozen && depth <= 3'd6)
+      if ((!node_all_frozen || (depth == 3'd2 && first == 8'd64)) && depth <= 3'd6)
         for (int k = 0; k < 8; k++) begin
           depth_pointer[depth][k] <= 3'(k);
           if (bypass_used)
@@ -1692,6 +1871,9 @@ module row_decoder (
               copy = depth_pointer[d][s];
           depth_pointer[d][j] <= copy;
         end
+    if (enter && enter_skip)
+      for (int k = 0; k < 8; k++)
+        depth_pointer[1][k] <= 3'(k);
 
   end
 
