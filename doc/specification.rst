@@ -149,6 +149,43 @@ Units
 ``ROW_DECODERS`` is set in ``juneberry_pkg``. Row ``r`` of a stage goes to decoder
 ``r mod ROW_DECODERS``.
 
+Schedule and throughput
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A stage takes about 14,000 cycles with four row decoders, in inverse
+proportion to their number. The goal is checked on the sustained workload run
+of the top testbench, which prints ``stage_cycles``, the mean interval between
+the status words of consecutive decoded codewords divided by four:
+``stage_cycles x ROW_DECODERS / 4`` must not exceed 14,700 cycles (14,000 and
+5%). With the bus and load overhead of each row this leaves a row time
+``T_row``, from ``ctl_start`` to ``res_request``, of at most 860 cycles at the
+reference configuration.
+
+The row decoder keeps the channel LLRs of its row in flops and forms the depth
+1 values from them as it needs them. Its tree memory holds the depth 2 node of
+each path, flops hold depths 3 to 6, and the depth 7 values and the leaves are
+formed inside the decision loop. The row decoder note gives the schedule as
+port cycles per depth and the measured cycles of each kind in every stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - budget
+     - measured
+   * - ``T_row`` in stage 1, reference configuration
+     - 860 cycles
+     - 856 cycles (row decoder unit testbench)
+   * - ``stage_cycles x ROW_DECODERS / 4``
+     - 14,700 cycles
+     - 14,311 cycles (workload run, ``stage_cycles`` 28,622 with two decoders)
+   * - cells of one row decoder
+     - 20,000 planned
+     - 61,894 (synthesis of the decoder alone, an estimate)
+
+Because one decoder has three times the planned cells, ``ROW_DECODERS`` is 2,
+and the goal is checked with two decoders.
+
 Row decoder ports
 ~~~~~~~~~~~~~~~~~
 
@@ -382,7 +419,9 @@ Clocks, resets and modes
 - ``rst_n`` enters ``reset_sync``, which registers it twice on ``clk`` in both
   directions. Its output resets every ``clk`` flop synchronously, forces every
   clock gate open, and holds ``in_ready``, ``out_valid`` and ``sts_valid`` low.
-  In ``test_mode`` the output follows ``rst_n`` directly.
+  In ``test_mode`` the reset of the flops follows ``rst_n`` directly, while the
+  three handshakes stay gated by the synchronizer's second stage, so that no
+  path runs from the ``rst_n`` pin to a stream port in any mode.
 - ``trst_n`` resets the TAP asynchronously through its own ``reset_sync``.
 - The request from the TAP to the BIST controller and the answer back are
   levels, each crossing through ``sync_2ff``. The TAP raises the request, the

@@ -4,6 +4,7 @@ module input_buffer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,          // clocked in every mode, for the port handshakes
   input  logic        scan_en,
   input  logic        bist_active,
 
@@ -92,7 +93,7 @@ module input_buffer
   logic [63:0] beat_data;
   logic        beat_last;
 
-  assign in_ready = in_ready_q & rst_n & !bist_active;
+  assign in_ready = in_ready_q & port_rst_n & !bist_active;
   assign transfer = in_valid & in_ready;
 
   always_ff @(posedge parse_clk) begin

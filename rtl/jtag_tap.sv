@@ -44,10 +44,11 @@ module jtag_tap
   reset_sync #(
     .ASYNC_ASSERT (1'b1)
   ) u_reset_sync (
-    .clk       (tck),
-    .rst_n_in  (trst_n),
-    .test_mode (test_mode),
-    .rst_n_out (tap_rst_n)
+    .clk           (tck),
+    .rst_n_in      (trst_n),
+    .test_mode     (test_mode),
+    .rst_n_out     (tap_rst_n),
+    .rst_n_clocked ()
   );
 
   // STATE MACHINE

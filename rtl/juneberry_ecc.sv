@@ -40,13 +40,17 @@ module juneberry_ecc
   localparam int D = ROW_DECODERS;
 
   // RESET
+  // The port handshakes take the synchronizer's own output, so that in test_mode, where the
+  // reset of the registers comes from the pin, no path runs from rst_n to a stream port.
   logic core_rst_n;
+  logic port_rst_n;
 
   reset_sync u_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+    .clk           (clk),
+    .rst_n_in      (rst_n),
+    .test_mode     (test_mode),
+    .rst_n_out     (core_rst_n),
+    .rst_n_clocked (port_rst_n)
   );
 
   // TEST ACCESS
@@ -122,6 +126,7 @@ module juneberry_ecc
   input_buffer u_input_buffer (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .port_rst_n    (port_rst_n),
     .scan_en       (scan_en),
     .bist_active   (bist_active),
     .in_valid      (in_valid),
@@ -195,6 +200,7 @@ module juneberry_ecc
   stage_sequencer u_stage_sequencer (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .port_rst_n            (port_rst_n),
     .scan_en               (scan_en),
     .bist_active           (bist_active),
     .status_space          (status_space),
@@ -278,6 +284,7 @@ module juneberry_ecc
   output_buffer u_output_buffer (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .port_rst_n     (port_rst_n),
     .scan_en        (scan_en),
     .bist_active    (bist_active),
     .decode_active  (decode_active),

@@ -2,6 +2,7 @@
 module output_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,          // clocked in every mode, for the port handshakes
   input  logic        scan_en,
   input  logic        bist_active,
 
@@ -234,7 +235,7 @@ module output_buffer (
     end
   end
 
-  assign out_valid = out_valid_q & rst_n;
+  assign out_valid = out_valid_q & port_rst_n;
   assign drain_enable_next = drain_go | slot_ready_next[drain_slot] | fifo_count_next != '0 | issued_q
                            | out_valid_q;
 

@@ -5,7 +5,8 @@ module reset_sync #(
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic rst_n_clocked           // the second stage, never bypassed
 );
 
   logic first_stage;
@@ -33,6 +34,8 @@ module reset_sync #(
       end
     end
   endgenerate
+
+  assign rst_n_clocked = second_stage;
 
   // BYPASS
   // The select is built from kit cells that synthesis keeps, so that the

@@ -4,6 +4,7 @@ module stage_sequencer
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    port_rst_n,  // clocked in every mode, for the port handshakes
   input  logic                    scan_en,
   input  logic                    bist_active,
 
@@ -422,7 +423,7 @@ module stage_sequencer
     end
   end
 
-  assign sts_valid = sts_valid_q & rst_n;
+  assign sts_valid = sts_valid_q & port_rst_n;
   assign status_space = status_count <= 4'(STATUS_DEPTH - 2);
 
   // ======================================================================
