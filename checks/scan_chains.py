@@ -8,6 +8,7 @@ import netlist
 SCAN_FLOP = re.compile(r"^SDF([HL])")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
+AND_GATE = re.compile(r"^AND2x")
 MAX_BUFFERS = 32
 CHAINS = 16
 
@@ -17,6 +18,23 @@ class Level:
         self.module = module
         self.connectivity = netlist.Connectivity(module, directions)
         self.scan_flops = {instance.name for instance in module.instances if SCAN_FLOP.match(instance.master)}
+        self.enable_nets = self.buffered("scan_en")
+
+    def buffered(self, net):
+        """The net and every net that buffers drive from it, without inversion."""
+        nets = {self.connectivity.root(net)}
+        frontier = [net]
+        while frontier:
+            following = []
+            for name in frontier:
+                for load in self.connectivity.loads_of(name):
+                    if load[0] != "port" and load[1] == "A" and BUFFER.match(load[0].master):
+                        output = load[0].pins["Y"][0]
+                        if self.connectivity.root(output) not in nets:
+                            nets.add(self.connectivity.root(output))
+                            following.append(output)
+            frontier = following
+        return nets
 
 
 class Walk:
@@ -61,6 +79,9 @@ class ChainTracer:
                     elif pin == "A" and (BUFFER.match(instance.master) or INVERTER.match(instance.master)):
                         output = instance.pins["Y"][0]
                         following.append((output, inversions + bool(INVERTER.match(instance.master))))
+                    elif pin == "A" and AND_GATE.match(instance.master) and level.connectivity.root(instance.pins["B"][0]) in level.enable_nets:
+                        # a scan port gate, open while scan_en is high
+                        following.append((instance.pins["Y"][0], inversions))
             if not following:
                 return found
             frontier = following

@@ -48,10 +48,8 @@ set_input_delay {*}$core -max 476 [get_ports {rst_n test_mode scan_en scan_in[*]
 set_input_delay {*}$core -min 0 [get_ports {rst_n test_mode scan_en scan_in[*]}]
 set_output_delay {*}$core -max 476 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
-# The scan ports carry no data outside scan shift: scan_en is held at 0 here, so every scan flop takes its functional
-# input, and the shift mode times the chains, the decoders' included, at the 10 ns shift clock.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# The layout gates every scan port with scan_en, so with scan_en held at 0 they carry no path here. The shift mode
+# times the chains, the decoders' included, at the 10 ns shift clock.
 
 # TAP (west, a quarter of the tck period because TDO changes on the falling edge)
 set_input_delay {*}$test -max 5000 [get_ports {tms tdi trst_n}]

@@ -263,7 +263,24 @@ two ``clk`` edges later, and every ``clk`` flop uses it as a synchronous reset.
 That fits the kit's scan flops, which have no reset pin. With ``ASYNC_ASSERT``
 set, as in the TAP, the flops are cleared asynchronously and only the release
 is synchronized. In both forms ``rst_n_out`` is ``rst_n_in`` itself while
-``test_mode`` is high.
+``test_mode`` is high. ``rst_n_clocked`` is the second stage in every mode.
+The core gates its stream handshakes with it, because with ``rst_n_out`` a
+path from the ``rst_n`` pin to ``in_ready`` took the whole 10 ns shift period
+between the two 50% port budgets (-457 ps in the flat timing of the shift
+mode).
+
+Scan ports
+----------
+
+At the top every ``scan_in`` and ``scan_out`` port passes an ``AND2`` with
+``scan_en``, inserted when the chains are stitched. Outside shift the ports
+are therefore constant, and the functional modes have no path from or to
+them. The row decoder tiles sit at the ends of the die, about 500 um from the
+scan pins on the west edge, and a functional-speed path through their chains
+missed the clk period by up to 1 ns, so the ports could otherwise be kept
+out of timing only by false paths, which would leave the chain heads
+unconstrained. Inside the row decoder the scan ports are timed at the clk
+period with the budgets of its own sign-off configuration.
 
 Scan exclusions
 ~~~~~~~~~~~~~~~
@@ -274,9 +291,10 @@ The TAP flops and the two flops of each ``reset_sync`` are not scanned.
   the scan chains, and it is tested through its own pins. Its flops also need
   an asynchronous reset and the falling edge of ``tck``, which the kit's scan
   flops do not have.
-- In test mode each reset synchronizer is bypassed, so its flops drive nothing
-  that a scan test can observe. Scanning them would also put scan data on the
-  reset tree during shift.
+- In test mode each reset synchronizer is bypassed for the flops' resets, so
+  its flops drive only the gating of the stream handshakes, which a scan test
+  does not observe. Scanning them would also put scan data on the reset tree
+  during shift.
 
 The request synchronizer and every other flop of the BIST controller are on
 ``clk`` and are scanned like the rest of the core.

@@ -36,6 +36,11 @@ set bump_size 16.0
 # SCAN
 # The core reset synchronizer is not scanned. The TAP's flops are left out by their clock.
 set scan_exclude {*u_reset_sync.*}
+set scan_gated_ports 1                  ;# the tiles at the die's ends lie a clk period away from the scan pins
 
 # PLACEMENT
 set place_density 0.66
+
+# ECO
+set eco_setup_margin 5                 ;# ps kept on the extracted routed database
+set eco_hold_margin 8

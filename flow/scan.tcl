@@ -210,6 +210,41 @@ proc stitch_scan_chains {} {
     puts "Scan: chain $index has [llength $ordered] flops"
   }
   remove_idle_ties
+  if {[info exists ::scan_gated_ports] && $::scan_gated_ports} {
+    gate_scan_ports
+  }
+}
+
+# Every scan port passes an AND gate with scan_en, so that it is constant outside scan shift. The functional
+# modes then have no path from scan_in or to scan_out, which at the clk period could not reach the far tile.
+proc gate_scan_ports {} {
+  set block [ord::get_db_block]
+  set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set gated 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> direction index]} continue
+    set port_net [$bterm getNet]
+    set inner [odb::dbNet_create $block "scan_${direction}_gated_$index"]
+    set gate [odb::dbInst_create $block $and_master "scan_${direction}_gate_$index"]
+    if {$direction eq "in"} {
+      foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [pin_of $gate A] connect $port_net
+      [pin_of $gate Y] connect $inner
+    } else {
+      set driver [net_driver $port_net]
+      $driver disconnect
+      $driver connect $inner
+      [pin_of $gate A] connect $inner
+      [pin_of $gate Y] connect $port_net
+    }
+    [pin_of $gate B] connect $scan_enable
+    incr gated
+  }
+  puts "Scan: $gated scan ports gated by scan_en"
 }
 
 # A scan output that synthesis tied low keeps its port buffer, which now takes the last flop's output.
