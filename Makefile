@@ -51,10 +51,12 @@ SDC_SHIFT := constraints/$(LEVEL)_shift.sdc
 SDC_MBIST := constraints/$(LEVEL)_mbist.sdc
 
 # KIT
-# LVT is the base threshold. SLVT may be added (ASAP7_VTS = LVT SLVT) on paths that need it, up to 32% of the cells.
+# LVT is the base threshold. SLVT cells are read at every stage but barred until the ECO on the routed database, which
+# may swap them onto the paths that still miss, so their share stays far below the specification's 32%.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-ASAP7_VTS ?= LVT
+ASAP7_VTS ?= LVT SLVT
+FAST_VT_CELLS := *_ASAP7_75t_SL
 vt_tag = $(patsubst %VT,%,$(1))
 kit_libs = $(foreach vt,$(ASAP7_VTS),\
     $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -68,7 +70,7 @@ CELL_GDS := $(foreach vt,$(ASAP7_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call 
 
 # Flops without a scan twin are barred, because the layout swaps every flop for its SDF twin. The TAP's flops keep
 # DFFASRHQNx1 at the top: they are not scanned, and trst_n must clear them while tck is stopped.
-DONT_USE_CELLS := DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*
+DONT_USE_CELLS := DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7* $(FAST_VT_CELLS)
 ifneq ($(LEVEL),juneberry_ecc)
 DONT_USE_CELLS += DFFASRHQNx1_*
 endif
@@ -263,7 +265,7 @@ CI_TESTS := model-tests unit-tests bench-row_decoder bench-juneberry_ecc
 CI_FLOW := synth-row_decoder final-row_decoder route-check-row_decoder handoff-views-row_decoder \
     equiv-row_decoder early-row_decoder floorplan-check-row_decoder \
     synth-juneberry_ecc final-juneberry_ecc route-check-juneberry_ecc equiv-juneberry_ecc early-juneberry_ecc \
-    floorplan-check-juneberry_ecc
+    floorplan-check-juneberry_ecc power-sources-check
 CI_DIR := $(BUILD)/ci
 
 ci-group:

@@ -100,9 +100,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The top's supplies have no ports, because the bumps feed its M9 straps.
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
-    if {[catch {check_power_grid -net [$net getName]} result] || $result == 0} {
+    set options [expr {[$net getBTermCount] == 0 ? "-dont_require_terminals" : ""}]
+    if {[catch {check_power_grid -net [$net getName] {*}$options} result] || $result == 0} {
       miss "grid check of [$net getName] failed: $result"
     }
   }

@@ -42,6 +42,8 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40
 set_propagated_clock [all_clocks]
 
+set sram_buffers 0
+
 # An SRAM goes on the leaf net whose driver stands nearest its pin. A row decoder tile goes on the port's
 # net ahead of the root buffer, because its own tree is longer than the top's.
 foreach pair $detached {
@@ -84,7 +86,14 @@ foreach pair $detached {
     }
   }
   $iterm connect $best
-  puts "Clock tree: [[$iterm getInst] getName] on [$best getName]"
+
+  # Each SRAM clock pin gets a buffer of its own on that leaf. The pin's load on the leaf slowed its flops' clock
+  # edges past the slew limit, and the SRAM itself came about 65 ps after them.
+  set name [[$iterm getInst] getName]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins "$name/[[$iterm getMTerm] getName]"] \
+    -buffer_name clkbuf_sram_$sram_buffers -net_name clknet_sram_$sram_buffers
+  incr sram_buffers
+  puts "Clock tree: $name on [$best getName] behind clkbuf_sram_[expr {$sram_buffers - 1}]"
 }
 
 # The port budgets count from the mean arrival at the registers once the tree is built, so the constraints

@@ -5,8 +5,14 @@ set reports $layout_dir/reports
 file mkdir $reports
 
 # FILL
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The SLVT cells that the ECO placed need fill of their own threshold beside them.
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 

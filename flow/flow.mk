@@ -1,4 +1,4 @@
-.PHONY: floorplan place cts global-route route final views floorplan-check route-check picture
+.PHONY: floorplan place cts global-route route eco final views floorplan-check route-check picture
 
 FLOW_SCRIPTS := flow/setup.tcl flow/$(LEVEL).tcl
 FLOORPLAN_DIR := $(LEVEL_DIR)/floorplan
@@ -6,6 +6,7 @@ PLACE_DIR := $(LEVEL_DIR)/place
 CTS_DIR := $(LEVEL_DIR)/cts
 GROUTE_DIR := $(LEVEL_DIR)/groute
 ROUTE_DIR := $(LEVEL_DIR)/route
+ECO_DIR := $(LEVEL_DIR)/eco
 FINAL_DIR := $(LEVEL_DIR)/final
 VIEWS_DIR := $(LEVEL_DIR)/views
 FLOORPLAN_DB := $(FLOORPLAN_DIR)/$(LEVEL).odb
@@ -14,6 +15,7 @@ PLACED_DB := $(PLACE_DIR)/$(LEVEL).odb
 CTS_DB := $(CTS_DIR)/$(LEVEL).odb
 GROUTE_DB := $(GROUTE_DIR)/$(LEVEL).odb
 ROUTED_DB := $(ROUTE_DIR)/$(LEVEL).odb
+ECO_DB := $(ECO_DIR)/$(LEVEL).odb
 FINAL_DB := $(FINAL_DIR)/$(LEVEL).odb
 PYTHON_EXE ?= python3
 
@@ -39,7 +41,7 @@ LAYOUT_LIBS_TYPICAL := $(call kit_libs,TT) $(MACRO_LIBS)
 layout_env = LEVEL=$(LEVEL) SDC=$(SDC_FUNC) TECH_LEF=$(TECH_LEF) \
     CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS) $(LAYOUT_BLOCK_LEFS)" \
     LIBS_SLOW="$(LAYOUT_LIBS_SLOW)" LIBS_FAST="$(LAYOUT_LIBS_FAST)" LIBS_TYPICAL="$(LAYOUT_LIBS_TYPICAL)" \
-    DONT_USE_CELLS="$(DONT_USE_CELLS)"
+    DONT_USE_CELLS="$(DONT_USE_CELLS)" FAST_VT_CELLS="$(FAST_VT_CELLS)"
 
 # run_stage,SCRIPT,FOLDER,EXTRA: one batch session of the router, with its log kept beside the results.
 define run_stage
@@ -110,15 +112,27 @@ $(ROUTED_DB): $(ROUTE_DIR)/inputs.sha
 
 route: $(ROUTED_DB)
 
+# ECO
+# Setup and hold repaired on the extracted routed database, and the touched nets routed again.
+$(ECO_DIR)/inputs.sha: HASHED = $(ROUTED_DB) $(SDC_FUNC) $(FLOW_SCRIPTS) flow/eco.tcl
+$(ECO_DIR)/inputs.sha: SETTINGS = $(LEVEL) $(DONT_USE_CELLS)
+$(ECO_DIR)/inputs.sha: $(ROUTED_DB)
+
+$(ECO_DB): $(ECO_DIR)/inputs.sha
+	$(call run_stage,flow/eco.tcl,$(ECO_DIR),DESIGN_DB=$(ROUTED_DB))
+	@grep -hE '^(ECO:|Route:|worst slack|tns)' $(ECO_DIR)/log.txt
+
+eco: $(ECO_DB)
+
 # FINAL DATABASE
 # Fill, extraction at both corners, the final netlist and DEF, and the GDS merged from the cells' layouts. The
 # fakeram cells have no layout in the kit and stay empty in the GDS.
-$(FINAL_DIR)/inputs.sha: HASHED = $(ROUTED_DB) $(SDC_FUNC) $(FLOW_SCRIPTS) flow/final.tcl flow/gds.py
+$(FINAL_DIR)/inputs.sha: HASHED = $(ECO_DB) $(SDC_FUNC) $(FLOW_SCRIPTS) flow/final.tcl flow/gds.py
 $(FINAL_DIR)/inputs.sha: SETTINGS = $(LEVEL) $(CELL_GDS) $(MACRO_GDS) $(LAYOUT_BLOCK_GDS)
-$(FINAL_DIR)/inputs.sha: $(ROUTED_DB)
+$(FINAL_DIR)/inputs.sha: $(ECO_DB)
 
 $(FINAL_DB): $(FINAL_DIR)/inputs.sha
-	$(call run_stage,flow/final.tcl,$(FINAL_DIR),DESIGN_DB=$(ROUTED_DB))
+	$(call run_stage,flow/final.tcl,$(FINAL_DIR),DESIGN_DB=$(ECO_DB))
 	@grep -hE '^(worst slack|tns)' $(FINAL_DIR)/log.txt
 
 $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_DB)
@@ -172,7 +186,7 @@ floorplan-check: $(PLACED_DB)
 # connected supplies, routed nets, no router violation and no negative slack that signoff/pending does not list.
 route-check: $(FINAL_DB)
 	$(call run_stage,flow/check_route.tcl,$(FINAL_DIR)/check,DESIGN_DB=$(FINAL_DB) SPEF=$(FINAL_SPEF) \
-	    DRC_REPORT=$(ROUTE_DIR)/reports/drc.rpt)
+	    DRC_REPORT=$(ECO_DIR)/reports/drc.rpt)
 	@grep -hE '^(Constraints|Macros|Supplies|Routing|Slack|ROUTE CHECK)' $(FINAL_DIR)/check/log.txt
 
 # PICTURE

@@ -28,3 +28,7 @@ set scan_exclude {}
 
 # PLACEMENT
 set place_density 0.68
+
+# ECO
+set eco_setup_margin 5                 ;# ps kept on the extracted routed database
+set eco_hold_margin 8

@@ -26,6 +26,11 @@ model = ["macros/fakeram7_64x256.v"]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile's scan interface carries test_mode as the architecture's port list gives it, but the tile has no reset synchronizer to bypass, since its reset arrives synchronized from the top"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

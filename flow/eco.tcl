@@ -1,0 +1,113 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+set_propagated_clock [all_clocks]
+set reports $layout_dir/reports
+file mkdir $reports
+
+# FAST THRESHOLD
+# Only this stage may use the SLVT cells, so that they go where a path still misses and nowhere else.
+unset_dont_use $::env(FAST_VT_CELLS)
+set_dont_use [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) $::env(FAST_VT_CELLS)]
+set_dont_use {ICG* DFFASRHQN*}
+
+# PARASITICS
+# The routed wires are extracted, so that the repair starts from the slack that sign-off will see.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/routed.spef
+foreach corner $corners {
+  read_spef -corner $corner $layout_dir/routed.spef
+}
+puts "ECO: before repair"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+
+# SNAPSHOT
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  lsort $pins
+}
+
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set connected [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set connected [$net getName] [net_pins $net]
+}
+
+# REPAIR
+# Only endpoints that miss, or stand within the margins, are touched. Cells that repair adds or resizes are
+# legalized next to where they stand, and every net whose pins changed or moved is routed again.
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+# Hold is repaired only where it misses, because the earlier stages kept their margin.
+if {[sta::worst_slack_cmd min] < 0} {
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+}
+detailed_placement
+check_placement -verbose
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $connected $name] || [dict get $connected $name] ne [net_pins $net]} {
+    dict set changed $name $net
+  }
+}
+foreach {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: [dict size $changed] nets to route again"
+global_route -end_incremental
+
+# DETAILED ROUTE
+set_routing_layers -signal $signal_layers -clock $clock_layers
+regexp {(M\d+)-(M\d+)} $signal_layers -> bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -save_guide_updates \
+  -output_drc $reports/drc.rpt -verbose 1
+if {[check_antennas -report_file $reports/antenna.rpt] > 0} {
+  repair_antennas -iterations 5 -ratio_margin 20
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -save_guide_updates \
+    -output_drc $reports/drc.rpt -verbose 1
+  check_antennas -report_file $reports/antenna.rpt
+}
+
+# REPORTS
+puts "Route: [detailed_route_num_drvs] violations, [check_antennas] antenna nets"
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/routed.spef
+foreach corner $corners {
+  read_spef -corner $corner $layout_dir/routed.spef
+}
+puts "ECO: after repair"
+report_design_area
+report_worst_slack -max
+report_tns -max
+foreach corner $corners {
+  puts "hold at $corner"
+  report_checks -path_delay min -corner $corner -format end -group_path_count 1
+}
+
+# SAVE
+write_db $layout_dir/$level.odb
+write_def $layout_dir/$level.def
