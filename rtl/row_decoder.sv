@@ -606,7 +606,7 @@ module row_decoder (
   logic signed [5:0] unit_sum [2][4];
   logic signed [5:0] unit_difference [2][4];
   logic [1:0][3:0]   unit_beta [8];
-  logic [63:0]       beta1 [16];
+  logic [15:0][63:0] beta1;
   logic signed [5:0] depth1_value [8][2][4];
 
   for (genvar r = 0; r < 2; r++) begin : g_depth1_half
@@ -1352,12 +1352,16 @@ module row_decoder (
       .gated_clk   (clk_chunk)
     );
 
+    logic [63:0] value;
+
     always_ff @(posedge clk_chunk)
       for (int k = 0; k < 8; k++)
         if (c < 8 && build_reuse)
-          beta1[c][8 * k +: 8] <= build_result[k] ^ quarter_value[k];
+          value[8 * k +: 8] <= build_result[k] ^ quarter_value[k];
         else
-          beta1[c][8 * k +: 8] <= build_result[k];
+          value[8 * k +: 8] <= build_result[k];
+
+    assign beta1[c] = value;
   end
 
   // PASS TAGS
