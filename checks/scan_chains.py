@@ -18,7 +18,7 @@ class Level:
         self.module = module
         self.connectivity = netlist.Connectivity(module, directions)
         self.scan_flops = {instance.name for instance in module.instances if SCAN_FLOP.match(instance.master)}
-        self.enable_nets = self.buffered("scan_en")
+        self.enable_nets = self.buffered("scan_en") | self.buffered("test_mode")
 
     def buffered(self, net):
         """The net and every net that buffers drive from it, without inversion."""
@@ -80,7 +80,7 @@ class ChainTracer:
                         output = instance.pins["Y"][0]
                         following.append((output, inversions + bool(INVERTER.match(instance.master))))
                     elif pin == "A" and AND_GATE.match(instance.master) and level.connectivity.root(instance.pins["B"][0]) in level.enable_nets:
-                        # a scan port gate, open while scan_en is high
+                        # a scan port gate, open in test mode
                         following.append((instance.pins["Y"][0], inversions))
             if not following:
                 return found

@@ -215,12 +215,14 @@ proc stitch_scan_chains {} {
   }
 }
 
-# Every scan port passes an AND gate with scan_en, so that it is constant outside scan shift. The functional
+# Every scan port passes an AND gate with test_mode, so that it is constant outside test. The functional
 # modes then have no path from scan_in or to scan_out, which at the clk period could not reach the far tile.
+# test_mode is held by case analysis in every mode, so the gate adds no path of its own. Gated by scan_en,
+# a free input in shift, scan_out took a path from port to port that the two 50% budgets could not hold.
 proc gate_scan_ports {} {
   set block [ord::get_db_block]
   set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
-  set scan_enable [[$block findBTerm scan_en] getNet]
+  set test_mode_net [[$block findBTerm test_mode] getNet]
   set gated 0
   foreach bterm [$block getBTerms] {
     if {![regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> direction index]} continue
@@ -241,10 +243,10 @@ proc gate_scan_ports {} {
       [pin_of $gate A] connect $inner
       [pin_of $gate Y] connect $port_net
     }
-    [pin_of $gate B] connect $scan_enable
+    [pin_of $gate B] connect $test_mode_net
     incr gated
   }
-  puts "Scan: $gated scan ports gated by scan_en"
+  puts "Scan: $gated scan ports gated by test_mode"
 }
 
 # A scan output that synthesis tied low keeps its port buffer, which now takes the last flop's output.
