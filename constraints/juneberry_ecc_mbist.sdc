@@ -48,8 +48,11 @@ set_input_delay {*}$core -max 476 [get_ports {rst_n test_mode scan_en scan_in[*]
 set_input_delay {*}$core -min 0 [get_ports {rst_n test_mode scan_en scan_in[*]}]
 set_output_delay {*}$core -max 476 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
-# The layout gates every scan port with test_mode, so with test_mode held at 0 they carry no path here. The shift
-# mode times the chains, the decoders' included, at the 10 ns shift clock.
+# The layout gates the scan outputs and the heads of the top's own chains with test_mode, so with test_mode held
+# at 0 they carry no path here. The shift mode times the chains, the decoders' included, at the 10 ns shift clock.
+# Outside shift no scan flop takes its scan input, so scan_in is held at 0. Timed at the clk period, the paths
+# from scan_in to the tiles' scan inputs at the die's ends missed by up to 0.54 ns.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # TAP (west, a quarter of the tck period because TDO changes on the falling edge)
 set_input_delay {*}$test -max 5000 [get_ports {tms tdi trst_n}]

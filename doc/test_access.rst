@@ -272,14 +272,20 @@ mode).
 Scan ports
 ----------
 
-At the top every ``scan_in`` and ``scan_out`` port passes an ``AND2`` with
-``test_mode``, inserted when the chains are stitched. Outside test the ports
-are therefore constant, and the functional modes have no path from or to
-them. ``test_mode`` is held by case analysis in every mode, so the gates add
-no timing path. We first gated the ports with ``scan_en``, which is a free
-input in shift, and the flat timing of the shift mode then found a path from
-``scan_en`` to ``scan_out`` that missed by 1,583 ps between the two 50% port
-budgets. The row decoder tiles sit at the ends of the die, about 500 um from the
+At the top every ``scan_out`` port, and every ``scan_in`` port that starts
+one of the top's own chains, passes an ``AND2`` with ``test_mode``, inserted
+when the chains are stitched. Outside test these ports are therefore constant,
+and the functional modes have no path from or to them. ``test_mode`` is held
+by case analysis in every mode, so the gates add no timing path. We first
+gated the ports with ``scan_en``, which is a free input in shift, and the flat
+timing of the shift mode then found a path from ``scan_en`` to ``scan_out``
+that missed by 1,583 ps between the two 50% port budgets.
+
+The ``scan_in`` ports of the tiles' chains go to the tiles as the RTL connects
+them, because sign-off's equivalence compares a block's inputs, and a gate
+there made six of them differ. The functional and BIST constraints hold
+``scan_in`` at 0 by case analysis instead, since no scan flop takes its scan
+input outside shift. The row decoder tiles sit at the ends of the die, about 500 um from the
 scan pins on the west edge, and a functional-speed path through their chains
 missed the clk period by up to 1 ns, so the ports could otherwise be kept
 out of timing only by false paths, which would leave the chain heads

@@ -215,10 +215,11 @@ proc stitch_scan_chains {} {
   }
 }
 
-# Every scan port passes an AND gate with test_mode, so that it is constant outside test. The functional
-# modes then have no path from scan_in or to scan_out, which at the clk period could not reach the far tile.
-# test_mode is held by case analysis in every mode, so the gate adds no path of its own. Gated by scan_en,
-# a free input in shift, scan_out took a path from port to port that the two 50% budgets could not hold.
+# Every scan output, and every scan input of this level's own chains, passes an AND gate with test_mode, so
+# that it is constant outside test. test_mode is held by case analysis in every mode, so the gate adds no
+# path of its own. Gated by scan_en, a free input in shift, scan_out took a path from port to port that the
+# two 50% budgets could not hold. The scan inputs of the tiles stay as the RTL connects them, because a gate
+# there changes a block's input, which equivalence compares; the constraints hold them instead.
 proc gate_scan_ports {} {
   set block [ord::get_db_block]
   set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
@@ -227,6 +228,11 @@ proc gate_scan_ports {} {
   foreach bterm [$block getBTerms] {
     if {![regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> direction index]} continue
     set port_net [$bterm getNet]
+    set feeds_block 0
+    foreach iterm [$port_net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} { set feeds_block 1 }
+    }
+    if {$direction eq "in" && $feeds_block} continue
     set inner [odb::dbNet_create $block "scan_${direction}_gated_$index"]
     set gate [odb::dbInst_create $block $and_master "scan_${direction}_gate_$index"]
     if {$direction eq "in"} {
