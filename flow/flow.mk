@@ -137,7 +137,7 @@ $(FINAL_DB): $(FINAL_DIR)/inputs.sha
 
 $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_DB)
 
-$(FINAL_GDS): $(FINAL_DB)
+$(FINAL_GDS): $(FINAL_DB) $(LAYOUT_BLOCK_GDS)
 	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DEF) --tech-lef $(TECH_LEF) \
 	    --lefs $(CELL_LEFS) $(MACRO_LEFS) $(LAYOUT_BLOCK_LEFS) \
 	    --gds $(CELL_GDS) $(wildcard $(MACRO_GDS)) $(LAYOUT_BLOCK_GDS) \
