@@ -253,7 +253,8 @@ foreach supply {VDD VSS} {
 }
 
 # SCAN CHAINS
-# Chains are followed from each scan_in port through buffers and SI pins to a scan_out port or a tile.
+# Chains are followed from each scan_in port through buffers, the scan port gates and SI pins to a scan_out port
+# or a tile.
 proc net_loads {net} {
   set loads {}
   set pending [list $net]
@@ -271,6 +272,11 @@ proc net_loads {net} {
       set master [$inst getMaster]
       set pin [[$iterm getMTerm] getName]
       if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+      } elseif {$pin eq "A" && [regexp {^AND2x} [$master getName]] && [clock_source [$inst findITerm B]] eq "test_mode"} {
+        # a scan port gate, open in test mode
         foreach output [$inst getITerms] {
           if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
         }
