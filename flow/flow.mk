@@ -190,10 +190,10 @@ route-check: $(FINAL_DB)
 	@grep -hE '^(Constraints|Macros|Supplies|Routing|Slack|ROUTE CHECK)' $(FINAL_DIR)/check/log.txt
 
 # PICTURE
-# OpenROAD draws the placed DEF, since the router's database is not readable there. The top's picture is the
+# OpenROAD draws the final DEF, since the router's database is not readable there. The top's picture is the
 # one in the documents.
-PICTURE_FILE := $(if $(filter juneberry_ecc,$(LEVEL)),doc/layout.png,$(PLACE_DIR)/$(LEVEL).png)
+PICTURE_FILE := $(if $(filter juneberry_ecc,$(LEVEL)),doc/layout.png,$(FINAL_DIR)/$(LEVEL).png)
 
-picture: $(PLACED_DB)
-	env $(layout_env) PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(PICTURE_FILE) QT_QPA_PLATFORM=offscreen \
+picture: $(FINAL_DB)
+	env $(layout_env) PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(PICTURE_FILE) QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit -no_init flow/picture.tcl
