@@ -12,6 +12,10 @@ SIM := poppy sim
 SIM_TOP := --top
 SIM_THREADS = --threads $(THREADS)
 SIM_GATE_OPTIONS := -nospecify --timescale 1ns/1ps
+# $(call SIM_ACTIVITY,FILE,SCOPE,FROM_PS) writes the toggle counts and state times of every net under SCOPE as SAIF,
+# counted from FROM_PS to the end of the run. Recording slows the whole run about tenfold, and with one thread the
+# idle stretches slow down twentyfold more, so a recording run gets at least two threads.
+SIM_ACTIVITY = --activity $(1) --activity-scope $(2) --activity-from $(3)
 
 # EQUIVALENCE
 EQUIV_SCRIPT := tools/equiv.sh
