@@ -245,7 +245,7 @@ power-sources-check: $(BUILD)/juneberry_ecc/floorplan/juneberry_ecc.odb
 -include checks/checks.mk
 
 OWN_CHECKS ?= floorplan-check-row_decoder floorplan-check-juneberry_ecc reset-x reset-x-netlist sram-idle \
-    sram-idle-netlist clock-gating vt-mix scan-shift flat-timing
+    sram-idle-netlist clock-gating vt-mix scan-shift flat-timing power ir-map mbist-netlist
 
 signoff-level: handoff
 	$(PIN) signoff run signoff/$(LEVEL).toml -j $(THREADS)

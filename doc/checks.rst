@@ -160,6 +160,39 @@ passed. A copy of the row decoder netlist with the ``SE`` pin of its entry clock
 gate tied to 0 gave ``scan_shift FAIL: 12 of 16 chains``, every bit unknown, and
 a latency one cycle short on chain 5 gave 126 of 256 bits wrong.
 
+Results on the frozen layout
+----------------------------
+
+The five checks above ran again on the final netlists and DEFs of both levels,
+with two row decoders: scan shift on the layout of commit 0add35a, the others
+on that of commit e05556f, whose row decoder is the same. The figures in the sections
+above come from earlier netlists and stay as the record of how each check was
+seen to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``clock-gating``
+     - PASS, 97.55% of 26,941 flops (6,687 of 6,755 at the top on ``clk``, 0 of
+       80 on ``tck``, 9,797 of 10,053 in each row decoder)
+   * - ``vt-mix``
+     - PASS, 0.33% SLVT of 199,239 standard cells (326 in each row decoder,
+       all placed by the ECO stage, none at the top)
+   * - ``scan-shift``
+     - PASS, 256 bits through each of the 16 chains, longest 3,351 cycles
+   * - ``sram-idle``, ``sram-idle-netlist``
+     - PASS on both, 0 clock edges and 0 enabled samples on 16 SRAMs over 5,000
+       idle cycles
+   * - ``reset-x``
+     - PASS on the RTL, 0 unknown values on 405 edges (``rst_n``) and 53 edges
+       (``trst_n``)
+   * - ``reset-x-netlist``
+     - FAIL, ``rst_n: 1 unknown values on 405 sampled edges, first out_last=x
+       at 2.856 ns``; the ``trst_n`` run passes with 0 unknown values on 53
+       edges and IDCODE read as ``1EC00001``. Listed in ``signoff/pending``.
+
 Flat timing
 -----------
 
@@ -211,8 +244,8 @@ The check fails when:
 
 The port budgets count from the mean clock arrival at the registers. In the
 flat design that mean also takes in the row decoders' flops, which the top's
-own sign-off leaves inside the macro, so it came 50 ps later (442.8 against
-393.2 ps at SS) and the output ports' hold read 10.9 ps short where the top
+own sign-off leaves inside the macro, so it came about 40 ps later (442.8
+against 393.2 ps at SS on an earlier layout) and the output ports' hold read 10.9 ps short where the top
 alone met it. The flat sessions therefore judge no path from or to a top port.
 The top's own session judges those against the top's mean arrival, and the
 summary prints them as ``ports``. Outside test the scan port gates hold the
@@ -224,7 +257,7 @@ Results
 
 The figures come from the final netlists and SPEF of both levels
 (``build/row_decoder/final/``, ``build/juneberry_ecc/final/``) at commit
-e05556f, with two row decoders. Paths through the SRAMs rest on their
+0add35a, with two row decoders. Paths through the SRAMs rest on their
 typical-only views with the 10% derate, so those figures are estimates. Slack
 is in ps.
 
@@ -241,25 +274,25 @@ is in ps.
      - SS
      - +3.61
      - +25.63
-     - +113.96, +49.62
+     - +98.24, +35.74
      - inside row decoder 0, tree memory read to ``frozen_values``
    * - func, mbist
      - FF
      - +299.83
      - +9.36
-     - +286.69, +24.40
+     - +274.93, +10.30
      - inside row decoder 0
    * - shift
      - SS
-     - +799.17
+     - +803.26
      - +25.63
-     - +3,270.01, +49.62
+     - +3,433.43, +35.74
      - ``u_jtag_tap.mbist_request`` to the request synchronizer
    * - shift
      - FF
-     - +873.14
+     - +875.66
      - +9.36
-     - 
+     - +4,126.28, +10.30
      - as at SS
 
 TNS is 0 everywhere. Register-to-register paths inside the row decoder gave
@@ -319,6 +352,334 @@ Running
 The summary goes to ``build/checks/flat_timing/summary.txt``, and each session
 keeps its log, results, ``check_setup`` report and worst paths in
 ``build/checks/flat_timing/<role>_<mode>_<corner>/``.
+
+Power at three loads
+--------------------
+
+``make power`` measures the standard-cell power of both levels together at
+full, quarter and idle load, and passes when idle is at most 15% and quarter
+load at most 40% of the full-load figure. Each load comes from the testbench's
+own run (``workload``, ``quarter`` and ``idle``, with the plusargs and seeds of
+``design.json``). The check reads the final netlist and SPEF of each level
+(``build/<level>/final/``), the kit's typical Liberty of every threshold in
+``ASAP7_VTS`` and the typical Liberty of the three SRAMs.
+
+For each load the check takes these steps:
+
+- The run on the RTL gives the window from the ``FIGURE`` lines it prints.
+- The same run on the final netlists, the top's netlist with the row decoder's
+  as its ``row_decoder`` module, the kit cell models of
+  ``build/checks/cells/`` and the SRAM models in ``macros/``. The simulator
+  records the toggle count and the time at 0, 1 and X of every net of the
+  design as SAIF, from the start of the window to the end of the run.
+  ``checks/power_window.sv`` is bound into the testbench to end the workload
+  run at its window.
+- ``checks/power_activity.py`` gives the activity of each net to every cell pin
+  on it. The simulator names the nets of the netlists but no pin inside a kit
+  cell model, and the router matches SAIF names to pins.
+- One router session reads the Liberty, links both netlists as one
+  hierarchy, reads the top's SPEF and the row decoder's for each instance
+  (``read_spef -path``), the functional SDC and the pin activity
+  (``read_saif -scope tb_juneberry_ecc/dut``), and reports the power.
+- ``checks/power.py`` takes the standard-cell power as the total less the 16
+  SRAM instances, and prints the verdict.
+
+The netlist run must keep the RTL's timing, or its window would lie elsewhere.
+The quarter and idle runs must pass and print the RTL's ``FIGURE`` lines, and
+the workload's first decoded status word must be taken at the RTL's time.
+
+Windows
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - run
+     - window
+     - length
+   * - full
+     - ``workload``
+     - from the cycle in which the second codeword's header is taken to the
+       first decoded status word, so the whole decode of the first codeword
+     - 109.1 us
+   * - quarter
+     - ``quarter``
+     - ``quarter_start_ns`` to the end of the run: one codeword sent, decoded
+       and drained, then three decode times with nothing in flight
+     - 443.1 us
+   * - idle
+     - ``idle``
+     - ``idle_start_ns`` to the end of the run, configured with no codeword in
+       flight
+     - 19.1 us
+
+The quarter and idle runs end 100 cycles after their own window, in the same
+state, so the activity runs to the end of the run and the testbench's verdict
+is kept.
+
+The testbench's own power window of the workload is the decode of the second
+codeword. We take the first codeword's decode instead, because recording slows
+the simulator about tenfold and one decode takes about 25 minutes to record.
+A run to the end of the second decode would take twice that. Both windows are
+one whole decode with the decoder never idle. They differ only at their edges,
+where the second codeword's 1,025 input beats fall in ours and the first
+codeword's 256 output beats in the testbench's. On the RTL the design toggled
+3,680 times per ns in our window and 3,671 times in the testbench's, 0.3%
+apart.
+
+The check cannot run, and fails, on a missing netlist, SPEF, Liberty or SDC
+file, a ``design.json`` without exactly one run of each load, a run that fails
+or whose timing differs from the RTL's, a netlist net that the simulation does
+not name, a cell name that holds a ``/``, activity on fewer than 95% of the
+pins, activity that spans more than 1% beyond its window or less than it, a
+logic cell without a Liberty view, a net with a load and no parasitics, or a
+macro power group that is not the SRAMs' sum.
+
+Results
+~~~~~~~
+
+The final netlists of ``juneberry_ecc`` (sha256 ``57f897f101b1``) and
+``row_decoder`` (``ed0f086a8ecf``), with their SPEF (``33aaffdb6f23`` and
+``741f07ac782e``), gave the figures below. These are the layouts of commit
+e05556f. The frozen layout of commit 0add35a has the same row decoder, and its
+top differs by the six scan port gates that were taken off the tiles' inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - total (mW)
+     - standard cells (mW)
+     - SRAMs (mW, estimate)
+     - standard cells against full load
+   * - full
+     - 55.45
+     - 26.14
+     - 29.30
+     - 100%
+   * - quarter
+     - 16.88
+     - 8.10
+     - 8.78
+     - 31.0%
+   * - idle
+     - 4.06
+     - 2.00
+     - 2.06
+     - 7.6%
+
+::
+
+  power PASS: standard cells at idle 7.6% and at quarter load 31.0% of full load (26.14 mW), limits 15% and 40%
+
+Every run gave activity to all 793,595 pins. The 927 cell outputs without
+parasitics drive no load. The SRAM figures and totals are estimates, because
+they rest on the kit's typical-only fakeram Liberty. Note that the simulation
+has no cell delays, so glitches are not counted. They add mostly to the busy
+logic, so the idle and quarter shares are, if anything, on the high side.
+
+The netlist run of the workload took 25 minutes and that of the quarter run
+65 minutes, most of it in the three idle decode times, which the simulator
+records far more slowly after a decode than in the idle run. The idle run and
+each router session take under a minute. One run at a time on two CPUs, the
+whole check took 94 minutes. ``POWER_JOBS`` (2 by default) sets how many runs
+go side by side, each on two threads, so the default needs four CPUs and its
+time is set by the quarter run (not measured).
+
+Files
+~~~~~
+
+Each load keeps its files in ``build/checks/power/<load>/``: the RTL and
+netlist logs, ``nets.saif`` as the simulator wrote it, ``activity.saif`` per
+pin, the router's ``session.log`` and ``groups.json``. The full-load activity
+for other tools is ``build/checks/power/workload/activity.saif``.
+``build/checks/power/summary.tsv`` holds one line of figures per load.
+
+``build/checks/power/full_instances.tsv``, which the IR map reads, has a
+header line (``instance``, ``power_w``) and one tab-separated line for each
+leaf instance of the full-load run, SRAMs and tap cells included. An instance
+is named by its path from the top, with a ``/`` between a row decoder
+instance and the cell inside it, and without the escapes of the netlists
+(``g_row_decoder[0].u_row_decoder/u_tree_memory.u_macro``). Its power is the
+total in W at the typical corner. The lines add up to the full-load total.
+
+Failures seen
+~~~~~~~~~~~~~
+
+The power check's run on a bad input (a copy of the row decoder netlist whose
+entry clock gate enable is tied high, which should raise the idle share) had
+not ended when this note was written, so the power check has not yet been
+seen to fail.
+
+Memory BIST on the final netlists
+---------------------------------
+
+``make mbist-netlist`` runs the testbench's ``mbist`` run (``+test=mbist
++seed=10``) on the final netlists of both levels together, with the same
+cell and SRAM models as the power runs. It passes when the simulator exits 0
+and the last ``BENCH`` line is ``BENCH PASS``. Sign-off's own netlist runs take
+one level at a time with the other as RTL, so this is the only run in which
+the BIST controller at the top reaches the row decoders' collars through
+their netlist.
+
+On the final netlists above it printed::
+
+  mbist_netlist PASS: +test=mbist +seed=10 +period_ns=0.952 on build/row_decoder/final/row_decoder.v and build/juneberry_ecc/final/juneberry_ecc.v, 12464 cycles
+
+in 22 seconds on two threads. A copy of the top netlist in which the ``D``
+pin of ``u_input_buffer.g_sram[3].u_sram.expected``, the register that holds
+the collar's expected read value, is tied to ``1'b1`` gave::
+
+  mbist_netlist FAIL: BENCH FAIL: BIST result 2, expected 1 (test mbist, cycle 4947, 4710.0 ns)
+
+with ``MBIST_STATUS`` reading ``20000008``, the fail flag of that SRAM.
+
+Running
+~~~~~~~
+
+.. code-block:: sh
+
+   make power CPUS=0-3
+   make mbist-netlist
+
+``POWER_TOP_NETLIST``, ``POWER_DECODER_NETLIST``, ``POWER_TOP_SPEF``,
+``POWER_DECODER_SPEF``, ``MBIST_TOP_NETLIST`` and ``MBIST_DECODER_NETLIST``
+select other files.
+
+Static drop map
+---------------
+
+``make ir-map`` computes the static drop on VDD and VSS at 1.25 times full-load
+power, at both levels, with the grid analysis of the router
+(``analyze_power_grid``). ``checks/ir_map.tcl`` runs three sessions of the
+router: one lists the row decoder's SRAMs, one analyses the top and one
+analyses each row decoder instance. ``checks/ir_map.py`` reads the voltage files
+that they write (one line for each instance pin), prints the figures and the
+verdict, and draws the map. It takes the last database of each level (final,
+else placed) and the bump file of the top's floorplan. ``IR_TOP_DB``,
+``IR_DECODER_DB``, ``IR_BUMPS`` and ``IR_POWER`` select other files.
+
+Every instance is given its power, so that nothing falls back to a figure that
+the router computes:
+
+- kit cells take 1.25 times their figure in
+  ``build/checks/power/full_instances.tsv``, which the full-load power run
+  writes (instance and watts, tab-separated, after a header line, with the
+  cells of a row decoder named ``<instance>/<cell>``)
+- every SRAM is enabled and takes 1.25 times the specification's figure, 1.5 mW
+  for a 256x64, 2.5 mW for a 64x256 and 1.0 mW for a 64x64, in place of the
+  power file's figure
+- at the top, each row decoder takes 1.25 times the sum of its own cells and
+  its three SRAMs
+- fill, decap and tap cells take the power file's figure where it lists them,
+  else none.
+
+A logic cell that the power file does not list, an entry that names no instance
+of the database, and a macro that is neither an SRAM nor a row decoder stop the
+check with ``cannot run``, because the file then belongs to another netlist.
+
+Sources and levels
+~~~~~~~~~~~~~~~~~~
+
+The top is fed at the points that the floorplan writes into ``bumps.toml``, six
+on the two M9 straps under each 16 um pad. Each point is a source as wide as
+its strap, at the supply voltage. A row decoder is analysed once for each
+instance at the top, with that instance's own cell powers, and is fed at the
+vias by which the top's M7 straps reach its M6 pins (273 for each rail). The
+vias are taken from the top database and mirrored with the instance, so the two
+instances are fed at different points. A source point that does not lie on a
+strap of its own net stops the check.
+
+Feeding at the vias matters. With the same powers, sources over the whole M6
+pins gave 2.66 mV on VDD inside the row decoder, against 3.46 mV from the vias.
+
+For each rail the check adds the top's worst drop, over every instance pin
+including the row decoders, to the worst drop inside any row decoder. It passes
+when that sum is at most 3% of the supply. The top's voltage file gives one
+entry for each row decoder, the worst of its pin nodes: with a single source at
+the east end of the die and power in ``g_row_decoder[0]`` alone, that entry
+(214.9 mV) equalled the worst node of the whole grid. The sum therefore bounds
+the drop at every cell of a row decoder. The top's drop at each row decoder's
+pins and the drop inside each instance are printed as well.
+
+The drop is taken against the slow corner's supply of 0.63 V, the
+specification's operating point, where a given power draws the most current and
+3% is the smallest margin (18.9 mV). The slow corner's Liberty is read before the
+layer resistances, because it sets their unit. Without it the grid came out a
+thousand times too good. M8 and M9 take the resistance of the kit's extraction
+rules, since the platform gives them none.
+
+Results
+~~~~~~~
+
+On the frozen layout (commit 0add35a) the check could not run: the power
+file came from the netlists of commit e05556f, and 3,697 instances of the new
+top have no entry in it, which stops the check with ``cannot run``. This is
+listed in ``signoff/pending``. The figures below rest on a stand-in power
+file and on the layouts of an earlier commit, before the dense SRAM straps. It lists every instance of the final databases with the router's
+power at the slow corner, every net at an activity of 0.2. They are estimates
+until the check runs on the full-load power file. The SRAMs take the fixed
+figures in both cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - top (mV)
+     - top at the row decoder pins (mV)
+     - inside a row decoder (mV)
+     - sum (mV)
+     - sum (% of 0.63 V)
+   * - VDD
+     - 5.01
+     - 3.96, 4.22
+     - 3.46, 2.87
+     - 8.48
+     - 1.35
+   * - VSS
+     - 5.20
+     - 4.00, 4.14
+     - 3.51, 2.51
+     - 8.71
+     - 1.38
+
+The power at 1.25 times was 78.2 mW in all, of which 24.2 mW in each row
+decoder. The worst points at the top are input buffer SRAMs, and inside the row
+decoder the two 64x64 SRAMs at its east edge. Their 3.46 mV (0.55%) is above
+the 0.375% at 1.25 times that the row decoder's own sign-off limit of 0.3%
+implies, while the sum is well within 3%. On the placed databases, with a
+stand-in made the same way, the sums were 8.46 mV and 8.44 mV.
+
+The check was seen to fail on bad inputs, each on the final databases with the
+stand-in:
+
+- the cell powers ten times over (SRAMs unchanged) gave
+  ``ir_map FAIL: VDD 52.52 mV (8.34%), VSS 53.49 mV (8.49%) of 0.63 V``
+- the first VDD source moved 3 um off its strap stopped the top session with
+  ``source point (25.080, 11.500) of VDD is not on a M9 strap of VDD``
+- a missing power file gave ``ir_map FAIL: cannot run: ... is missing``.
+
+Feeding each bump at one point instead of six raised the sums to 11.49 mV and
+11.93 mV, which still pass.
+
+Map
+~~~
+
+``make ir-map-picture`` draws ``doc/ir_map.png`` from the last ``ir-map`` run
+with KLayout's Python module. The upper panels show the whole die, VDD and VSS,
+on a scale from 0 to 18.9 mV. Inside each row decoder they show its own drop
+added to the top's drop at its pins. The lower panels show the row decoder
+alone on its own scale, for the instance with the larger drop. Each bin of 1 um
+shows its worst instance pin, each SRAM is filled with its own entry, and the
+sources are marked in red.
+
+The committed map was drawn from ``build/juneberry_ecc/final/juneberry_ecc.odb``
+and ``build/row_decoder/final/row_decoder.odb`` with the stand-in power above,
+so it is an estimate.
+
+.. image:: ir_map.png
+   :width: 100%
 
 Running
 -------
