@@ -55,11 +55,8 @@
       "+test=workload",
       "+test=quarter +seed=2",
       "+test=idle +seed=3",
-      "+test=core_reset +seed=4",
-      "+test=tap_reset +seed=5",
-      "+test=config_change +seed=6",
+      "+test=resets +seed=4",
       "+test=malformed +seed=7",
-      "+test=rs_limits +seed=8",
       "+test=backpressure +seed=9",
       "+test=mbist +seed=10"
     ]

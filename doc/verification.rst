@@ -81,64 +81,60 @@ core reset starts with its first beat already offered in the cycle in which
      - Configuration, then 20,000 idle cycles.
      - ``idle_start_ns``, ``idle_end_ns``
      - idle activity
-   * - ``core_reset``
-     - After the configuration status, while codeword A decodes and 500 data
-       beats of B have been sent, ``rst_n`` is pulled low. IDCODE is read
-       through the TAP while it is low. Phase 1 then sends the rest of B (a
-       packet error), a configuration and a codeword that must decode.
+   * - ``resets``
+     - Phase 0: after the configuration status, while codeword A decodes and
+       500 data beats of B have been sent, ``rst_n`` is pulled low, and IDCODE
+       is read through the TAP while it is low. Phase 1 sends the rest of B (a
+       packet error) and a codeword, which must be reported as not configured
+       because the reset cleared the configuration. Four configurations
+       follow, during which ``trst_n`` is pulsed for 37 ns, and IDCODE and
+       BYPASS are checked at once. A BIST run then passes. The last codeword
+       is held back until ``trst_n`` is low again, and ``trst_n`` stays low,
+       with random ``tms``, until its status word has arrived. The codeword
+       must decode with the configuration from before the BIST run. IDCODE is
+       read right after the release. ``out_ready`` is held low from the
+       codeword on, and once its status word has been taken and its output
+       beats wait, a BIST request must be refused (result 3).
      -
-     - DR3, DR6, reset in mid-traffic
-   * - ``tap_reset``
-     - During four configuration packets ``trst_n`` is pulsed for 37 ns, and
-       IDCODE and BYPASS are checked at once. The source holds the codeword
-       back until ``trst_n`` is low again. ``trst_n`` then stays low, with random
-       ``tms``, from before the codeword's header until its status word has
-       arrived, and IDCODE is read right after the release.
-       The streams must match throughout.
-     -
-     - DR3
-   * - ``config_change``
-     - Codeword before any configuration, configuration X and a codeword,
-       configuration Y with different frozen sets and parity counts, six
-       rejected configurations (the first with ``p_2 = 18``), and a codeword
-       that must decode with Y.
-     -
-     - DR7
+     - DR3, DR5, DR6, each reset in mid-traffic and an access right after it
    * - ``malformed``
-     - Bad check, unknown type, wrong length field, short and long packets,
-       each followed by a good configuration, then a codeword.
+     - A codeword before any configuration (not configured), then a bad
+       check, an unknown type, a wrong length field, a short and a header-only
+       codeword, a long configuration, a configuration that ends after 10
+       data beats and a codeword with 6 beats past its length, each followed
+       by a good configuration, and a codeword.
      -
      - DR6
-   * - ``rs_limits``
+   * - ``backpressure``
      - Codewords with exactly ``t_s`` and ``t_s + 1`` symbol errors in every
        stage. Four short codewords (250 data beats, then ``in_last``) follow
-       while both input slots are still full. Their beats must wait until
-       the first codeword has finished, and each gives a packet error.
+       while both input slots are still full. Their beats must wait until the
+       first codeword has finished, and each gives a packet error.
+       Configuration Y then changes the frozen sets and parity counts, six
+       rejected configurations follow (the first with ``p_2 = 18``), and a
+       third codeword must decode with Y. Both ready signals stall at random
+       with long holds. ``out_ready`` stays low until a quarter more than one
+       decode (the interval between the first two decoded status words) after
+       the second decoded status word, so that the first two codewords fill
+       both output slots while the third decodes up to its last stage. Its
+       status word must not arrive in that time. In the middle of the third
+       codeword's output ``out_ready`` is held low for 300 cycles with a beat
+       waiting, then ``rst_n`` is low for 10 cycles. Phase 1 holds only a
+       configuration, and ``out_valid`` must stay low to the end of the run.
      -
-     - DR7
-   * - ``backpressure``
-     - Both ready signals stall at random with long holds. Three codewords
-       are sent, and ``out_ready`` stays low until 120,000 cycles after the
-       second status word, so that the first two fill both output slots while
-       the third decodes up to its last stage. Its status word must not
-       arrive in that time. In the middle of the third codeword's output
-       ``out_ready`` is held low for 300 cycles with a beat waiting, then
-       ``rst_n`` is low for 10 cycles. Phase 1 holds only a configuration, and
-       ``out_valid`` must stay low to the end of the run.
-     -
-     - DR4
+     - DR4, DR7
    * - ``mbist``
      - BIST from idle through MBIST_START: ``in_ready`` must fall within 2,000
        cycles of the request and stay low for at least 2,560 cycles (ten
        March C- passes over 256 words), and MBIST_STATUS must give result 1
-       with no fail flag. A second run is started and ``trst_n`` pulled low
-       during it: IDCODE is read after the release, and MBIST_STATUS must then
-       show no request and no result. Phase 1 sends a codeword with
-       ``out_ready`` held low. Once its status word has been taken, and its
-       output beats wait, a request must be refused (result 3, no fail flag).
-       A third run is aborted by a 10-cycle core reset and must give result 4.
-       Phase 2 (a configuration) follows at once, and the source pauses after
-       8 of its beats, while a request must be refused again.
+       with no fail flag. IDCODE is then read three times through Pause-DR
+       (from Capture-DR at once, after 13 bits and after all 32 bits), each
+       time after an instruction scan through Pause-IR. A second run is
+       started and ``trst_n`` pulled low during it: IDCODE is read after the
+       release, and MBIST_STATUS must then show no request and no result. A
+       third run is aborted by a 10-cycle core reset and must give result 4.
+       Phase 1 (a configuration) follows at once, and the source pauses after
+       8 of its beats, while a request must be refused.
      -
      - DR5, DR3, DR13
    * - all
@@ -154,13 +150,12 @@ break.
 Codewords of the light runs
 ---------------------------
 
-The runs ``core_reset``, ``tap_reset``, ``config_change``, ``malformed``,
-``backpressure`` and ``mbist`` decode with one of three configurations that
-``model/gen_cases.py`` builds from the reliability order, except that aligned
-blocks in the second half of the row are taken first. The symbol positions of
-the four stages then fill those blocks, so from stage 2 on they become
-all-frozen nodes of 2 to 64 leaves with nonzero known values, and they are
-reached after the list has forked.
+The runs ``resets``, ``malformed`` and ``backpressure`` decode with one of
+three configurations that ``model/gen_cases.py`` builds from the reliability
+order, except that aligned blocks in the second half of the row are taken
+first. The symbol positions of the four stages then fill those blocks, so from
+stage 2 on they become all-frozen nodes of 2 to 64 leaves with nonzero known
+values, and they are reached after the list has forked.
 
 .. list-table::
    :header-rows: 1
@@ -169,36 +164,50 @@ reached after the list has forked.
      - ``|F_1|``
      - blocks taken first (first position, leaves)
      - parity counts
-     - runs
+     - codewords
    * - ``BLOCKED``
      - 150
      - (176, 8), (208, 16), (236, 4), (250, 2), (146, 2), (116, 4),
        (194, 2), (226, 2)
      - 16, 16, 16, 16
-     - core_reset, config_change (X)
+     - resets, backpressure (``t_s`` and ``t_s + 1``)
    * - ``BLOCKED_WIDE``
      - 140
      - (160, 32), (224, 8), (202, 2), (218, 2), (244, 4), (138, 2), (154, 2)
      - 16, 16, 14, 14
-     - tap_reset, malformed, mbist
+     - malformed
    * - ``BLOCKED_HALF``
      - 136
      - (192, 64), (170, 2), (178, 2), (186, 2)
      - 14, 14, 12, 12
-     - config_change (Y), backpressure
+     - backpressure (Y)
 
-Each of these codewords holds ``min(p_s)/2 - 1`` contradictory rows, whose
-LLRs are drawn evenly from -5 to 5 with no relation to the code, and its
-other rows get noise at sigma 0.7. The eight paths of a contradictory row stay
-close in metric, so a wrong LLR, penalty, pointer or rank bit changes the
-decided row. That row reaches the output in stage 4 and again in the repeat
-decoding, because its stage 4 symbol is always corrected. Every stage
-corrects these rows and none fails.
+Every decoded codeword of these runs holds contradictory rows, whose LLRs are
+drawn evenly from -5 to 5 with no relation to the code, and its other rows get
+noise at sigma 0.7. The eight paths of a contradictory row stay close in
+metric, so a wrong LLR, penalty, pointer or rank bit changes the decided row.
+A contradictory row almost always decides a wrong symbol, so the first two
+codewords of ``backpressure`` take exactly ``t_s`` (8) and ``t_s + 1`` (9)
+symbol errors a stage from that many contradictory rows, and the generator
+keeps a codeword only when the counts are exact. The other codewords hold
+``min(p_s)/2 - 1`` of them, which leaves room for one error from the noise,
+and every stage corrects them. Such a row reaches the output in stage 4 and
+again in the repeat decoding, because its stage 4 symbol is always corrected.
+
+The repeat decoding takes its largest all-frozen node whole. Saturation in
+``g`` makes that differ from taking the node in parts, so in two codewords the
+generator draws each contradictory row again until its repeat decoding
+changes when the node is split:
+
+- ``malformed`` (``BLOCKED_WIDE``): the node of 32 leaves at 160, with its
+  right half decided as two nodes of 8;
+- ``backpressure`` Y (``BLOCKED_HALF``): the node of 64 leaves at 192, split
+  along the way to the four leaves at 240.
 
 Choices where the specification is silent
 -----------------------------------------
 
-- The core reset of the ``core_reset`` run lasts as long as the IDCODE read
+- The core reset of the ``resets`` run lasts as long as the IDCODE read
   (about 900 ``clk`` cycles), because one TAP access takes about 40 ``tck``
   periods. The other core resets last 10 cycles.
 - After ``trst_n`` rises the bench keeps ``tms`` high for two ``tck`` cycles
@@ -214,9 +223,12 @@ Results
 
 Every run passes on the RTL in the sign-off command's bench check
 (``signoff run signoff/juneberry_ecc.toml --only design,bench``, verdict PASS
-for design and bench), with two row decoders. The table gives the simulator's
-CPU time of each run, which is what the command adds up, and the decoded
-codewords that dominate it.
+for design and bench), with two row decoders. The table gives the length of
+each run and the simulator's CPU time, which is what the command adds up. The
+machine was shared with other jobs, so the seconds vary by about a third from
+one measurement to the next. We therefore timed the present runs and the
+previous ten-run bench together, one beside the other on the same RTL, and
+quote the ratio.
 
 .. list-table::
    :header-rows: 1
@@ -225,92 +237,102 @@ codewords that dominate it.
      - decoded codewords
      - ``clk`` cycles
      - seconds
-     - result
    * - ``workload``
      - 2
-     - 296,916
-     - 8.0
-     - pass
+     - 230,878
+     - 13.9
    * - ``quarter``
      - 1
-     - 597,619
-     - 7.8
-     - pass
+     - 465,543
+     - 12.1
    * - ``idle``
      - 0
      - 20,518
-     - 0.2
-     - pass
-   * - ``core_reset``
+     - 0.3
+   * - ``resets``
      - 1
-     - 126,655
-     - 3.5
-     - pass
-   * - ``tap_reset``
-     - 1
-     - 126,717
-     - 3.3
-     - pass
-   * - ``config_change``
-     - 2
-     - 250,978
-     - 5.8
-     - pass
+     - 106,988
+     - 5.4
    * - ``malformed``
      - 1
-     - 126,083
-     - 3.0
-     - pass
-   * - ``rs_limits``
-     - 2
-     - 297,518
-     - 8.2
-     - pass
+     - 100,363
+     - 4.8
    * - ``backpressure``
      - 3
-     - 405,086
-     - 10.6
-     - pass
+     - 318,069
+     - 15.7
    * - ``mbist``
-     - 1
-     - 131,162
-     - 3.7
-     - pass
+     - 0
+     - 15,869
+     - 0.6
+   * - all
+     - 8
+     - 1,258,228
+     - 52.8
 
-The runs take 54 s together. The workload gives ``stage_cycles`` 36,877, and
-the quarter run measures ``decode_cycles`` 149,260 for its reference codeword.
-The BIST run holds ``in_ready`` low for 2,588 cycles.
+The seconds are the mean of two measurements in which the previous ten runs
+took 91.0 and 85.5 s beside them, so the seven runs take 60% of the time of
+the ten, with 67% of their cycles. In the sign-off command's bench check the
+runs took 43 s and 53 s in two runs at different loads, both over the 40 s that
+the command asks for. We did not measure them on a quiet machine. The
+``malformed`` seconds were measured before its last two packet errors were
+added, which take 2,063 cycles.
 
-Open items:
+The workload gives ``stage_cycles`` 28,622, and the quarter run measures
+``decode_cycles`` 116,240 for its reference codeword. Each BIST run holds
+``in_ready`` low for 2,588 cycles.
 
-- The runs are still above the 40 s that keeps gate simulation and mutants
-  affordable. Every decoded codeword costs about three seconds, and each of
-  the 14 is needed by its run.
-- The ``mbist``, ``core_reset`` and ``idle`` runs passed in the four-state
-  simulator with earlier cases. The other runs were not tried there, and
-  none was tried with the present cases. Coverage and gate simulation were
-  not run.
+The runs were cut from ten to seven without dropping a check. The
+``tap_reset`` sequence now follows the core reset in ``resets``, whose decoded
+codeword also serves the BIST checks that needed one (the configuration kept
+through a BIST run and the refusal while output beats wait), so ``mbist``
+decodes nothing. The configuration change and the rejected configurations
+moved into ``backpressure``, whose first two codewords are the ``t_s`` and
+``t_s + 1`` codewords of the former ``rs_limits`` run. A decoded light
+codeword costs about 90,000 cycles, and a reference one about 116,000.
 
-Each check was seen to fail. A copy of earlier ``tap_reset`` cases with one
-expected output beat changed in its last bit stops with ``BENCH FAIL`` at
-output beat 99. A copy of the ``backpressure`` cases whose phase 1 holds a
-codeword stops when that phase is loaded after the reset. Earlier copies with one status word
-changed (``malformed``) and one parity bit of a configuration flipped
-(``idle``) stopped at the first differing status word. A missing case file,
-a short file and a wrong count stop the run while the phase loads. Against a
-behavioural stand-in with seeded faults, the bench failed on ``in_ready`` high
-during the core reset, ``out_valid`` dropped without a transfer, a payload
-changed while stalled, a stale beat after the reset, ``in_ready`` high during
-BIST, ``tdo_en`` high while ``trst_n`` was low, a wrong abort result and a
-design that never finished a decode (the watchdog). The refusals of the
-``mbist`` run after the status word and during a paused configuration have
-not been seen to fail, because no design that grants BIST there was run.
+Coverage
+--------
+
+``signoff run signoff/juneberry_ecc.toml --only coverage`` and the same for
+``signoff/row_decoder.toml`` measure line and branch coverage over all runs of
+the level's testbench. There are no exclusions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and testbench
+     - lines
+     - branches
+   * - ``juneberry_ecc``, ``tb_juneberry_ecc``
+     - @TL@
+     - @TB@
+   * - ``row_decoder``, ``tb_row_decoder``
+     - 99.8% (976 of 978)
+     - 99.8% (416 of 417)
+
+Before these changes the top level stood at 98.7% and 96.6% and the row decoder
+at 99.6% and 99.3%, on the RTL of that time. The scans through Pause-DR and
+Pause-IR in ``mbist`` and the two new packet errors of ``malformed`` took the
+TAP's branches and the input's framing branches in. What remains at the top:
+
+- the default arm of four state machines;
+- the BIST fail result, because the ports cannot make an SRAM fail;
+- the Reed-Solomon paths for ``p_s = 0``, for a stage without errors and for a
+  locator longer than ``t_s`` (the ``t_s + 1`` codeword fails on the root count
+  instead), and a symbol in the first cycle of a stage;
+- in the row decoder, a row whose every position is frozen, an all-frozen node
+  below 16 leaves that ends the row, and an all-frozen depth 1 node, all of
+  which the row decoder testbench reaches.
+
+At the row decoder level only the default arm of the state machine is left.
 
 Mutants
 -------
 
-The sign-off command's mutant check passes at both levels with the present
-cases. Each level draws 30 mutants over all modules and 20 in control logic.
+``signoff run signoff/juneberry_ecc.toml --only mutants`` and the same for
+``signoff/row_decoder.toml`` draw 30 mutants over all modules and 20 in control
+logic at each level. The bars are 26 of 30 and 14 of 20.
 
 .. list-table::
    :header-rows: 1
@@ -320,37 +342,153 @@ cases. Each level draws 30 mutants over all modules and 20 in control logic.
      - control logic
    * - ``juneberry_ecc``, ``tb_juneberry_ecc``
      - 26 of 30 (one more proved equivalent)
-     - 16 of 20 (one more proved equivalent)
-   * - ``row_decoder``, ``tb_row_decoder`` (95 rows)
-     - 26 of 30
-     - 14 of 20 (one more proved equivalent)
+     - 18 of 20 (one more proved equivalent)
+   * - ``row_decoder``, ``tb_row_decoder``
+     - 29 of 30
+     - 17 of 20 (one more proved equivalent)
 
-Three case changes brought the top level from 17 of 30. Each was rerun alone
-against the mutants it was aimed at:
+The top level gained two control mutants over the previous bench, which
+caught 16 of 20 of the same draw:
 
-- The contradictory rows and blocked configurations of the light runs catch
-  faults in a leaf adder of one path, the code bits of known values, the
-  segment mask of small frozen nodes, the all-frozen tree, the parent
-  pointers, the leaf registers and the sorter's rank select.
-- The short codewords of ``rs_limits`` catch an input buffer that takes data
-  beats into a full slot.
-- The full output slots of ``backpressure`` catch full rows in stage 2, whose
-  writes would land in an undrained output slot.
+- The codeword that ``resets`` sends after the core reset must be reported as
+  not configured. It catches a configuration clock gate that the reset does
+  not open, so that the configuration survives the reset.
+- The rows of the ``malformed`` codeword whose repeat decoding depends on the
+  all-frozen node at 160 being taken whole catch a missing all-frozen flag of
+  the node of 16 at 176 in one decoder.
 
-The four top-level survivors are a BIST pattern bit stuck at 1 on its way to
-one row decoder, ``ctl_full`` sampled in every cycle, pointer rows that are
-not clocked during reset and BIST, and the vector clock gate always enabled.
-We found no port sequence that shows any of them, because a row decoder's BIST
-compares against the same pattern bit it writes, ``ctl_full`` does not change
-while a decoder is busy, every pointer row is set when its chunk is written,
-and the vector registers hold their values on the extra edges. This is an
-analysis, not a proof.
+While the runs were being merged, a mutant sweep of an intermediate bench
+caught only 23 of 30. Fewer decoded codewords left fewer contradictory rows,
+and a leaf adder bit of one path and an inverted all-frozen flag below the node
+at 192 survived. The ``t_s`` and ``t_s + 1`` codewords now take their errors from
+contradictory rows instead of erased ones, which catches the adder bit, and
+the rows of ``backpressure`` Y are chosen as described above, which catches the
+flag. Each of these was rerun alone against the mutant it was aimed at.
+
+The four survivors of the top level's draw over all modules are a BIST
+pattern bit stuck at 1 on its way to one row decoder, ``ctl_full`` sampled in
+every cycle, pointer rows that are not clocked during reset and BIST, and the
+vector clock gate always enabled. We found no port sequence that shows any of
+them, because a row decoder's BIST compares against the same pattern bit it
+writes and every SRAM is written before it is read after a run, ``ctl_full`` does
+not change while a decoder is busy, every pointer row is set when its chunk is
+written, and the vector registers hold their values on the extra edges. The
+two control survivors are a partial-sum chunk that is read from memory after a
+short wait instead of from the open segment, which only delays the pass, and
+the Reed-Solomon failure flag written in every state, which only the states
+before ``FINISH`` can change. This is an analysis, not a proof.
+
+At the row decoder level the BIST sequence catches a collar that never
+compares, a fail flag that never sets and a partial-sum collar that ignores
+the broadcast. The alternating rows catch an all-frozen flag whose operand is
+stuck at 1, and the rows with a frozen half catch a depth 1 all-frozen node
+that takes its penalty from the wrong operands. The survivor over all modules
+moves the latch of the whole-row frozen flag from the wake state to the idle
+state, which gives the same value because the masks are only loaded while the
+decoder is idle. The three control survivors hold the gate of the all-frozen
+penalty registers open, load the leaf-pair pointer in more states and read
+the path memory in every cycle. Each leaves the values that are used as they
+were, and none changed a result over 360 random rows with random frozen sets,
+which we tried against them. This too is an analysis, not a proof.
+
+Row decoder testbench
+---------------------
+
+``tb_row_decoder`` gained two groups of rows and a BIST sequence:
+
+- rows whose frozen blocks alternate at one size (1 to 128 leaves), with
+  either the right or the left child of every node at that depth all-frozen,
+  random known values and quiet noise (sigma 0.3);
+- rows with one half of the row frozen, so that a depth 1 node is all-frozen,
+  with more random frozen positions and mostly contradictory LLRs;
+- after the clean BIST passes, writes and reads at addresses 64 to 255 must
+  change nothing and set no flag, because the memories have 64 words, reads
+  against the wrong pattern must set all three flags, the flags must stay set
+  through a clean read, and ``bist_clear`` must clear them.
+
+The rows come from ``model/gen_row_cases.py`` and are appended after the
+earlier ones, which stay as they were. The testbench checks 125 rows in
+about 1.5 seconds.
+
+Seen to fail
+------------
+
+Each check was seen to fail. A copy of earlier ``tap_reset`` cases with one
+expected output beat changed in its last bit stops with ``BENCH FAIL`` at
+output beat 99. A copy of the ``backpressure`` cases whose phase 1 holds a
+codeword stops when that phase is loaded after the reset. Earlier copies with
+one status word changed and one parity bit of a configuration flipped stopped
+at the first differing status word. A missing case file, a short file and a
+wrong count stop the run while the phase loads. Against a behavioural
+stand-in with seeded faults, the bench failed on ``in_ready`` high during the
+core reset, ``out_valid`` dropped without a transfer, a payload changed while
+stalled, a stale beat after the reset, ``in_ready`` high during BIST,
+``tdo_en`` high while ``trst_n`` was low, a wrong abort result and a design
+that never finished a decode (the watchdog).
+
+The checks added here were seen to fail on scratch copies of the RTL with one
+seeded fault each, and on the sign-off command's mutants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - run
+     - failure
+   * - ``codeword_in_flight`` ignores the output buffer
+     - ``resets``
+     - BIST result 1, expected 3 (cycle 109,464)
+   * - stage 4 starts without a free output slot
+     - ``backpressure``
+     - the third codeword finished while both output slots were full
+       (cycle 291,818)
+   * - configuration gate not opened by the reset (mutant)
+     - ``resets``
+     - status word 1 of phase 1 is ``10000404``, expected ``40000404``
+   * - all-frozen flag of the node of 16 at 176 stuck at 0 in one decoder
+       (mutant)
+     - ``malformed``
+     - output beat 28 differs
+   * - SRAM collar compare never enabled (mutant)
+     - ``tb_row_decoder``
+     - BIST fail flags 110 after reads against the wrong pattern
+   * - operand of the all-frozen flag of leaves 238 and 239 stuck at 1
+       (mutant)
+     - ``tb_row_decoder``
+     - case 94 (alternating blocks of one leaf), beat 4 differs
+   * - depth 1 all-frozen penalty taken from the wrong operands (mutant)
+     - ``tb_row_decoder``
+     - cases 116 and 117 (right half frozen, contradictory)
+   * - Pause-DR goes on to Shift-DR
+     - ``mbist``
+     - ``tdo_en`` is 0 in a shift state
+
+The refusal during a paused configuration in ``mbist`` has not been seen to
+fail, because no design that grants BIST there was run.
+
+Open items
+----------
+
+- The runs take 43 to 53 s in the sign-off command's count on this shared
+  machine, above the 40 s it asks for. Three reference decodes (workload and
+  quarter) and the quarter run's idle time are more than half of it, and
+  both are needed for the power activity.
+- The specification's rule that ``p_s = 0`` always succeeds is not exercised,
+  because no configuration of the cases has a stage without parity. No
+  decoded codeword has a stage without symbol errors either, because every
+  one of them is at the noise edge or holds contradictory rows.
+- A BIST run that finds a fault (result 2 and its fail flags) is not
+  exercised at the top level, because the ports cannot make an SRAM fail. The
+  row decoder testbench checks the flags of its own memories.
+- Earlier versions of the ``mbist``, ``core_reset`` and ``idle`` runs passed in
+  the four-state simulator. The present runs were not tried there. Gate
+  simulation was not run.
 
 Running
 -------
 
 The sign-off command builds the bench with the design files, the SRAM models
-and a model of the kit's clock gate cell, and runs the ten runs of
+and a model of the kit's clock gate cell, and runs the seven runs of
 ``design.json`` from the project's root:
 
 .. code-block:: sh
@@ -358,4 +496,7 @@ and a model of the kit's clock gate cell, and runs the ten runs of
    signoff run signoff/juneberry_ecc.toml --only design,bench
 
 Each run leaves its log in ``build/signoff/juneberry_ecc/bench/`` with a
-``.cmd`` file beside it that repeats the run.
+``.cmd`` file beside it that repeats the run. The cases are written by
+``python3 model/gen_cases.py`` (``make cases``) and the row decoder's by
+``python3 model/gen_row_cases.py``. Both generators are deterministic, and
+running them again gives the committed files.

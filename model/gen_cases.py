@@ -42,7 +42,6 @@ BLOCKED_HALF = blocked(136, [(192, 64), (170, 2), (178, 2), (186, 2)], (14, 14, 
 # decoded codewords of the light runs take contradictory rows for their
 # corrections instead.
 LIGHT_SIGMA = 0.85
-QUIET_SIGMA = 0.30
 STRESS_SIGMA = 0.7
 CONTRADICTORY_SPREAD = 5
 SHORT_CODEWORDS = 4
@@ -86,9 +85,8 @@ class Context:
 
 # CODEWORD MAKERS
 
-def channel_rows(rows, sigma, rng, erased_rows=()):
-    return [channel.erased() if r in erased_rows else channel.row_channel(u, sigma, rng)
-            for r, u in enumerate(rows)]
+def channel_rows(rows, sigma, rng):
+    return [channel.row_channel(u, sigma, rng) for u in rows]
 
 
 def edge_codeword(context, config, search, label):
@@ -107,53 +105,71 @@ def edge_codeword(context, config, search, label):
     raise RuntimeError("no codeword at the noise edge for " + label)
 
 
-def forced_codeword(context, config, errors, sigma, rng, label, expect_failure=False):
-    """Erased rows give exactly errors[s] wrong symbols in stage s."""
-    data_rows = model.ROWS - max(config.parity)
+def limit_codeword(context, config, count, rng, label, expect_failure=False):
+    """count contradictory rows give exactly count wrong symbols in every stage."""
     for _ in range(50):
         local = random.Random(rng.getrandbits(32))
-        erased_rows = local.sample(range(data_rows), errors[0])
-
-        def choose(stage, row):
-            if row not in erased_rows:
-                return None
-            wrong = erased_rows.index(row) < errors[stage - 1]
-            return local.randrange(1, 256) if wrong else 0
-
-        rows = model.encode_codeword(config, local, choose)
-        llr_rows = channel_rows(rows, sigma, local, erased_rows)
+        rows = model.encode_codeword(config, local)
+        llr_rows = channel_rows(rows, STRESS_SIGMA, local)
+        for r in local.sample(range(model.ROWS), count):
+            llr_rows[r] = contradictory_row(local)
         decoding = model.decode_codeword(config, llr_rows, context.starmap)
         truth = [model.stage_symbols(config, rows, s + 1) for s in range(model.STAGES)]
         made = [sum(a != b for a, b in zip(decoding.decided[s], truth[s])) for s in range(model.STAGES)]
-        if made != list(errors):
+        if made != [count] * model.STAGES:
             continue
         if expect_failure and not all(decoding.stage_failed):
             continue
         if not expect_failure and not channel.at_noise_edge(decoding):
             continue
-        context.remember(config, llr_rows, decoding, rows, "%s sigma %.2f" % (label, sigma))
+        context.remember(config, llr_rows, decoding, rows, "%s sigma %.2f" % (label, STRESS_SIGMA))
         return llr_rows
-    raise RuntimeError("no forced codeword for " + label)
+    raise RuntimeError("no codeword at the correction limit for " + label)
 
 
 def contradictory_row(rng):
     return [rng.randint(-CONTRADICTORY_SPREAD, CONTRADICTORY_SPREAD) for _ in range(polar.N)]
 
 
-def stressed_codeword(context, config, rng, label, sigma=STRESS_SIGMA):
+class PartedDecoder(polar.RowDecoder):
+    """The model's decoder with some all-frozen nodes decided as their two halves, not whole."""
+
+    def __init__(self, frozen, known, parted):
+        super().__init__(frozen, known)
+        self.parted = set(parted)
+
+    def _all_frozen(self, first, size):
+        return (first, size) not in self.parted and super()._all_frozen(first, size)
+
+
+def parted_differs(llrs, frozen, known, parted):
+    whole = polar.decode_row(llrs, frozen, known)
+    return PartedDecoder(frozen, known, parted).decode(llrs) != whole
+
+
+def stressed_codeword(context, config, rng, label, sigma=STRESS_SIGMA, parted=None):
     """Contradictory rows keep all eight paths close in metric, and the Reed-Solomon stages correct them.
 
-    Every stage leaves room for one symbol error from the noise.
+    Every stage leaves room for one symbol error from the noise. With parted, each contradictory
+    row is drawn again until its repeat decoding changes when those all-frozen nodes are decided
+    as their halves, so that every decoder gets such rows in whatever order they are dispatched.
     """
     rows = min(config.parity) // 2 - 1
+    repeat_frozen = config.frozen_flags(model.STAGES + 1)
     for _ in range(50):
         local = random.Random(rng.getrandbits(32))
         code_rows = model.encode_codeword(config, local)
         llr_rows = channel_rows(code_rows, sigma, local)
-        for r in local.sample(range(model.ROWS), rows):
+        chosen = local.sample(range(model.ROWS), rows)
+        for r in chosen:
             llr_rows[r] = contradictory_row(local)
+            known = [bit if frozen else 0 for bit, frozen in zip(code_rows[r], repeat_frozen)]
+            while parted and not parted_differs(llr_rows[r], repeat_frozen, known, parted):
+                llr_rows[r] = contradictory_row(local)
         decoding = model.decode_codeword(config, llr_rows, context.starmap)
         if not channel.at_noise_edge(decoding):
+            continue
+        if parted and not set(chosen) <= set(decoding.repeated_rows):
             continue
         context.remember(config, llr_rows, decoding, code_rows, "%s sigma %.2f" % (label, sigma))
         return llr_rows
@@ -216,7 +232,7 @@ def run_idle(context):
     return [Phase(configuration(REFERENCE, 0x0301))]
 
 
-def run_core_reset(context):
+def run_resets(context):
     tags = Tags(0x0400)
     rng = random.Random(404)
     before = configuration(LIGHT, tags())
@@ -224,120 +240,105 @@ def run_core_reset(context):
     interrupted = codeword(unused_codeword(LIGHT, rng), tags())
     before += interrupted[:501]
 
-    # The first beat after the reset is data beat 500 of the interrupted packet.
+    # The first beat after the reset is data beat 500 of the interrupted packet. The reset has
+    # cleared the configuration, so the next codeword is not configured.
     after = interrupted[501:]
-    after += configuration(BLOCKED, tags())
-    after += codeword(stressed_codeword(context, BLOCKED, rng, "core_reset"), tags())
-    return [Phase(before, kept_packets=1), Phase(after, reset_before=True)]
-
-
-def run_tap_reset(context):
-    tags = Tags(0x0500)
-    rng = random.Random(505)
-    beats = []
+    after += codeword(unused_codeword(LIGHT, rng), tags())
     for _ in range(4):
-        beats += configuration(BLOCKED_WIDE, tags())
-    beats += codeword(stressed_codeword(context, BLOCKED_WIDE, rng, "tap_reset"), tags())
-    return [Phase(beats)]
-
-
-def run_config_change(context):
-    tags = Tags(0x0600)
-    rng = random.Random(606)
-    beats = codeword(unused_codeword(LIGHT, rng), tags())
-    beats += configuration(BLOCKED, tags())
-    beats += codeword(stressed_codeword(context, BLOCKED, rng, "config_change X"), tags())
-    beats += configuration(BLOCKED_HALF, tags(), ignored=IGNORED_BITS)
-
-    frozen = [set(mask) for mask in LIGHT.frozen]
-    spare = min(set(LIGHT.data_positions()))
-    parity_18 = model.Configuration(frozen, LIGHT.symbol_set_4, (16, 18, 8, 8))
-    overlap = model.Configuration(frozen, sorted(LIGHT.symbol_set_4)[1:] + [min(frozen[3])], LIGHT.parity)
-    short_set_4 = model.Configuration(frozen, sorted(LIGHT.symbol_set_4)[1:], LIGHT.parity)
-    swapped = (frozen[1] - {min(frozen[0])}) | {spare}
-    not_nested = model.Configuration([frozen[0], swapped, frozen[2], frozen[3]], LIGHT.symbol_set_4, LIGHT.parity)
-    nine_more = model.Configuration([frozen[0]] + [mask | {spare} for mask in frozen[1:]],
-                                    LIGHT.symbol_set_4, LIGHT.parity)
-    odd_parity = model.Configuration(frozen, LIGHT.symbol_set_4, (16, 12, 7, 8))
-    for rejected in (parity_18, overlap, short_set_4, not_nested, nine_more, odd_parity):
-        assert not rejected.accepted()
-        beats += configuration(rejected, tags())
-    beats += codeword(stressed_codeword(context, BLOCKED_HALF, rng, "config_change Y"), tags())
-    return [Phase(beats)]
+        after += configuration(BLOCKED, tags())
+    after += codeword(stressed_codeword(context, BLOCKED, rng, "resets"), tags())
+    return [Phase(before, kept_packets=1), Phase(after, reset_before=True)]
 
 
 def run_malformed(context):
     tags = Tags(0x0700)
     rng = random.Random(707)
+    beats = codeword(unused_codeword(LIGHT, rng), tags())
+
+    # Framing errors, each followed by a good configuration
     body = LIGHT.beats()
     good = model.Configuration.from_order(148, (12, 10, 8, 6))
     llr_body = model.codeword_beats(unused_codeword(LIGHT, rng))
-
     bad_packets = [
         raw_packet(model.TYPE_CONFIGURATION, 21, tags(), body, check_error=0x40),
         raw_packet(3, 21, tags(), body),
         raw_packet(model.TYPE_CONFIGURATION, 20, tags(), body[:20]),
         raw_packet(model.TYPE_CODEWORD, 1024, tags(), llr_body[:300]),
         raw_packet(model.TYPE_CODEWORD, 1024, tags(), []),
+        raw_packet(model.TYPE_CONFIGURATION, 21, tags(), body + body[:5]),
+        raw_packet(model.TYPE_CONFIGURATION, 21, tags(), body[:10]),
+        raw_packet(model.TYPE_CODEWORD, 1024, tags(), llr_body + llr_body[:6]),
     ]
-    long_packet = raw_packet(model.TYPE_CONFIGURATION, 21, tags(), body + body[:5])
-    bad_packets.append(long_packet)
-
-    beats = []
     for index, bad in enumerate(bad_packets):
         beats += bad
         beats += configuration(BLOCKED_WIDE if index % 2 else good, tags(), ignored=IGNORED_BITS)
-    beats += codeword(stressed_codeword(context, BLOCKED_WIDE, rng, "malformed"), tags())
+
+    # The repeat decoding of BLOCKED_WIDE has an all-frozen node of 32 leaves at 160, whose right
+    # half would decide differently as two nodes of 8, because g saturates.
+    beats += codeword(stressed_codeword(context, BLOCKED_WIDE, rng, "malformed", parted=[(160, 32), (176, 16)]),
+                      tags())
     return [Phase(beats)]
 
 
-def run_rs_limits(context):
-    tags = Tags(0x0800)
-    rng = random.Random(808)
-    limit = tuple(p // 2 for p in REFERENCE.parity)
-    beyond = tuple(t + 1 for t in limit)
-    beats = configuration(REFERENCE, tags())
-    beats += codeword(forced_codeword(context, REFERENCE, limit, QUIET_SIGMA, rng, "rs_limits t"), tags())
-    beats += codeword(forced_codeword(context, REFERENCE, beyond, QUIET_SIGMA, rng, "rs_limits t+1",
-                                      expect_failure=True), tags())
-
-    # Both slots are still full when these short codewords arrive, so their beats must wait for
-    # the first codeword to finish. Each one starts again at row 0, which the first codeword's
-    # stage reads early, so that a beat taken too soon is likely to meet one of those reads.
-    inverted = model.codeword_beats([[-8] * polar.N for _ in range(model.ROWS)])
-    for _ in range(SHORT_CODEWORDS):
-        beats += raw_packet(model.TYPE_CODEWORD, 1024, tags(), inverted[:SHORT_CODEWORD_BEATS])
-    return [Phase(beats)]
+def rejected_configurations():
+    """Configurations that break one rule each, made from LIGHT."""
+    frozen = [set(mask) for mask in LIGHT.frozen]
+    spare = min(set(LIGHT.data_positions()))
+    swapped = (frozen[1] - {min(frozen[0])}) | {spare}
+    configurations = [
+        model.Configuration(frozen, LIGHT.symbol_set_4, (16, 18, 8, 8)),
+        model.Configuration(frozen, sorted(LIGHT.symbol_set_4)[1:] + [min(frozen[3])], LIGHT.parity),
+        model.Configuration(frozen, sorted(LIGHT.symbol_set_4)[1:], LIGHT.parity),
+        model.Configuration([frozen[0], swapped, frozen[2], frozen[3]], LIGHT.symbol_set_4, LIGHT.parity),
+        model.Configuration([frozen[0]] + [mask | {spare} for mask in frozen[1:]], LIGHT.symbol_set_4, LIGHT.parity),
+        model.Configuration(frozen, LIGHT.symbol_set_4, (16, 12, 7, 8)),
+    ]
+    assert not any(config.accepted() for config in configurations)
+    return configurations
 
 
 def run_backpressure(context):
     tags = Tags(0x0900)
     rng = random.Random(909)
-    before = configuration(BLOCKED_HALF, tags())
-    for index in range(3):
-        before += codeword(stressed_codeword(context, BLOCKED_HALF, rng, "backpressure %d" % index), tags())
+    # Every stage of BLOCKED has 16 parity symbols, so t is 8 throughout
+    limit = BLOCKED.parity[0] // 2
+    before = configuration(BLOCKED, tags())
+    before += codeword(limit_codeword(context, BLOCKED, limit, rng, "backpressure t"), tags())
+    before += codeword(limit_codeword(context, BLOCKED, limit + 1, rng, "backpressure t+1", expect_failure=True),
+                       tags())
+
+    # Both input slots are still full when these short codewords arrive, so their beats must wait
+    # for the first codeword to finish. Each one starts again at row 0, which that codeword's
+    # stages read early, so that a beat taken too soon is likely to meet one of those reads.
+    inverted = model.codeword_beats([[-8] * polar.N for _ in range(model.ROWS)])
+    for _ in range(SHORT_CODEWORDS):
+        before += raw_packet(model.TYPE_CODEWORD, 1024, tags(), inverted[:SHORT_CODEWORD_BEATS])
+
+    # Configuration Y waits for both codewords, and the rejected ones leave it in force for the last
+    before += configuration(BLOCKED_HALF, tags(), ignored=IGNORED_BITS)
+    for rejected in rejected_configurations():
+        before += configuration(rejected, tags())
+    # The repeat decoding of BLOCKED_HALF has an all-frozen node of 64 leaves at 192. Taken apart
+    # down to the four leaves at 240, it would decide differently, because g saturates.
+    chain = [(192, 64), (224, 32), (240, 16), (240, 8), (240, 4)]
+    before += codeword(stressed_codeword(context, BLOCKED_HALF, rng, "backpressure Y", parted=chain), tags())
     after = configuration(LIGHT, tags())
     return [Phase(before), Phase(after, reset_before=True)]
 
 
 def run_mbist(context):
     tags = Tags(0x0A00)
-    rng = random.Random(1010)
     first = configuration(LIGHT, tags())
-    second = codeword(stressed_codeword(context, BLOCKED_WIDE, rng, "mbist"), tags())
-    third = configuration(LIGHT, tags())
-    return [Phase(first), Phase(second), Phase(third, reset_before=True)]
+    second = configuration(LIGHT, tags())
+    return [Phase(first), Phase(second, reset_before=True)]
 
 
 RUNS = {
     "workload": run_workload,
     "quarter": run_quarter,
     "idle": run_idle,
-    "core_reset": run_core_reset,
-    "tap_reset": run_tap_reset,
-    "config_change": run_config_change,
+    "resets": run_resets,
     "malformed": run_malformed,
-    "rs_limits": run_rs_limits,
     "backpressure": run_backpressure,
     "mbist": run_mbist,
 }
@@ -407,24 +408,22 @@ def check_run(run, results, context):
                 assert all(count > 0 for count in corrected) and not any(failed), label
     if run == "workload":
         assert kinds[0] == [model.KIND_ACCEPTED] + [model.KIND_DECODED] * 2, kinds
-    if run == "tap_reset":
-        assert kinds[0] == [model.KIND_ACCEPTED] * 4 + [model.KIND_DECODED], kinds
     if run == "backpressure":
-        assert kinds == [[model.KIND_ACCEPTED] + [model.KIND_DECODED] * 3, [model.KIND_ACCEPTED]], kinds
-    if run == "mbist":
-        assert kinds == [[model.KIND_ACCEPTED], [model.KIND_DECODED], [model.KIND_ACCEPTED]], kinds
-    if run == "core_reset":
-        assert kinds[0] == [model.KIND_ACCEPTED], kinds
-        assert kinds[1] == [model.KIND_PACKET_ERROR, model.KIND_ACCEPTED, model.KIND_DECODED], kinds
-    if run == "config_change":
-        assert kinds[0] == [4, 2, 1, 2] + [3] * 6 + [1], kinds
-    if run == "malformed":
-        assert kinds[0] == [5, 2] * 6 + [1], kinds
-    if run == "rs_limits":
         failures = [(word >> 24) & 0xF for word in results[0][2][1:3]]
         assert failures == [0, 0xF], failures
-        assert kinds[0] == ([model.KIND_ACCEPTED] + [model.KIND_DECODED] * 2
-                            + [model.KIND_PACKET_ERROR] * SHORT_CODEWORDS), kinds
+        assert kinds == [[model.KIND_ACCEPTED] + [model.KIND_DECODED] * 2
+                         + [model.KIND_PACKET_ERROR] * SHORT_CODEWORDS
+                         + [model.KIND_ACCEPTED] + [model.KIND_REJECTED] * 6 + [model.KIND_DECODED],
+                         [model.KIND_ACCEPTED]], kinds
+    if run == "mbist":
+        assert kinds == [[model.KIND_ACCEPTED], [model.KIND_ACCEPTED]], kinds
+    if run == "resets":
+        assert kinds[0] == [model.KIND_ACCEPTED], kinds
+        assert kinds[1] == ([model.KIND_PACKET_ERROR, model.KIND_NOT_CONFIGURED] + [model.KIND_ACCEPTED] * 4
+                            + [model.KIND_DECODED]), kinds
+    if run == "malformed":
+        assert kinds[0] == [model.KIND_NOT_CONFIGURED] + [model.KIND_PACKET_ERROR, model.KIND_ACCEPTED] * 8 \
+            + [model.KIND_DECODED], kinds
 
 
 def main():

@@ -12,6 +12,7 @@ CASE_WORDS = 34
 REPEAT_STAGE = 5
 SIGMA_EDGE = channel.REFERENCE_SIGMA
 SIGMA_HIGH = 0.6
+SIGMA_QUIET = 0.3
 
 
 class CountingDecoder(polar.RowDecoder):
@@ -151,6 +152,36 @@ def main():
         cases.append(words)
         notes.append("random %d frozen %s forks %d errors %d"
                      % (len(frozen), "contradictory" if contradictory else "noisy", forks, errors))
+
+    # Alternating blocks of every size, so that at one depth every right child is all-frozen and
+    # every left child holds data, or the other way round, with random known values
+    for size in (1 << k for k in range(8)):
+        for frozen_half in (1, 0):
+            frozen = {p for p in range(polar.N) if (p // size) % 2 == frozen_half}
+            u = [rng.getrandbits(1) for _ in range(polar.N)]
+            llrs = channel.row_channel(u, SIGMA_QUIET, rng)
+            data = sorted(set(range(polar.N)) - frozen)
+            words, forks, errors = make_case(0, 1, frozen, data[:8], u, llrs)
+            cases.append(words)
+            notes.append("alternating %d %s frozen forks %d errors %d"
+                         % (size, "right" if frozen_half else "left", forks, errors))
+
+    # A whole half of the row frozen, with random known values, so that a depth 1 node is
+    # all-frozen while its LLRs leave the paths close in metric
+    for index in range(14):
+        half = 0 if index < 4 else 1
+        frozen = set(range(128 * half, 128 * half + 128)) | {p for p in range(polar.N) if rng.random() < 0.25}
+        u = [rng.getrandbits(1) for _ in range(polar.N)]
+        contradictory = index not in (3, 13)
+        if contradictory:
+            llrs = gen_cases.contradictory_row(rng)
+        else:
+            llrs = channel.row_channel(u, gen_cases.STRESS_SIGMA, rng)
+        data = sorted(set(range(polar.N)) - frozen)
+        words, forks, errors = make_case(0, 1, frozen, data[:8], u, llrs)
+        cases.append(words)
+        notes.append("%s half frozen %s forks %d errors %d"
+                     % ("right" if half else "left", "contradictory" if contradictory else "noisy", forks, errors))
 
     os.makedirs(os.path.dirname(args.out), exist_ok=True)
     with open(args.out, "w") as out:

@@ -11,7 +11,6 @@ module tb_juneberry_ecc;
   localparam int STATUS_DEPTH = 256;
   localparam int COUNT_DEPTH = 32;
   localparam int CODEWORD_OUTPUT_BEATS = 256;
-  localparam int OUTPUT_FULL_CYCLES = 120000;  // about four stages of a light codeword
   localparam int CODEWORD_PACKET_BEATS = 1025;
   localparam longint WATCHDOG_CYCLES = 200000;
   localparam longint RUN_CYCLES = 3000000;
@@ -22,6 +21,7 @@ module tb_juneberry_ecc;
   localparam int BIST_POLLS = 100;
   localparam logic [67:0] EMPTY_BEAT = {4'hF, 64'd0};
   localparam logic [35:0] EMPTY_STATUS = {4'hF, 32'd0};
+  localparam logic [3:0] KIND_DECODED = 4'd1;
 
   // TAP
   localparam logic [3:0] IR_IDCODE = 4'b0001;
@@ -316,7 +316,7 @@ module tb_juneberry_ecc;
       else if (sts_data !== expected_status[status_index][31:0])
         fail($sformatf("phase %0d: status word %0d is %h, expected %h",
                        phase, status_index, sts_data, expected_status[status_index][31:0]));
-      if (sts_data[31:28] == 4'd1) begin
+      if (sts_data[31:28] == KIND_DECODED) begin
         decoded_cycles.push_back(cycle);
         decoded_times.push_back($realtime);
       end
@@ -397,6 +397,20 @@ module tb_juneberry_ecc;
     wait (data_index == data_count && status_index == status_count);
   endtask
 
+  // Index of the given occurrence (from 0) of a status kind in the expected words of the phase
+  function automatic int status_position(input logic [3:0] kind, input int occurrence);
+    int seen;
+    seen = 0;
+    for (int i = 0; i < status_count; i++)
+      if (expected_status[i][31:28] == kind) begin
+        if (seen == occurrence)
+          return i;
+        seen = seen + 1;
+      end
+    fail($sformatf("phase %0d expects fewer than %0d status words of kind %0d", phase, occurrence + 1, kind));
+    return 0;
+  endfunction
+
   task automatic finish_phase();
     wait_source();
     wait_outputs();
@@ -435,6 +449,20 @@ module tb_juneberry_ecc;
     if (value !== IDCODE)
       fail($sformatf("IDCODE %h %s, expected %h", value, when, IDCODE));
     $display("IDCODE %h %s", value, when);
+  endtask
+
+  // IDCODE through the Pause states, with the instruction also scanned through Pause-IR
+  task automatic check_paused_scans();
+    logic [31:0] value;
+    int parts [3] = '{0, 13, 32};
+    for (int i = 0; i < 3; i++) begin
+      tap.scan_paused(1'b1, 4, (i == 0) ? 0 : 4, {28'd0, IR_IDCODE}, value);
+      if (value[3:0] !== 4'b0001)
+        fail($sformatf("instruction register captured %b through Pause-IR", value[3:0]));
+      tap.scan_paused(1'b0, 32, parts[i], 32'd0, value);
+      if (value !== IDCODE)
+        fail($sformatf("IDCODE %h through Pause-DR after %0d bits, expected %h", value, parts[i], IDCODE));
+    end
   endtask
 
   task automatic check_bypass();
@@ -558,7 +586,9 @@ module tb_juneberry_ecc;
     $display("FIGURE idle_end_ns %0.1f", $realtime);
   endtask
 
-  task automatic run_core_reset();
+  task automatic run_resets();
+    int decoded_before;
+    longint granted;
     tap.leave_reset();
     load_counts(2);
     load_phase(0);
@@ -573,29 +603,33 @@ module tb_juneberry_ecc;
       clock_cycles(10);
     join
     release_core_reset(1);
-    finish_phase();
-  endtask
 
-  task automatic run_tap_reset();
-    int decoded_before;
-    tap.leave_reset();
-    load_counts(1);
-    load_phase(0);
+    // Short TAP reset during the configuration packets. The last codeword is held back until
+    // trst_n is low, so that the whole of its transfer and decode fall inside the TAP reset.
     source_stop_at = stimulus_count - CODEWORD_PACKET_BEATS;
-    start_source(1'b0);
-
-    // short pulse during the configuration packets
-    wait (status_index >= 1 && source_index >= 30);
+    wait (status_index >= 3);
+    if (source_index >= source_stop_at)
+      fail("the configuration packets ended before the short TAP reset");
     #3.3 trst_n = 1'b0;
     #37.0 trst_n = 1'b1;
     tap.leave_reset();
     check_idcode(1'b0, "in the first cycles after a short trst_n pulse");
     check_bypass();
 
-    // The codeword is held back until trst_n is low, so that the whole of
-    // its transfer and decode fall inside the TAP reset.
-    wait (source_index == source_stop_at);
+    // A BIST run between the configurations and the codeword must leave the configuration as it was
+    wait (source_index == source_stop_at && status_index == status_count - 1);
+    @(posedge clk);
+    if (in_ready !== 1'b1)
+      fail("in_ready low with no packet in flight");
+    bist_request();
+    wait_grant(granted);
+    fork
+      bist_expect(RESULT_NONE, RESULT_PASS, 1'b1);
+      wait_bist_end(granted);
+    join
+
     #1.7 trst_n = 1'b0;
+    out_stop_at = 0;
     source_stop_at = STIMULUS_DEPTH;
     decoded_before = decoded_cycles.size();
     while (status_index < status_count)
@@ -606,6 +640,15 @@ module tb_juneberry_ecc;
       fail("no codeword was decoded while trst_n was held low");
     tap.leave_reset();
     check_idcode(1'b0, "in the first cycles after trst_n was held through a decode");
+
+    // refused while the status word is taken and the output beats wait
+    while (out_valid !== 1'b1)
+      @(posedge clk);
+    bist_request();
+    bist_expect(RESULT_NONE, RESULT_REFUSED, 1'b1);
+    if (data_index != 0)
+      fail("an output beat was taken while out_ready was held low");
+    out_stop_at = DATA_DEPTH;
     finish_phase();
   endtask
 
@@ -617,21 +660,27 @@ module tb_juneberry_ecc;
   endtask
 
   task automatic run_backpressure();
+    int second;
+    int third;
+    longint interval;
     load_counts(2);
     load_phase(0);
     if (data_count != 3 * CODEWORD_OUTPUT_BEATS)
       fail("the backpressure case needs three decoded codewords in phase 0");
+    second = status_position(KIND_DECODED, 1);
+    third = status_position(KIND_DECODED, 2);
     out_mode = READY_STALLS;
     sts_mode = READY_STALLS;
 
-    // The first two codewords fill both output slots while the third decodes
-    // up to its last stage, where it must wait.
+    // The first two codewords fill both output slots while the third decodes up to its last
+    // stage, where it must wait. The wait is a quarter longer than one decode.
     out_stop_at = 0;
     start_source(1'b0);
     wait_source();
-    wait (status_index == 3);
-    clock_cycles(OUTPUT_FULL_CYCLES);
-    if (status_index != 3)
+    wait (status_index > second);
+    interval = decoded_cycles[1] - decoded_cycles[0];
+    clock_cycles(int'(interval + interval / 4));
+    if (status_index > third)
       fail("the third codeword finished while both output slots were full");
     out_stop_at = data_count - CODEWORD_OUTPUT_BEATS / 2;
 
@@ -655,7 +704,7 @@ module tb_juneberry_ecc;
     longint granted;
     logic [31:0] status;
     tap.leave_reset();
-    load_counts(3);
+    load_counts(2);
     load_phase(0);
     start_source(1'b0);
     finish_phase();
@@ -671,6 +720,8 @@ module tb_juneberry_ecc;
       wait_bist_end(granted);
     join
 
+    check_paused_scans();
+
     // TAP reset during a run
     bist_request();
     wait_grant(granted);
@@ -685,20 +736,6 @@ module tb_juneberry_ecc;
     if (status[31:28] !== {1'b0, RESULT_NONE})
       fail($sformatf("MBIST_STATUS %h after a TAP reset during a run, expected no request and no result", status));
 
-    // refused while the status is taken and the output beats wait
-    load_phase(1);
-    out_stop_at = 0;
-    start_source(1'b0);
-    wait (status_index == status_count);
-    while (out_valid !== 1'b1)
-      @(posedge clk);
-    bist_request();
-    bist_expect(RESULT_NONE, RESULT_REFUSED, 1'b1);
-    if (data_index != 0)
-      fail("an output beat was taken while out_ready was held low");
-    out_stop_at = DATA_DEPTH;
-    finish_phase();
-
     // aborted by a core reset
     bist_request();
     wait_grant(granted);
@@ -706,8 +743,8 @@ module tb_juneberry_ecc;
     assert_core_reset();
     repeat (10) @(negedge clk);
     source_stop_at = 8;
-    release_core_reset(2);
-    bist_expect(RESULT_REFUSED, RESULT_ABORTED, 1'b0);
+    release_core_reset(1);
+    bist_expect(RESULT_NONE, RESULT_ABORTED, 1'b0);
 
     // refused while a configuration packet is half received
     wait (source_index == source_stop_at);
@@ -750,19 +787,13 @@ module tb_juneberry_ecc;
         tap_enable = 1'b0;
         run_idle();
       end
-      "core_reset": begin
+      "resets": begin
         source_gaps = 1'b1;
         out_mode = READY_RANDOM;
         sts_mode = READY_RANDOM;
-        run_core_reset();
+        run_resets();
       end
-      "tap_reset": begin
-        source_gaps = 1'b1;
-        out_mode = READY_RANDOM;
-        sts_mode = READY_RANDOM;
-        run_tap_reset();
-      end
-      "config_change", "malformed", "rs_limits": begin
+      "malformed": begin
         tap_enable = 1'b0;
         source_gaps = 1'b1;
         out_mode = READY_RANDOM;

@@ -220,8 +220,8 @@ module tb_row_decoder;
     loaded_masks = -1;
   endtask
 
-  task automatic bist_pass(logic write, logic pattern);
-    for (int address = 0; address < 64; address++) begin
+  task automatic bist_pass(logic write, logic pattern, int first = 0, int last = 63);
+    for (int address = first; address <= last; address++) begin
       bist_valid = 1'b1;
       bist_write = write;
       bist_pattern = pattern;
@@ -295,6 +295,29 @@ module tb_row_decoder;
     bist_pass(1'b0, 1'b1);
     bist_pass(1'b1, 1'b0);
     bist_pass(1'b0, 1'b0);
+    if (bist_fail !== 3'b000)
+      fail($sformatf("BIST fail flags %b after a clean run", bist_fail));
+
+    // The memories have 64 words, so operations at addresses 64 to 255 must change nothing
+    bist_pass(1'b1, 1'b1, 64, 255);
+    bist_pass(1'b0, 1'b1, 64, 255);
+    bist_pass(1'b0, 1'b0);
+    if (bist_fail !== 3'b000)
+      fail($sformatf("BIST fail flags %b after operations above address 63", bist_fail));
+
+    // Reads against the wrong pattern set every flag, which stays set until bist_clear
+    bist_pass(1'b0, 1'b1);
+    if (bist_fail !== 3'b111)
+      fail($sformatf("BIST fail flags %b after reads against the wrong pattern", bist_fail));
+    bist_pass(1'b0, 1'b0);
+    if (bist_fail !== 3'b111)
+      fail($sformatf("BIST fail flags %b did not hold after a clean read", bist_fail));
+    bist_clear = 1'b1;
+    tick();
+    bist_clear = 1'b0;
+    tick(8);
+    if (bist_fail !== 3'b000)
+      fail($sformatf("BIST fail flags %b after bist_clear", bist_fail));
     bist_active = 1'b0;
     tick(4);
     if (bist_fail !== 3'b000)

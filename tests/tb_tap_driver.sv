@@ -96,6 +96,37 @@ module tb_tap_driver (
     move(1'b0);
   endtask
 
+  // Run-Test/Idle to Run-Test/Idle through Pause-DR or Pause-IR. The first part of the bits is
+  // shifted, the port waits two cycles in Pause, and the rest follow. With part 0 the scan leaves
+  // Capture for Exit1 at once, and with part equal to length it goes from Exit2 to Update.
+  task automatic scan_paused(input bit instruction_register, input int length, input int part,
+                             input logic [31:0] data_in, output logic [31:0] data_out);
+    logic [31:0] first_bits;
+    logic [31:0] last_bits;
+    first_bits = '0;
+    last_bits = '0;
+    move(1'b1);
+    if (instruction_register)
+      move(1'b1);
+    move(1'b0);
+    if (part == 0)
+      move(1'b1);
+    else begin
+      move(1'b0);
+      shift(part, data_in, first_bits);
+    end
+    move(1'b0);
+    move(1'b0);
+    move(1'b1);
+    if (part < length) begin
+      move(1'b0);
+      shift(length - part, data_in >> part, last_bits);
+    end
+    move(1'b1);
+    move(1'b0);
+    data_out = first_bits | (last_bits << part);
+  endtask
+
   task automatic instruction(input logic [3:0] code);
     logic [3:0] captured;
     scan_ir(code, captured);
