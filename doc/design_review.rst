@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any RTL was written, by working concrete cases
 through it. Each finding below was fixed in the plan, and each has the test or
 run that covers it. The last column gives the result on the design as it
-stands, from the runs at commit 8fc7217.
+stands, from the runs named in ``runs/second_route.rst`` and the checks in
+``doc/checks.rst``.
 
 Findings of the first review
 ----------------------------
@@ -31,7 +32,8 @@ Findings of the first review
        The schedule is counted per depth in the row decoder note before RTL.
      - row decoder schedule table; unit testbench ``tb_row_decoder`` (T_row);
        ``test=workload`` (FIGURE stage_cycles) and the throughput goal
-     - open: 1,116 cycles a row in stage 1, 18,439 against 14,700
+     - met: 856 cycles a row in stage 1, 14,311 against 14,700 (28,622 with
+       two decoders)
    * - DR2
      - medium
      - A path that keeps both extensions while another keeps none would need
@@ -40,13 +42,13 @@ Findings of the first review
        path, copied by the survivor crossbar.
      - ``tb_row_decoder`` rows where paths fork and die, compared bit for bit;
        mutants in the pointer logic
-     - unit testbench passes (95 rows, 21 of them forking); mutant bars met at both levels
+     - unit testbench passes; mutant bars met at the row decoder in sign-off
    * - DR3
      - high
      - ``trst_n`` held low on a board without a tester held ``in_ready`` low for
        good, and a held ``rst_n`` broke the JTAG chain.
      - Each reset quiets only its own domain's ports.
-     - ``test=core_reset``, ``test=tap_reset`` (pulse in mid-traffic, held low
+     - ``test=resets`` (each reset in mid-traffic, ``trst_n`` held low
        through a decode, access right after release)
      - both runs pass
    * - DR4
@@ -59,7 +61,10 @@ Findings of the first review
        synchronized reset.
      - four-state reset simulation; ``test=backpressure`` (reset during a
        stalled drain); gate simulation from random and all-ones starts
-     - reset simulation and backpressure run pass on RTL; gate starts not run
+     - reset simulation passes on the RTL and misses one sample of ``out_last``
+       on the final netlists (listed in ``signoff/pending``); sign-off's gate
+       simulation from three random starts and from all ones passes at both
+       levels
    * - DR5
      - high
      - With every SRAM gate closed March C- saw no clock edge. BIST during
@@ -69,14 +74,15 @@ Findings of the first review
        and the refusal is readable through the TAP; ``in_ready`` is low and every
        gate open during the run; buffers are empty afterwards.
      - ``test=mbist`` on RTL and on the final netlist
-     - passes on RTL; final netlist not yet
+     - passes on the RTL, in sign-off's gate simulation of each level's final
+       netlist, and on both final netlists together (``make mbist-netlist``)
    * - DR6
      - medium
      - A core reset after 500 beats of a codeword made beat 501 a header, and
        framing was lost for every later packet.
      - Framing by ``in_last``, a check field in the header, and a bad header or
        length drops beats through ``in_last`` with one error status.
-     - ``test=malformed``; ``test=core_reset`` (reset in mid-packet, then a good
+     - ``test=malformed``; ``test=resets`` (reset in mid-packet, then a
        codeword)
      - both runs pass
    * - DR7
@@ -85,8 +91,8 @@ Findings of the first review
        no defined result; ``t + 1`` errors had no defined outcome.
      - ``p_s`` even and at most 16 is checked; an RS failure keeps the decided
        symbols, sets the stage's failure bit, and the codeword completes.
-     - ``test=config_change`` (``p_2 = 18`` rejected); ``test=rs_limits`` (``t`` and
-       ``t + 1`` errors in every stage)
+     - ``test=backpressure`` (``p_2 = 18`` rejected, a configuration change
+       between codewords, ``t`` and ``t + 1`` errors in every stage)
      - both runs pass
    * - DR8
      - medium
@@ -105,7 +111,8 @@ Findings of the first review
        at 2.4%.
      - sign-off IR drop at both levels; the project's IR map at 1.25 x full
        load with the specification's SRAM powers
-     - not run: no routed layout
+     - sign-off's drop at full load: row decoder 0.69% against 0.3% (listed);
+       the own map at 1.25 x could not run on the frozen layout (listed)
 
 Findings of the second review
 -----------------------------
@@ -129,7 +136,7 @@ Findings of the second review
        ``F_4`` and ``S_4`` frozen to their known values, and its output row is
        replaced. The model does the same.
      - model test of a codeword whose stage 4 correction also mends data bits;
-       ``test=workload`` and ``test=rs_limits`` compare every output bit
+       ``test=workload`` and ``test=backpressure`` compare every output bit
      - model test and both runs pass
    * - DR11
      - high
@@ -139,7 +146,7 @@ Findings of the second review
      - ``reset_sync`` synchronizes the assertion as well as the release, and the
        port gating, synchronous resets and gate overrides all come from its
        clocked output.
-     - ``test=core_reset`` (ports low within three edges, in step with ``clk``);
+     - ``test=resets`` (ports low within three edges, in step with ``clk``);
        crossing check of the reset
      - run passes; crossing check not run
    * - DR12
@@ -169,6 +176,106 @@ Findings of the second review
        and both the degree and the number of roots equal ``L``.
      - RS model test and RS unit testbench with that syndrome pattern
      - model test and unit testbench pass
+
+Review of the revised row decoder schedule
+------------------------------------------
+
+The schedule that keeps the channel LLRs in flops, never stores a depth 1
+node, keeps the first-quarter code bits for the right depth 1 node and forms
+the right depth 7 leaf inside the decision loop was reviewed against its RTL.
+Each case was worked through the schedule and then run in the unit testbench
+with directed and random rows from the reference model. Every row decoded bit
+for bit, so the one finding concerns power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 20 14
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - DR17
+     - low
+     - The three SRAM clocks still open with the first load beat of any kind,
+       although channel, mask and known-value beats now go to flops and only
+       symbol beats reach a memory before the start. Row 1 of the unit
+       testbench, loaded in the sequencer's order (16 channel and 4 known-value
+       beats, then ``ctl_start``), has its memory clock enable high for 22
+       cycles while the decoder is idle, and its first SRAM access (the first
+       depth 2 write) comes 25 cycles after the enable rose. That is about 3%
+       of the SRAM clock cycles of every row.
+     - Raise the memory clock enable on symbol beats (``ld_kind`` 3, from the
+       first boundary register on, so that the path memory write still follows
+       two cycles later), on ``ctl_start`` and while the decoder is not idle.
+       The first depth 2 write then comes four cycles after the enable rises.
+     - a count of SRAM clock cycles before the first access in the unit
+       testbench; the SRAM idle check covers only the idle state
+     - fixed as proposed
+
+Findings of the first layout and sign-off runs
+----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 20 14
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - DR18
+     - high
+     - In scan shift ``test_mode`` bypasses ``reset_sync``, so ``rst_n`` reached
+       ``in_ready``, ``out_valid`` and ``sts_valid`` through gates alone. With
+       half of the 10 ns shift period outside the block at both ports, the
+       path missed by 457 ps at SS in the flat timing of the shift mode.
+     - The three handshakes are gated by the synchronizer's second stage
+       (``rst_n_clocked``) in every mode. The flops' reset still follows the
+       pin in test mode.
+     - flat timing, shift mode; sign-off slack of the shift mode;
+       ``test=resets``
+     - flat timing of the shift mode passes (+803.26 ps of setup at SS); run passes
+   * - DR19
+     - medium
+     - The top's scan ports were false paths in the functional and BIST
+       modes, which left the first flop of every chain and the tiles'
+       ``scan_in`` pins unconstrained (16 endpoints in the route check). Timed
+       at the clk period instead, the paths to the tiles at the die's ends
+       missed by up to 1 ns.
+     - The scan outputs and the heads of the top's own chains pass an
+       ``AND2`` with ``test_mode``, inserted when the chains are stitched, and
+       the functional and BIST constraints hold ``scan_in`` at 0, since no
+       scan flop takes its scan input outside shift. The false paths are
+       gone. Gated by ``scan_en`` first, ``scan_out`` took a path from the
+       free ``scan_en`` port in shift that missed by 1,583 ps, and a gate on
+       the tiles' ``scan_in`` made sign-off's equivalence fail on six block
+       inputs.
+     - route check (unconstrained endpoints); sign-off's constrained check;
+       scan shift check
+     - route check: 0 unconstrained endpoints; sign-off equivalence of the top passes; scan shift passes on the final netlists
+   * - DR20
+     - medium
+     - The row decoder's 64x64 register files dropped 6.2 mV (0.89% against
+       the level's 0.3%) in sign-off's static drop, because the core grid's
+       M5 straps crossed each 8 um wide macro only twice.
+     - Dense M5 straps over every SRAM join each of its M4 supply bars to the
+       M6 straps. In a grid-only analysis with the kit's SRAM power the
+       drop at the register files fell from 13.7 to 2.0 mV at 0.63 V.
+     - sign-off's ir check at both levels; ``make ir-map``
+     - the register files left the worst place; the row decoder's drop is 0.69% at its logic, still over 0.3% (listed in ``signoff/pending``)
+   * - DR21
+     - low
+     - An SRAM clock pin hung on a register leaf slowed that leaf to 88 ps of
+       clock slew at TT (sign-off's limit is 60 ps) and clocked the SRAM
+       about 65 ps after the flops that take its read data.
+     - Each SRAM clock pin gets a buffer of its own on the leaf.
+     - sign-off's clocks check at both levels
+     - not checked: the row decoder's full run ended before its clocks check
 
 Findings while writing the specification
 ----------------------------------------

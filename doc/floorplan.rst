@@ -13,8 +13,9 @@ TAP and scan pins are on the west edge.
 
 The scripts in ``flow/`` derive every size below from the synthesized netlist and the settings in
 ``flow/juneberry_ecc.tcl`` and ``flow/row_decoder.tcl``. The figures in this note come from the
-synthesized netlists with two row decoders. The row decoder has 55,600 cells against the planned
-20,000, so two tiles now take more room than the four planned ones (32,640 against 24,640 um2).
+synthesized netlists of the frozen RTL with two row decoders. The row decoder has 60,800 cells
+against the planned 20,000, so two tiles now take more room than the four planned ones (36,620
+against 24,640 um2).
 
 Sizing rules
 ------------
@@ -43,36 +44,35 @@ Both levels are sized the same way:
    * - ``row_decoder``
      - 65%
      - core 0.8:1 (height to width)
-     - 8,142
+     - 9,406
      - 2,024
-     - 140.4 x 112.3
-     - 142.6 x 114.5
+     - 148.9 x 119.1
+     - 151.0 x 121.2
    * - ``juneberry_ecc``
      - 62%
      - die 4:1
-     - 4,510
-     - 39,663
-     - 539.3 x 133.4
-     - 541.5 x 135.5
+     - 4,451
+     - 43,643
+     - 562.6 x 139.1
+     - 564.7 x 141.2
 
 For the 4:1 die of height h and core margin m, the core area A gives
 (4 h - 2 m)(h - 2 m) = A, which is solved for h. The top's macro area is ten 256x64 SRAMs
-(10 x 702.2 um2) and two tiles (2 x 16,320 um2). The floorplan stops with an error if the SRAMs
+(10 x 702.2 um2) and two tiles (2 x 18,310 um2). The floorplan stops with an error if the SRAMs
 do not fit between the tiles, and it raises the core height if the tiles and the channel need more
 than the 4:1 outline gives, which breaks the outline.
 
 The row decoder's shape is therefore set by the top. Its die, plus the 10 um channel and a 1.5 um
 halo, must fit in the top's core height:
 
-- The top's core area is (4,510 + 7,022 + 2 x 16,320) / 0.615 = 71,800 um2, which gives a die of
-  135.5 um and a core of 133.4 um in height.
-- That leaves 133.4 - 10 - 1.5 = 121.9 um for the tile's die, or 119.7 um for its core.
-- A core of 15,770 um2 (8,142 + 2,024 over 0.645, rounded to rows and sites) at a height-to-width
-  ratio of 0.8 is 112.3 um high, so the tile fits with 7.4 um to spare, and 8.9 um of rows remain
-  below the tiles.
+- The top's core area is (4,451 + 7,022 + 2 x 18,310) / 0.615 = 78,200 um2, which gives a die of
+  141.2 um and a core of 139.1 um in height.
+- That leaves 139.1 - 10 - 1.5 = 127.6 um for the tile's die, or 125.4 um for its core.
+- A core of 17,730 um2 (9,406 + 2,024 over 0.645, rounded to rows and sites) at a height-to-width
+  ratio of 0.8 is 119.1 um high, so the tile fits with 6.3 um to spare.
 
-A tile of the planned 1.25:1 shape (a core 112.3 um wide and 140.4 um high) would have raised the
-top's core to 154 um and made the die 3:1.
+A tile of the planned 1.25:1 shape (a core 119.1 um wide and 148.9 um high) would have raised the
+top's core to about 162 um and made the die 3.5:1.
 
 Top level
 ---------

@@ -8,7 +8,7 @@ the interface note, and the block's own floorplan in the floorplan note.
 Placement and pins
 ------------------
 
-The block is a 4:1 strip, 541.5 x 135.5 um with two row decoders. It is meant
+The block is a 4:1 strip, 564.7 x 141.2 um with two row decoders. It is meant
 to sit between its two neighbours along its length:
 
 - the LLR stream, ``clk`` and ``rst_n`` are on the middle 40% of the south edge,

@@ -445,11 +445,41 @@ stopped while no codeword is in flight.
 Floorplan
 ---------
 
-The block is a 4:1 strip of 541.5 x 135.5 um at 62% starting utilization, with
-one row decoder tile (142.6 x 114.5 um) at each end, the input and output buffer
+The block is a 4:1 strip of 564.7 x 141.2 um at 62% starting utilization, with
+one row decoder tile (151.0 x 121.2 um) at each end, the input and output buffer
 SRAMs and the top-level logic between them, and a 10 um bus channel along the
 north edge. LLRs, ``clk`` and ``rst_n`` enter at the middle of the south edge,
 decisions and status words leave at the middle of the north edge, and the TAP
 and scan pins are on the west edge. Signals use M1 to M7 (M2 to M6 inside the
 row decoder), and M8 and M9 carry the grid from the bumps. The floorplan note
 derives these sizes from the synthesized netlists.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit b99bae7, which gates the stream handshakes
+with the reset synchronizer's output. One change followed with a reason from a
+report: sign-off's RTL check read one register array of the row decoder as a
+memory, and the array is now packed (commit 0cd9011). The outline that 62%
+starting utilization gives in a 4:1 strip is fixed with the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - utilization at the floorplan
+   * - ``juneberry_ecc``
+     - 564.7 x 141.2
+     - 562.6 x 139.1
+     - 61.5%
+   * - ``row_decoder``
+     - 151.0 x 121.2
+     - 148.9 x 119.1
+     - 64.5%
+
+The top's utilization sits 0.5 points under 62% because the tile's height
+sets the core's height (see the floorplan note). From the freeze on, an RTL
+change needs a reason from a report, a review finding or a failing test, and
+the commit names it.

@@ -169,5 +169,85 @@ the count of gcell edges over capacity after global routing and repair.
      - 0
      - 45,084
      - ``first_route.rst``
+   * - R8
+     - row_decoder
+     - final, GDS, sign-off
+     - +6.7
+     - 0
+     - +9.4
+     - 4
+     - 0
+     - 11,564
+     - ``second_route.rst``
+   * - R9
+     - juneberry_ecc
+     - final, GDS
+     - +130.7
+     - 0
+     - +6.4
+     - 3
+     - 0
+     - 45,084
+     - ``second_route.rst``
+   * - R10
+     - row_decoder
+     - final, GDS
+     - -8.9
+     - -25
+     - +9.4
+     - 63
+     - 0
+     - 
+     - ``second_route.rst``
+   * - R11
+     - juneberry_ecc
+     - final, GDS
+     - +67.8
+     - 0
+     - 
+     - 15
+     - 0
+     - 
+     - ``second_route.rst``
+   * - R12
+     - row_decoder
+     - ECO
+     - +1.4
+     - 0
+     - 
+     - 51
+     - 0
+     - 
+     - ``second_route.rst``
+   * - R13
+     - row_decoder
+     - final, GDS
+     - +1.8
+     - 0
+     - +9.0
+     - 48
+     - 0
+     - 
+     - ``second_route.rst``
+   * - R14
+     - row_decoder
+     - final, GDS, sign-off
+     - +3.6
+     - 0
+     - +9.4
+     - 13
+     - 0
+     - 13,264
+     - ``second_route.rst``
+   * - R15
+     - juneberry_ecc
+     - final, GDS, sign-off
+     - +110.6
+     - 0
+     - +9.6
+     - 24
+     - 0
+     - 49,513
+     - ``second_route.rst``
 
 Areas are the design area that the layout reports, macros included at the top.
