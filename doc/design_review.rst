@@ -111,8 +111,9 @@ Findings of the first review
        at 2.4%.
      - sign-off IR drop at both levels; the project's IR map at 1.25 x full
        load with the specification's SRAM powers
-     - sign-off's drop at full load: row decoder 0.69% against 0.3% (listed);
-       the own map at 1.25 x could not run on the frozen layout (listed)
+     - sign-off's drop at full load: top 0.66% against 2.1% with the bumps as
+       points over their pads; row decoder 0.69% against 0.3% (listed); the
+       own map at 1.25 x could not run on the frozen layout (listed)
 
 Findings of the second review
 -----------------------------

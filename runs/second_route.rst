@@ -149,12 +149,14 @@ record was written, 81 minutes in:
 
    PASS  lock size structure design equiv placement crossings grid lvs routing bench
          rtl macros electrical parasitics corners slack power gatesim
-         exceptions constrained clocks sdc
+         exceptions constrained clocks sdc ir
 
 Setup is +99.0 ps at SS in the functional and BIST modes and +805.5 ps in
 shift, and hold is +9.6 ps at FF in every mode. The gate simulation passed all
 runs, MBIST through the TAP included, on the final netlist from every start.
-DRC, IR drop, coverage, mutants, levels and the record were still running. An
+The static drop is 4.6 mV (0.66%) on each rail against the top's 2.1%, fed at
+the 102 VDD and 96 VSS points over the bumps. DRC, coverage, mutants, levels
+and the record were still running. An
 earlier run of the top (on the layout of commit e05556f) found its
 equivalence failing on the tiles' scan inputs, which led to commit 0add35a.
 

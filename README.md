@@ -25,7 +25,8 @@ out of memory: it had failed size (60,411 cells against 60,000) and IR drop
 (0.69% against its 0.3% share) and passed every other check it reached,
 timing in all three modes included, but never reached its exceptions,
 constrained, clocks and sdc checks. The top's full run (R15) had passed every
-check up to its DRC, IR, coverage and mutant checks when this was written
+check it had reached when this was written, IR drop (0.66%) included, with
+its DRC, coverage and mutant checks still running
 (`runs/second_route.rst`); its `levels` check cannot pass while the row
 decoder's does not. The throughput goal and the row time are now met by the
 revised row decoder schedule. Own checks: flat timing, power at three loads,
@@ -48,7 +49,7 @@ row names another, and from the runs named in
 | SRAMs | 22 with four decoders | 16 with two decoders | follows the decoder count |
 | outline | 4:1, 62% starting utilization | 564.7 x 141.2 um die, 61.5% at the floorplan | met, frozen |
 | pin edges | LLRs south, output and status north, test west | floorplan check passes | met |
-| static IR drop at full load (sign-off) | 0.3% in the row decoder, 2.1% at the top | row decoder 0.69% (VDD) and 0.63% (VSS); top: not reached by its run | open, in `signoff/pending` |
+| static IR drop at full load (sign-off) | 0.3% in the row decoder, 2.1% at the top | row decoder 0.69% (VDD) and 0.63% (VSS); top 0.66% on both rails, fed at the bump points | open at the row decoder, in `signoff/pending` |
 | static IR drop at 1.25 x full load, own map | 3% | not run on the frozen layout; 1.35% on a stand-in power and an earlier layout (estimate) | open, in `signoff/pending` |
 | flops behind clock gates | at least 95% | 97.55% of 26,941 (final netlists) | met |
 | SLVT cells | at most 32% | 0.33% (326 cells in each row decoder, from the ECO) | met |
