@@ -1,6 +1,8 @@
 # SYNTHESIS
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH := gatesyn $(SYNTH_SCRIPT)
+# The line of the synthesis log that gives the cell count and the estimated slack.
+SYNTH_SUMMARY := grep -h 'FLOW-040'
 
 # PLACE AND ROUTE
 PNR := laypnr
