@@ -133,7 +133,7 @@ $(SYNTH_NETLIST): export SYNTH_EFFORT := $(SYNTH_EFFORT)
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages
 	$(PIN) $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+	$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
 
 synth: $(SYNTH_NETLIST)
 
