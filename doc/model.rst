@@ -152,7 +152,8 @@ Cases
 
 The testbench has since merged some runs: the cases of ``core_reset`` and
 ``tap_reset`` run in ``resets``, and those of ``config_change`` and
-``rs_limits`` in ``resets`` and ``backpressure``. The runs and their cases as
+``rs_limits`` in ``backpressure``, where the codewords with chosen error
+counts now take their errors from contradictory rows. The runs and their cases as
 they stand are in the verification note, and ``model/gen_cases.py`` is their
 generator. The table below gives the cases as they were first written.
 

@@ -240,43 +240,42 @@ quote the ratio.
    * - ``workload``
      - 2
      - 230,878
-     - 13.9
+     - 16.5
    * - ``quarter``
      - 1
      - 465,543
-     - 12.1
+     - 10.6
    * - ``idle``
      - 0
      - 20,518
-     - 0.3
+     - 0.2
    * - ``resets``
      - 1
      - 106,988
-     - 5.4
+     - 5.0
    * - ``malformed``
      - 1
      - 100,363
-     - 4.8
+     - 5.8
    * - ``backpressure``
      - 3
      - 318,069
-     - 15.7
+     - 16.3
    * - ``mbist``
      - 0
      - 15,869
-     - 0.6
+     - 1.0
    * - all
      - 8
      - 1,258,228
-     - 52.8
+     - 55.4
 
-The seconds are the mean of two measurements in which the previous ten runs
-took 91.0 and 85.5 s beside them, so the seven runs take 60% of the time of
-the ten, with 67% of their cycles. In the sign-off command's bench check the
-runs took 43 s and 53 s in two runs at different loads, both over the 40 s that
-the command asks for. We did not measure them on a quiet machine. The
-``malformed`` seconds were measured before its last two packet errors were
-added, which take 2,063 cycles.
+In three such measurements the seven runs took 52.6, 53.0 and 55.4 s and the
+previous ten runs beside them 91.0, 85.5 and 100.4 s, so the present runs take
+about 58% of the time of the previous ones, with 67% of their cycles. The
+table gives the last of them. In the sign-off command's bench check the runs
+took 43, 53 and 54 s in three runs at different loads, all over the 40 s that
+the command asks for. We did not measure them on a quiet machine.
 
 The workload gives ``stage_cycles`` 28,622, and the quarter run measures
 ``decode_cycles`` 116,240 for its reference codeword. Each BIST run holds
@@ -305,8 +304,8 @@ the level's testbench. There are no exclusions.
      - lines
      - branches
    * - ``juneberry_ecc``, ``tb_juneberry_ecc``
-     - @TL@
-     - @TB@
+     - 98.8% (2,036 of 2,061)
+     - 98.3% (948 of 964)
    * - ``row_decoder``, ``tb_row_decoder``
      - 99.8% (976 of 978)
      - 99.8% (416 of 417)
@@ -332,7 +331,11 @@ Mutants
 
 ``signoff run signoff/juneberry_ecc.toml --only mutants`` and the same for
 ``signoff/row_decoder.toml`` draw 30 mutants over all modules and 20 in control
-logic at each level. The bars are 26 of 30 and 14 of 20.
+logic at each level. The bars are 26 of 30 and 14 of 20. The figures below
+are for the RTL of commit 0cd9011, as are those of the results and coverage
+above. A sweep took 34 minutes at the top level and 13 at the row decoder
+level on three threads of the loaded machine, against 44 and 17 minutes with
+the previous testbenches on the RTL of the time.
 
 .. list-table::
    :header-rows: 1
@@ -469,7 +472,7 @@ fail, because no design that grants BIST there was run.
 Open items
 ----------
 
-- The runs take 43 to 53 s in the sign-off command's count on this shared
+- The runs take 43 to 54 s in the sign-off command's count on this shared
   machine, above the 40 s it asks for. Three reference decodes (workload and
   quarter) and the quarter run's idle time are more than half of it, and
   both are needed for the power activity.
