@@ -57,7 +57,8 @@ row names another, and from the runs named in
 | control outputs after reset | never unknown | 0 unknown on the RTL; 1 unknown sample of `out_last` on the final netlists | open, in `signoff/pending` |
 | scan | 16 chains, every flop but TAP and synchronizers | 16 chains shift 256 bits each (final netlists, longest 3,351) | met |
 | testbench | every run passes | all runs pass on the RTL and on the final netlists in sign-off (gatesim) at both levels | met |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | row decoder passes both in sign-off; top: not reached by its run; a CI run of commit 1af4c64, with the earlier testbench, passed both at both levels | met at the row decoder |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | top 98.8% and 98.3%, 26 and 18 caught; row decoder 99.8% and 99.8%, 29 and 17 caught (`signoff run --only design,bench,coverage,mutants` on the frozen RTL) | met |
+| testbench run time | under 40 s together | 43 to 54 s for the top's seven runs on a loaded machine | open, in `signoff/pending` |
 | standard-cell power idle, quarter load | 15%, 40% of full load | idle 7.6%, quarter 31.0% of 26.14 mW at full load (final netlists of commit e05556f, typical corner; SRAM power 29.3 mW is an estimate) | met |
 | memory BIST through the TAP on the final netlist | passes | passes in sign-off's gate simulation of each level and on both final netlists together | met |
 
