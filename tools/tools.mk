@@ -1,6 +1,9 @@
 # SYNTHESIS
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH := gatesyn $(SYNTH_SCRIPT)
+# gatesyn's -effort: high at the row decoder, where medium left 60,411 cells against the size bar of 60,000 (R14
+# sign-off) and high gave 59,603 in all at the same estimated slack; medium at the top.
+SYNTH_EFFORT ?= $(if $(filter row_decoder,$(LEVEL)),high,medium)
 # The line of the synthesis log that gives the cell count and the estimated slack.
 SYNTH_SUMMARY := grep -h 'FLOW-040'
 
