@@ -26,7 +26,9 @@ foreach inst [$block getInsts] {
 set tap_share 0.005
 set core_area [expr {($cell_area + $macro_area) / ($core_utilization - $tap_share)}]
 
-if {[info exists die_aspect]} {
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+} elseif {[info exists die_aspect]} {
   # Die of aspect w:h with the core margin inside: (a h - 2 m)(h - 2 m) = core area
   set a $die_aspect
   set m $core_margin
