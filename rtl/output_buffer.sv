@@ -169,6 +169,7 @@ module output_buffer (
   logic        issued_last_q;
   logic        pop;
   logic        out_valid_q;
+  logic        out_last_q;
   logic        out_load;
   logic [63:0] read_data [2];
 
@@ -177,7 +178,7 @@ module output_buffer (
   assign out_load = fifo_count != '0 && (!out_valid_q || out_ready);
   assign drain_issue = drain_go && drain_warm == 2'(DRAIN_WARM) && !drain_address[8]
                        && fifo_count + 3'(issued_q) < 3'(FIFO_DEPTH);
-  assign drain_release = pop & out_last;
+  assign drain_release = pop & out_last_q;
   assign fifo_count_next = fifo_count + 3'(issued_q) - 3'(out_load);
 
   always_ff @(posedge drain_clk) begin
@@ -226,16 +227,18 @@ module output_buffer (
     end
   end
 
-  // out_last is a control output, so it is reset like out_valid
+  // out_last is a control output, so it is reset like out_valid. Its register sits behind the drain gate, whose
+  // registered enable opens only one edge after the synchronized reset, so the port is masked like out_valid.
   always_ff @(posedge drain_clk) begin
     if (!rst_n) begin
-      out_last <= 1'b0;
+      out_last_q <= 1'b0;
     end else if (out_load) begin
-      out_last <= fifo_last[fifo_head];
+      out_last_q <= fifo_last[fifo_head];
     end
   end
 
   assign out_valid = out_valid_q & port_rst_n;
+  assign out_last = out_last_q & port_rst_n;
   assign drain_enable_next = drain_go | slot_ready_next[drain_slot] | fifo_count_next != '0 | issued_q
                            | out_valid_q;
 
