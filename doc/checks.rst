@@ -89,6 +89,19 @@ on the RTL with 0 unknown values on 405 edges. The ``trst_n``
 run passed on the RTL and on the synthesized netlists, with 0 unknown values on
 53 edges and IDCODE read as ``1EC00001``.
 
+Once ``out_last`` had its reset, the final netlists still gave one unknown
+sample (``out_last=x at 2.856 ns``), where the RTL gave none. The trace of the
+netlist run showed the cause. The synchronizer asserts the core reset after
+the second edge, and the drain gate's registered enable captures it at the
+third, having captured an unknown reset at the second. The ICG's latch therefore
+holds an unknown enable at the third edge, the gated clock goes from 0 to x,
+and the kit's flop model keeps ``out_last`` unknown until the gated edge at the
+fourth. The RTL clears it one edge early, because an ``always_ff`` block runs
+on a 0-to-x clock edge. The netlist is right: in silicon the gate may not
+open at the third edge. ``out_valid`` was already masked by the
+synchronizer's clocked output, and ``out_last`` is now masked the same way, so
+both are known from the third edge.
+
 Clock gating
 ------------
 
@@ -507,10 +520,15 @@ total in W at the typical corner. The lines add up to the full-load total.
 Failures seen
 ~~~~~~~~~~~~~
 
-The power check's run on a bad input (a copy of the row decoder netlist whose
-entry clock gate enable is tied high, which should raise the idle share) had
-not ended when this note was written, so the power check has not yet been
-seen to fail.
+The check was run on a bad input: a copy of the row decoder netlist above in
+which ``u_entry_gate.u_cell`` has ``ENA`` tied to ``1'b1``, so that the
+decoder's entry registers are clocked in every cycle. With
+``POWER_DECODER_NETLIST`` set to that copy, it failed as it should::
+
+  power: idle (idle run, 398.4 to 19533.6 ns): total 8.70 mW, standard cells 6.64 mW, SRAMs 2.06 mW (estimate), activity on 100.0% of 793595 pins
+  power FAIL: standard cells at idle 25.3% and at quarter load 47.7% of full load (26.26 mW), limits 15% and 40%
+
+That run took 119 minutes on a loaded machine.
 
 Memory BIST on the final netlists
 ---------------------------------

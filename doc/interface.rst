@@ -255,8 +255,8 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain alone. It is synchronized in both
 directions, so the ports change in step with ``clk``. Two to three ``clk`` edges
-after ``rst_n`` falls, ``in_ready``, ``out_valid`` and ``sts_valid`` go low and stay
-low while the reset is held. Every codeword in the buffers is lost, no status
+after ``rst_n`` falls, ``in_ready``, ``out_valid``, ``out_last`` and ``sts_valid`` go
+low and stay low while the reset is held. Every codeword in the buffers is lost, no status
 word is given for it, and the configuration is cleared. The first beat accepted
 after the reset is taken as a header. ``rst_n`` must be low for at least 8
 ``clk`` cycles. The TAP keeps working during a core reset.
