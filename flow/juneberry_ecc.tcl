@@ -5,6 +5,8 @@ set input_buffer_pattern *input_buffer*
 set output_buffer_pattern *output_buffer*
 
 # FLOORPLAN
+# The outline stands since the RTL freeze, where 62% in a 4:1 strip gave it.
+set core_size {562.572 139.050}
 set core_utilization 0.62
 set die_aspect 4.0                      ;# width over height
 set core_margin 1.08
