@@ -252,6 +252,61 @@ foreach supply {VDD VSS} {
   }
 }
 
+# RAIL FEEDS
+# Each M2 rail piece must have a via up to the straps of its own supply within rail_end_reach of both of its ends,
+# and its vias may lie at most core_strap_pitch apart. A rail has about 28 ohm/um, so an unfed end beside a macro
+# drops several mV under a few clock buffers.
+if {[info exists rail_end_reach]} {
+  foreach supply {VDD VSS} {
+    set rails {}
+    set vias [dict create]
+    foreach swire [[$block findNet $supply] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia]} {
+          set via [$wire getBlockVia]
+          if {$via eq "NULL"} { set via [$wire getTechVia] }
+          if {[[$via getBottomLayer] getName] eq "M2"} {
+            dict lappend vias [expr {([$wire yMin] + [$wire yMax]) / 2}] [expr {([$wire xMin] + [$wire xMax]) / 2}]
+          }
+        } elseif {[[$wire getTechLayer] getName] eq "M2"} {
+          lappend rails [list [expr {([$wire yMin] + [$wire yMax]) / 2}] [$wire xMin] [$wire xMax]]
+        }
+      }
+    }
+    set longest_end 0.0
+    set longest_gap 0.0
+    foreach rail $rails {
+      lassign $rail y x0 x1
+      set xs {}
+      if {[dict exists $vias $y]} {
+        foreach x [dict get $vias $y] {
+          if {$x >= $x0 && $x <= $x1} { lappend xs $x }
+        }
+      }
+      set xs [lsort -integer $xs]
+      if {$xs eq {}} {
+        miss "the $supply rail at y [um $y] from [um $x0] to [um $x1] um has no via to the straps"
+        continue
+      }
+      set end [um [expr {max([lindex $xs 0] - $x0, $x1 - [lindex $xs end])}]]
+      set longest_end [expr {max($longest_end, $end)}]
+      if {$end > $rail_end_reach} {
+        miss [format "the %s rail at y %.3f from %.3f to %.3f um ends %.2f um from its last via" \
+          $supply [um $y] [um $x0] [um $x1] $end]
+      }
+      foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+        set gap [um [expr {$right - $left}]]
+        set longest_gap [expr {max($longest_gap, $gap)}]
+        if {$gap > $core_strap_pitch + 0.01} {
+          miss [format "the %s rail at y %.3f has no via from %.3f to %.3f um" $supply [um $y] [um $left] [um $right]]
+        }
+      }
+    }
+    puts [format "Rails: %d %s pieces, ends at most %.2f um and vias at most %.2f um apart" [llength $rails] $supply \
+      $longest_end $longest_gap]
+  }
+}
+
 # SCAN CHAINS
 # Chains are followed from each scan_in port through buffers, the scan port gates and SI pins to a scan_out port
 # or a tile.

@@ -7,9 +7,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # M1 and M2 follow the rails, and M5 and M6 carry them to the upper straps or to the block pins. A rail is 18 nm wide
 # and has about 28 ohm/um on M1 and M2 together, so its ends count: a level sets core_strap_offset so that the M5 straps
-# stand near both ends of its rows, and pdn_macro_halo so that the rows in a macro's placement halo are crossed too.
+# stand near both ends of its rows.
+if {![info exists core_strap_pitch]} { set core_strap_pitch 5.4 }
 if {![info exists core_strap_offset]} { set core_strap_offset 0.300 }
-if {![info exists pdn_macro_halo]} { set pdn_macro_halo $macro_halo }
 if {$grid_top_layer eq "M6"} {
   define_pdn_grid -name core -voltage_domains CORE -pins M6
 } else {
@@ -17,7 +17,7 @@ if {$grid_top_layer eq "M6"} {
 }
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $core_strap_offset
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $core_strap_pitch -offset $core_strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -39,7 +39,7 @@ if {$grid_top_layer eq "M9"} {
 # The SRAM supply pins are M4 bars across the macro. Dense M5 straps over each macro join every bar to the M6
 # straps, because the core grid's M5 alone crossed the 8 um wide register files twice, and their current then
 # dropped 13.7 mV on the way to the tile's pins.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo [lrepeat 4 $pdn_macro_halo]
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo [lrepeat 4 $macro_halo]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

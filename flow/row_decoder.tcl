@@ -10,7 +10,7 @@ set core_size {148.878 119.070}
 set core_utilization 0.65
 set core_aspect 0.8                     ;# height over width, so the tile fits under the top channel
 set core_margin 1.08
-set macro_halo 1.5
+set macro_halo 1.4                     ;# the first row above the tree memory then takes the M5 straps' vias
 set tap_distance 25
 
 # LAYERS
@@ -25,13 +25,12 @@ set pin_layer_horizontal M4
 
 # GRID
 set grid_top_layer M6
-# The rows end 1.08 um from the die's west edge and, beside the east SRAMs, at 139.968 um. With the straps 1.62 um east
-# of the default offset, every rail end lies within 2.1 um of an M5 strap of its supply; at the default, the rows beside
-# the east SRAMs ended 3.5 um from one, and their clock buffers dropped 4.4 mV (R14 sign-off).
-set core_strap_offset 1.920
-# The core straps reach the SRAMs' edges, so the rows in the placement halo above the tree memory are fed from M5
-# along their length, not only from their east ends (4.85 mV at R14 sign-off).
-set pdn_macro_halo 0
+# An M5 strap pair every 4.94 um from 0.25 um stands within 0.55 um of both ends of every row: the core's west edge,
+# the SRAM halos at 35.7 and 140.1 um and the core's east edge. At 5.4 um, rows ended 3.5 um from a strap beside the
+# east SRAMs and 5 um beside the tree memory, and their clock buffers dropped up to 4.4 mV (R14 sign-off).
+set core_strap_pitch 4.94
+set core_strap_offset 0.25
+set rail_end_reach 1.0                  ;# checked by the floorplan check
 
 # SCAN
 set scan_exclude {}
