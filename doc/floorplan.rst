@@ -113,7 +113,8 @@ controller are placed under the output buffer, where the placer puts them by the
 Halos and pin channels
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each macro has a 1.5 um halo on every side, and no row reaches into it. The halo keeps the pin
+Each macro has a 1.5 um halo on every side at the top, and 1.4 um in the row decoder, and no row
+reaches into it. The halo keeps the pin
 edges free for access, and the pin channel gives the hold buffers room. The fakeram pins need about
 50 ps of hold at every corner, which takes up to five buffers an input:
 
@@ -188,7 +189,7 @@ M5 straps cross.
      - vertical straps, cross the SRAM pins
      - 0.12
      - 0.072
-     - 5.4
+     - 5.4 (top), 4.94 (row decoder)
      - both
    * - M6
      - horizontal straps, the tile's pins
@@ -214,6 +215,22 @@ M5 straps cross.
      - 2.4
      - 8.0
      - top
+
+A rail is 18 nm wide and has about 28 ohm/um on M1 and M2 together, so the row decoder, whose
+share of the drop is 2.1 mV, keeps every rail end close to an M5 strap:
+
+- The straps start 0.25 um into the core and repeat every 4.94 um, which puts a strap of each
+  supply within 0.44 um of every rail end: the core's west and east edges, the tree memory's halo
+  at 35.7 um and the east SRAMs' halo at 140.1 um.
+- The router trims a strap 0.07 um clear of a macro's halo. With a 1.5 um halo the first row above
+  the tree memory had a VDD rail that no strap reached, and it was fed from 39.9 um away (5.76 mV).
+  The 1.4 um halo lets the straps reach it.
+- SRAM clock buffers sit at the rail ends beside the SRAMs' clock pins, where the 5.4 um pitch had
+  left 3.5 um of rail (4.4 mV).
+
+The floorplan check holds the row decoder's rails to this (see Checks). The top keeps the 5.4 um
+pitch: its worst rail end lies 4.7 um from a via and one rail has no via over 25 um between the
+tiles, against a drop budget seven times larger.
 
 Two via arrays get a set cut pitch to keep within the via spacing rules: 0.34 x 0.08 um between
 M6 and M7 (also onto the tiles), and 0.114 um between M8 and M9. The platform gives M8 and M9 no
@@ -246,11 +263,10 @@ decoder (2.1 mV). A hand estimate for the top:
   taking M8 alike, the mesh is about 2 ohm a square for each supply.
 - A pad of 8 um radius feeding a disc of 40 um radius (5,000 um2) drops
   (rho I / 2 pi)(ln(40 / 8) - 0.48) = 4.1 mV, or 0.6%, on M8 and M9.
-- The M5 straps and the rails below them add well under 1 mV, because no cell is more than 2.7 um
-  from an M5 strap.
+- The M5 straps and the rails below them add well under 1 mV where no cell is more than 2.7 um
+  from an M5 strap. A rail end fed from one side only is the exception, as the row decoder showed.
 
-This is an estimate only. The sign-off drop check needs a routed database and has not been run
-on this grid yet.
+This is an estimate only. The sign-off figures are in the runs.
 
 Scan chains
 -----------
@@ -290,12 +306,16 @@ floorplan-check``) and fails with a message on any of these:
 - a pin off its edge, or a stream pin outside the middle of its edge
 - signal layers above M7 (top) or M6 (row decoder), or a grid that does not reach M9 (top) or M6
   (row decoder)
+- in the row decoder, an M2 rail piece whose last via to the straps lies more than
+  ``rail_end_reach`` (1.0 um) from its end, or two vias along it further apart than the M5 pitch
 - scan chains that do not run from each ``scan_in`` to its ``scan_out``, a count other than the
   design package's (16 at the top, counting the decoders' 3 each, and 3 in a row decoder), a scan
   flop left off the chains, or a chain that ends on a synchronizer's first stage
 
 A placed DEF with ``in_valid`` moved from the south to the north edge made it fail with
-``pin in_valid is on the top edge, not bottom`` and exit 1.
+``pin in_valid is on the top edge, not bottom`` and exit 1. The row decoder's floorplan with the 5.4 um pitch and
+1.5 um halos made the rail rule fail with ``the VDD rail at y 85.590 from 1.080 to 139.968 um ends
+39.91 um from its last via``, among others.
 
 First placement
 ---------------
