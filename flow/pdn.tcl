@@ -39,8 +39,9 @@ if {$grid_top_layer eq "M9"} {
 # The SRAM supply pins are M4 bars across the macro. Dense M5 straps over each macro join every bar to the M6
 # straps, because the core grid's M5 alone crossed the 8 um wide register files twice, and their current then
 # dropped 13.7 mV on the way to the tile's pins.
+if {![info exists sram_strap_pitch]} { set sram_strap_pitch 1.08 }
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo [lrepeat 4 $macro_halo]
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_strap_pitch -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 

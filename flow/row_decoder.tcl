@@ -31,6 +31,9 @@ set grid_top_layer M6
 set core_strap_pitch 4.94
 set core_strap_offset 0.25
 set rail_end_reach 1.0                  ;# checked by the floorplan check
+# Each register file draws 5.6 mW (8 mA) through its 19 M4 bars. With an SRAM strap pair every 1.08 um it stood
+# 2.13 mV down (0.305%, sign-off of R16); at 0.54 um the bars take twice the vias up to M5 and M6.
+set sram_strap_pitch 0.54
 
 # SCAN
 set scan_exclude {}
