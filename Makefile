@@ -29,6 +29,8 @@ LEVEL ?= juneberry_ecc
 BUILD := build
 LEVEL_DIR := $(BUILD)/$(LEVEL)
 
+# The router repeats its results exactly only at one thread count. The layouts of record are built with THREADS=6,
+# as CI builds them.
 THREADS ?= 4
 CPUS ?=
 PIN := $(if $(CPUS),taskset -c $(CPUS))
@@ -278,7 +280,7 @@ ci-group:
 ci:
 	@mkdir -p $(CI_DIR)
 	@$(MAKE) --no-print-directory ci-group CI_GROUP=tests CI_STEPS="$(CI_TESTS)" CPUS=0-6 > $(CI_DIR)/tests.log 2>&1 & \
-	$(MAKE) --no-print-directory ci-group CI_GROUP=flow CI_STEPS="$(CI_FLOW)" CPUS=7-14 THREADS=8 \
+	$(MAKE) --no-print-directory ci-group CI_GROUP=flow CI_STEPS="$(CI_FLOW)" CPUS=7-14 THREADS=6 \
 	    > $(CI_DIR)/flow.log 2>&1; \
 	wait; \
 	cat $(CI_DIR)/tests.log $(CI_DIR)/flow.log; \
