@@ -173,14 +173,13 @@ passed. A copy of the row decoder netlist with the ``SE`` pin of its entry clock
 gate tied to 0 gave ``scan_shift FAIL: 12 of 16 chains``, every bit unknown, and
 a latency one cycle short on chain 5 gave 126 of 256 bits wrong.
 
-Results on the frozen layout
-----------------------------
+Results on the layouts of record
+--------------------------------
 
 The five checks above ran again on the final netlists and DEFs of both levels,
-with two row decoders: scan shift on the layout of commit 0add35a, the others
-on that of commit e05556f, whose row decoder is the same. The figures in the sections
-above come from earlier netlists and stay as the record of how each check was
-seen to fail.
+with two row decoders: the row decoder of run R18 and the top of run R19
+(``runs/third_route.rst``). The figures in the sections above come from
+earlier netlists and stay as the record of how each check was seen to fail.
 
 .. list-table::
    :header-rows: 1
@@ -191,20 +190,23 @@ seen to fail.
      - PASS, 97.55% of 26,941 flops (6,687 of 6,755 at the top on ``clk``, 0 of
        80 on ``tck``, 9,797 of 10,053 in each row decoder)
    * - ``vt-mix``
-     - PASS, 0.33% SLVT of 199,239 standard cells (326 in each row decoder,
+     - PASS, 0.02% SLVT of 196,178 standard cells (15 in each row decoder,
        all placed by the ECO stage, none at the top)
    * - ``scan-shift``
      - PASS, 256 bits through each of the 16 chains, longest 3,351 cycles
    * - ``sram-idle``, ``sram-idle-netlist``
      - PASS on both, 0 clock edges and 0 enabled samples on 16 SRAMs over 5,000
        idle cycles
-   * - ``reset-x``
-     - PASS on the RTL, 0 unknown values on 405 edges (``rst_n``) and 53 edges
-       (``trst_n``)
-   * - ``reset-x-netlist``
-     - FAIL, ``rst_n: 1 unknown values on 405 sampled edges, first out_last=x
-       at 2.856 ns``; the ``trst_n`` run passes with 0 unknown values on 53
-       edges and IDCODE read as ``1EC00001``. Listed in ``signoff/pending``.
+   * - ``reset-x``, ``reset-x-netlist``
+     - PASS on the RTL and on the final netlists, 0 unknown values on 405 edges
+       (``rst_n``) and 53 edges (``trst_n``), IDCODE read as ``1EC00001``
+   * - ``mbist-netlist``
+     - PASS, ``+test=mbist +seed=10`` in 15,868 cycles
+
+The layouts of commit 0add35a (R14 and R15) had given the same results but for
+``vt-mix`` (0.33%, 326 SLVT cells in each row decoder) and ``reset-x-netlist``,
+which failed with ``rst_n: 1 unknown values on 405 sampled edges, first
+out_last=x at 2.856 ns`` (see the four-state reset section).
 
 Flat timing
 -----------
@@ -269,10 +271,10 @@ Results
 ~~~~~~~
 
 The figures come from the final netlists and SPEF of both levels
-(``build/row_decoder/final/``, ``build/juneberry_ecc/final/``) at commit
-0add35a, with two row decoders. Paths through the SRAMs rest on their
-typical-only views with the 10% derate, so those figures are estimates. Slack
-is in ps.
+(``build/row_decoder/final/``, ``build/juneberry_ecc/final/``) of runs R18 and
+R19 (``runs/third_route.rst``), with two row decoders. Paths through the SRAMs
+rest on their typical-only views with the 10% derate, so those figures are
+estimates. Slack is in ps.
 
 .. list-table::
    :header-rows: 1
@@ -285,34 +287,37 @@ is in ps.
      - worst setup path
    * - func, mbist
      - SS
-     - +3.61
-     - +25.63
-     - +98.24, +35.74
-     - inside row decoder 0, tree memory read to ``frozen_values``
+     - +5.09
+     - +22.01
+     - +113.69, +20.30
+     - inside row decoder 0, ``state`` to ``frozen_values``
    * - func, mbist
      - FF
-     - +299.83
-     - +9.36
-     - +274.93, +10.30
-     - inside row decoder 0
+     - +308.53
+     - +6.10
+     - +288.48, +3.61
+     - inside row decoder 0, partial sums read to ``leaf``
    * - shift
      - SS
-     - +803.26
-     - +25.63
-     - +3,433.43, +35.74
+     - +795.81
+     - +22.01
+     - +3,547.33, +20.30
      - ``u_jtag_tap.mbist_request`` to the request synchronizer
    * - shift
      - FF
-     - +875.66
-     - +9.36
-     - +4,126.28, +10.30
+     - +871.49
+     - +6.10
+     - as at SS
      - as at SS
 
-TNS is 0 everywhere. Register-to-register paths inside the row decoder gave
-the same slack flat as alone to within 0.01 ps in every mode, and across the
-tile boundary the flat design and the top against the row decoder's view
-agreed to within 0.7 ps in func and mbist. The whole check took 15 minutes on
-one core beside other jobs.
+TNS is 0 everywhere. The worst hold path in every mode is a scan shift path
+inside the row decoder (``SI`` pin), the same as in the row decoder alone.
+Register-to-register paths inside the row decoder gave the same slack flat as
+alone to within 0.01 ps in every mode, and across the tile boundary the flat
+design and the top against the row decoder's view agreed to within 0.6 ps in
+func and mbist (into the tiles +175.67 and +56.48, out of them +138.66 and
++127.72, setup at SS and hold at FF). The layouts of commit 0add35a (R14, R15)
+had given +3.61 ps of setup and +9.36 ps of hold.
 
 The first run of the check, on the layouts before the fixes of DR18 and DR19,
 failed on ``rst_n`` to ``in_ready`` in shift (-457.87 ps at SS). The next,

@@ -61,8 +61,9 @@ Findings of the first review
        synchronized reset.
      - four-state reset simulation; ``test=backpressure`` (reset during a
        stalled drain); gate simulation from random and all-ones starts
-     - reset simulation passes on the RTL and misses one sample of ``out_last``
-       on the final netlists (listed in ``signoff/pending``); sign-off's gate
+     - reset simulation passes on the RTL and on the final netlists (R18, R19),
+       after ``out_last`` was masked like ``out_valid``; it had missed one
+       sample of ``out_last`` on the netlists of R14 and R15. Sign-off's gate
        simulation from three random starts and from all ones passes at both
        levels
    * - DR5

@@ -1,0 +1,42 @@
+name,figure,value
+juneberry_ecc,bench_cycles,230878
+juneberry_ecc,bench_decode_cycles,116241
+juneberry_ecc,bench_idle_end_ns,19438.4
+juneberry_ecc,bench_idle_start_ns,398.4
+juneberry_ecc,bench_quarter_end_ns,443102
+juneberry_ecc,bench_quarter_start_ns,209
+juneberry_ecc,bench_row_decoders,2
+juneberry_ecc,bench_stage_cycles,28622
+juneberry_ecc,bench_steady_end_ns,219263
+juneberry_ecc,bench_steady_start_ns,110274
+juneberry_ecc,cell_area_um2,5622.65
+juneberry_ecc,core_area_um2,78225.6
+juneberry_ecc,die_area_um2,79745.8
+juneberry_ecc,excepted_endpoints,180
+juneberry_ecc,exceptions,19
+juneberry_ecc,hold_slack_ns,0.009583
+juneberry_ecc,max_delays_ns,0.952
+juneberry_ecc,period_ns,0.952
+juneberry_ecc,power_mw,3.69119
+juneberry_ecc,setup_slack_ns,0.098984
+juneberry_ecc,stage_cycles_per_four_decoders,14311
+juneberry_ecc,synth_cells,26962
+juneberry_ecc,timed_endpoints,50920
+juneberry_ecc,wire_length_um,302231
+row_decoder,bench_row_cycles_repeat,823
+row_decoder,bench_row_cycles_stage1,856
+row_decoder,bench_row_cycles_stage2,852
+row_decoder,bench_row_cycles_stage3,847
+row_decoder,bench_row_cycles_stage4,836
+row_decoder,cell_area_um2,11047.8
+row_decoder,core_area_um2,17726.9
+row_decoder,die_area_um2,18310.3
+row_decoder,excepted_endpoints,0
+row_decoder,exceptions,5
+row_decoder,hold_slack_ns,0.005711
+row_decoder,period_ns,0.952
+row_decoder,power_mw,25.4477
+row_decoder,setup_slack_ns,0.0084
+row_decoder,synth_cells,59600
+row_decoder,timed_endpoints,72175
+row_decoder,wire_length_um,559274

@@ -1,0 +1,156 @@
+Row decoder grid and size, reset fix and full sign-off
+======================================================
+
+These runs cleared the row decoder's two sign-off misses of R14 (size and IR
+drop), fixed the one netlist miss of the four-state reset check, and ran the
+full sign-off at both levels on the result.
+
+Size (R16)
+----------
+
+R14 counted 60,411 cells, buffers and ties aside, against the row decoder's
+bar of 60,000. Synthesis at high effort gave 59,603 cells at the same
+estimated slack (-20 ps before layout, as at medium effort), and sign-off now
+counts 59,600, of which 59,306 are logic cells and 10,053 registers. The tile's
+outline was held at 151.038 x 121.230 um, so the top's floorplan and the
+declared die stand. The layout closed as before: the ECO stage took the
+router's -6.9 ps to +4.6 ps with 292 nets routed again.
+
+IR drop (R16 to R18)
+--------------------
+
+R14's drop lay in rail ends that no M5 strap reached, not in the grid as a
+whole. Away from them no cell was more than 1.43 mV down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - grid
+     - VDD (mV)
+     - VSS (mV)
+     - worst place
+   * - R14
+     - M5 every 5.4 um from 0.3 um, halos 1.5 um
+     - 4.85
+     - 4.42
+     - VDD: the row above the tree memory; VSS: an SRAM clock buffer at a rail
+       end beside the east SRAMs
+   * - R16
+     - M5 moved 1.62 um east, SRAM grid halo 0
+     - 5.76
+     - 2.33
+     - VDD: the same row; VSS: the same kind of buffer
+   * - R17
+     - M5 every 4.94 um from 0.25 um, halos 1.4 um
+     - 2.13
+     - 2.07
+     - both: the register files' pins
+   * - R18
+     - R17 and SRAM straps every 0.54 um
+     - 1.44
+     - 1.53
+     - logic; the register files 1.2 mV or less
+
+The limit is 2.1 mV (0.3% of 0.7 V). In R16 the VDD drop rose, because the
+halo setting of the SRAM grid does not govern the trim: the router keeps a
+strap 0.07 um clear of the macro's own placement halo, and with 1.5 um the
+first via of every strap fell on the second rail above the tree memory. That
+row's VDD rail was fed from 39.9 um away. A 1.4 um halo lets the straps reach
+it, and the 4.94 um pitch from 0.25 um leaves every rail end within 0.44 um
+of a via, beside both SRAM columns and at both core edges. The floorplan check
+now holds the row decoder to this (``rail_end_reach``), and it fails on the
+R14 and R16 floorplans.
+
+With the rails fed, the two 64x64 register files set the drop. Each draws
+5.6 mW (8 mA, from its Liberty view, so an estimate) through 19 M4 bars, and
+the via arrays from the bars to the M5 straps and on to the M6 pins carry it.
+A drop analysis of the R17 database with only the SRAM straps changed (not the
+sign-off's, and reading 10% lower than it) gave the register file 1.93 mV at
+1.08 um and 1.06 mV at 0.54 um, and 0.67 mV with M6 straps every 2.7 um. We
+took the SRAM straps, which leave the logic's M6 tracks alone.
+
+Reset (R19)
+-----------
+
+The four-state reset check found ``out_last`` unknown one sample after the
+third ``clk`` edge on the final netlists. The drain gate's registered enable
+captures the synchronized reset only at the third edge, so its latch holds an
+unknown enable there, and the kit's flop model keeps ``out_last`` unknown until
+the fourth. The RTL hides it, since an ``always_ff`` block runs on a 0-to-x
+clock edge. ``out_last`` is now masked by the synchronizer's clocked output, as
+``out_valid`` was (commit 8959ccf). The top was synthesized again, and its
+outline is now given, because the new netlist came out 0.054 um wider from its
+area.
+
+Sign-off of R17
+---------------
+
+``signoff run signoff/row_decoder.toml --record -j 9``, alone on the machine,
+took 2,076 s:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 1551 s
+           fail drop/VDD: 0.305 % (at most 0.3), 2.13 mV at u_path_memory.u_macro (145.678, 76.224)
+   PASS  exceptions   3 of 3 items passed, 2074 s
+   PASS  constrained  26 of 26 items passed, 2075 s
+   PASS  clocks       15 of 15 items passed, 2076 s
+   PASS  sdc          29 of 29 items passed, 2076 s
+   SIGNOFF FAIL row_decoder (not signed off): 26 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+It was the first run to reach the exceptions, constrained, clocks and sdc
+checks of the row decoder. Setup was +5.8 ps and hold +6.1 ps, 59,600 cells,
+0 DRC violations on 42 of 208 windows, coverage 99.8% of lines and 99.8% of
+branches, 96.7% of mutants and 85% of control mutants caught.
+
+Sign-off of R18
+---------------
+
+The same command on R18 gave the row decoder's first pass, in 2,368 s:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 1144 s
+   PASS  drc          3 of 3 items passed, 1472 s
+   PASS  ir           2 of 2 items passed, 1815 s
+   PASS  sdc          29 of 29 items passed, 2368 s
+   SIGNOFF PASS row_decoder: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R17
+     - R18
+   * - setup slack, worst mode and corner (ps)
+     - +5.8
+     - +8.4
+   * - hold slack (ps)
+     - +6.1
+     - +5.7
+   * - IR drop, worse rail
+     - 0.305% (2.13 mV, VDD)
+     - 0.219% (1.53 mV, VSS)
+   * - cells at synthesis
+     - 59,600
+     - 59,600
+   * - utilization after layout
+     - 74.2%
+     - 74.1%
+   * - DRC violations (42 of 208 windows)
+     - 0
+     - 0
+   * - lines, branches covered
+     - 99.8%, 99.8%
+     - 99.8%, 99.8%
+   * - mutants, control mutants caught
+     - 96.7%, 85%
+     - 96.7%, 85%
+   * - clock skew, latency (ps)
+     - 32.2, 316.2
+     - 30.4, 319.2
+
+The record (``--record``) wrote the row decoder's rows of ``runs/signoff.csv``.
+The figures that rest on the SRAMs' typical-only views (slack through them,
+SRAM power and so the drop at the register files) are estimates.
