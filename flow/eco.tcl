@@ -41,10 +41,32 @@ foreach net [$block getNets] {
   dict set connected [$net getName] [net_pins $net]
 }
 
+# INCREMENTAL ROUTING
+# Every net whose pins change or move from here on is routed again.
+global_route -start_incremental
+
+# PORT BUFFERS
+# A scan output behind its test_mode gate is constant under case analysis, so buffer_ports left it to the gate,
+# and sign-off's port check found logic at the port (scan_out[10] and [11] of R19). Such a port gets its buffer
+# here, where only the nets around it are routed again.
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} continue
+  set port_net [$bterm getNet]
+  set buffered 1
+  foreach iterm [$port_net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {$buffered} continue
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$port_net getName] -buffer_name scan_out_${index}_port \
+    -net_name scan_out_${index}_driven
+  puts "ECO: port buffer on [$bterm getName]"
+}
+
 # REPAIR
 # Only endpoints that miss, or stand within the margins, are touched. Cells that repair adds or resizes are
-# legalized next to where they stand, and every net whose pins changed or moved is routed again.
-global_route -start_incremental
+# legalized next to where they stand.
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 # Hold is repaired only where it misses, because the earlier stages kept their margin.
 if {[sta::worst_slack_cmd min] < 0} {

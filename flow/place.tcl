@@ -17,16 +17,6 @@ foreach port {scan_en test_mode} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -buffer_name ${port}_port -net_name ${port}_buffered
 }
 
-# A scan output behind its test_mode gate is constant under case analysis, so buffer_ports leaves it to the gate,
-# and sign-off's port check then finds logic at the port (scan_out[10] and [11] of R19).
-foreach bterm [$block getBTerms] {
-  if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} continue
-  set driver [net_driver [$bterm getNet]]
-  if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[$bterm getNet] getName] -buffer_name scan_out_${index}_port \
-    -net_name scan_out_${index}_driven
-}
-
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $place_density
 
