@@ -177,7 +177,7 @@ Results on the layouts of record
 --------------------------------
 
 The five checks above ran again on the final netlists and DEFs of both levels,
-with two row decoders: the row decoder of run R18 and the top of run R19
+with two row decoders: the row decoder of run R18 and the top of run R20
 (``runs/third_route.rst``). The figures in the sections above come from
 earlier netlists and stay as the record of how each check was seen to fail.
 
@@ -190,7 +190,7 @@ earlier netlists and stay as the record of how each check was seen to fail.
      - PASS, 97.55% of 26,941 flops (6,687 of 6,755 at the top on ``clk``, 0 of
        80 on ``tck``, 9,797 of 10,053 in each row decoder)
    * - ``vt-mix``
-     - PASS, 0.02% SLVT of 196,178 standard cells (15 in each row decoder,
+     - PASS, 0.02% SLVT of 196,180 standard cells (15 in each row decoder,
        all placed by the ECO stage, none at the top)
    * - ``scan-shift``
      - PASS, 256 bits through each of the 16 chains, longest 3,351 cycles
@@ -272,7 +272,7 @@ Results
 
 The figures come from the final netlists and SPEF of both levels
 (``build/row_decoder/final/``, ``build/juneberry_ecc/final/``) of runs R18 and
-R19 (``runs/third_route.rst``), with two row decoders. Paths through the SRAMs
+R20 (``runs/third_route.rst``), with two row decoders. Paths through the SRAMs
 rest on their typical-only views with the 10% derate, so those figures are
 estimates. Slack is in ps.
 

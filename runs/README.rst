@@ -249,5 +249,55 @@ the count of gcell edges over capacity after global routing and repair.
      - 0
      - 49,513
      - ``second_route.rst``
+   * - R16
+     - row_decoder
+     - final, GDS, sign-off of size and IR drop
+     - +4.5
+     - 0
+     - +8.8
+     - 
+     - 0
+     - 13,311
+     - ``third_route.rst``
+   * - R17
+     - row_decoder
+     - final, GDS, sign-off
+     - +5.2
+     - 0
+     - +7.4
+     - 
+     - 0
+     - 13,151
+     - ``third_route.rst``
+   * - R18
+     - row_decoder
+     - final, GDS, sign-off (PASS)
+     - +5.1
+     - 0
+     - +6.1
+     - 18
+     - 0
+     - 13,128
+     - ``third_route.rst``
+   * - R19
+     - juneberry_ecc
+     - final, GDS, sign-off
+     - +102.3
+     - 0
+     - +9.5
+     - 1
+     - 0
+     - 49,391
+     - ``third_route.rst``
+   * - R20
+     - juneberry_ecc
+     - final, GDS, sign-off
+     - +102.3
+     - 0
+     - +9.5
+     - 1
+     - 0
+     - 49,391
+     - ``third_route.rst``
 
 Areas are the design area that the layout reports, macros included at the top.

@@ -70,8 +70,8 @@ sign-off's, and reading 10% lower than it) gave the register file 1.93 mV at
 1.08 um and 1.06 mV at 0.54 um, and 0.67 mV with M6 straps every 2.7 um. We
 took the SRAM straps, which leave the logic's M6 tracks alone.
 
-Reset (R19)
------------
+Reset and top (R19, R20)
+------------------------
 
 The four-state reset check found ``out_last`` unknown one sample after the
 third ``clk`` edge on the final netlists. The drain gate's registered enable
@@ -81,7 +81,31 @@ the fourth. The RTL hides it, since an ``always_ff`` block runs on a 0-to-x
 clock edge. ``out_last`` is now masked by the synchronizer's clocked output, as
 ``out_valid`` was (commit 8959ccf). The top was synthesized again, and its
 outline is now given, because the new netlist came out 0.054 um wider from its
-area.
+area. R19 is that top on the views of R18: setup +102.3 ps and hold +9.5 ps at
+the route check.
+
+The top's full run on R19 failed one item, with every other check that ended
+passing, ``drc`` and ``levels`` included:
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed, 824 s
+           fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_out[10], scan_out[11]
+
+Each scan output passes an AND gate with ``test_mode``, which case analysis
+holds, so ``buffer_ports`` leaves the port to the gate. The other scan outputs
+had buffers only because repair had put them there. Buffers on all sixteen at
+placement (R20a) moved the placement enough that detailed routing stopped
+converging (33, then 190 violations after 16 iterations), and the run was
+stopped. The ECO stage now gives a buffer to each scan output that lacks one
+in the routed database: R20 is R19 with two buffers, four nets routed again,
+no router violation, and the same slack (+102.3 ps, +9.5 ps). The row
+decoder's scan outputs have port buffers, and its databases came out
+byte-identical through both changes, so R18 and its sign-off stand.
+
+A fresh clone of commit f3d959d, built with ``THREADS=6`` as CI builds it,
+gave final DEFs and netlists identical to R18 and R19 at both levels. The GDS
+files differ only in their date records.
 
 Sign-off of R17
 ---------------
