@@ -457,11 +457,10 @@ macro power group that is not the SRAMs' sum.
 Results
 ~~~~~~~
 
-The final netlists of ``juneberry_ecc`` (sha256 ``57f897f101b1``) and
-``row_decoder`` (``ed0f086a8ecf``), with their SPEF (``33aaffdb6f23`` and
-``741f07ac782e``), gave the figures below. These are the layouts of commit
-e05556f. The frozen layout of commit 0add35a has the same row decoder, and its
-top differs by the six scan port gates that were taken off the tiles' inputs.
+The final netlists of ``juneberry_ecc`` (sha256 ``a21d1cf233a6``) and
+``row_decoder`` (``6b5febeff925``), with their SPEF (``01e2a0de35bb`` and
+``2db11ed5f0f9``), gave the figures below. These are the layouts of runs R20
+and R18 (``runs/third_route.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -472,27 +471,27 @@ top differs by the six scan port gates that were taken off the tiles' inputs.
      - SRAMs (mW, estimate)
      - standard cells against full load
    * - full
-     - 55.45
-     - 26.14
-     - 29.30
+     - 55.06
+     - 25.75
+     - 29.31
      - 100%
    * - quarter
-     - 16.88
-     - 8.10
+     - 16.77
+     - 7.99
      - 8.78
      - 31.0%
    * - idle
-     - 4.06
-     - 2.00
+     - 4.05
+     - 1.98
      - 2.06
-     - 7.6%
+     - 7.7%
 
 ::
 
-  power PASS: standard cells at idle 7.6% and at quarter load 31.0% of full load (26.14 mW), limits 15% and 40%
+  power PASS: standard cells at idle 7.7% and at quarter load 31.0% of full load (25.75 mW), limits 15% and 40%
 
-Every run gave activity to all 793,595 pins. The 927 cell outputs without
-parasitics drive no load. The SRAM figures and totals are estimates, because
+Every run gave activity to all 792,905 pins. The layouts of commit e05556f had
+given 7.6% and 31.0% of 26.14 mW. The SRAM figures and totals are estimates, because
 they rest on the kit's typical-only fakeram Liberty. Note that the simulation
 has no cell delays, so glitches are not counted. They add mostly to the busy
 logic, so the idle and quarter shares are, if anything, on the high side.
@@ -503,7 +502,8 @@ records far more slowly after a decode than in the idle run. The idle run and
 each router session take under a minute. One run at a time on two CPUs, the
 whole check took 94 minutes. ``POWER_JOBS`` (2 by default) sets how many runs
 go side by side, each on two threads, so the default needs four CPUs and its
-time is set by the quarter run (not measured).
+time is set by the quarter run. On R20 and R18 the default took 55 minutes
+beside a sign-off run.
 
 Files
 ~~~~~
@@ -636,14 +636,8 @@ rules, since the platform gives them none.
 Results
 ~~~~~~~
 
-On the frozen layout (commit 0add35a) the check could not run: the power
-file came from the netlists of commit e05556f, and 3,697 instances of the new
-top have no entry in it, which stops the check with ``cannot run``. This is
-listed in ``signoff/pending``. The figures below rest on a stand-in power
-file and on the layouts of an earlier commit, before the dense SRAM straps. It lists every instance of the final databases with the router's
-power at the slow corner, every net at an activity of 0.2. They are estimates
-until the check runs on the full-load power file. The SRAMs take the fixed
-figures in both cases.
+On the final databases of R20 and R18, with the power file of the full-load
+run above, the check gave:
 
 .. list-table::
    :header-rows: 1
@@ -655,24 +649,37 @@ figures in both cases.
      - sum (mV)
      - sum (% of 0.63 V)
    * - VDD
-     - 5.01
-     - 3.96, 4.22
-     - 3.46, 2.87
+     - 6.78
+     - 3.60, 3.91
+     - 2.62, 2.60
+     - 9.40
+     - 1.49
+   * - VSS
+     - 5.64
+     - 4.18, 4.30
+     - 2.77, 2.84
      - 8.48
      - 1.35
-   * - VSS
-     - 5.20
-     - 4.00, 4.14
-     - 3.51, 2.51
-     - 8.71
-     - 1.38
 
-The power at 1.25 times was 78.2 mW in all, of which 24.2 mW in each row
-decoder. The worst points at the top are input buffer SRAMs, and inside the row
-decoder the two 64x64 SRAMs at its east edge. Their 3.46 mV (0.55%) is above
-the 0.375% at 1.25 times that the row decoder's own sign-off limit of 0.3%
-implies, while the sum is well within 3%. On the placed databases, with a
-stand-in made the same way, the sums were 8.46 mV and 8.44 mV.
+::
+
+  ir_map PASS: VDD 9.40 mV (1.49%), VSS 8.48 mV (1.35%) of 0.63 V, top plus row decoder at 1.25 x full load, against 3%
+
+The power at 1.25 times was 62.19 mW in all, of which 20.4 mW in each row
+decoder. The worst points are clock buffers: a leaf buffer at the top
+(262.9, 98.5) and, inside the row decoder, a buffer of the clock tree near
+the middle of the tile. The SRAM figures are the specification's, and the
+SRAMs' share of the drop is an estimate. Inside the row decoder the drop is
+2.84 mV at 1.25 times, or 2.27 mV at full load, which is 0.32% of 0.7 V and so
+above the row decoder's 0.3% share. Sign-off read 1.53 mV (0.219%) on the same
+database: this check draws its current at 0.63 V, where a given power needs
+11% more, and feeds the tile at the top's vias rather than over its whole M6
+pins. The sum of both levels is what this check judges, and it passes.
+
+Earlier, on the frozen layout of commit 0add35a, the check could not run,
+because its power file came from other netlists, and on a stand-in power file
+(every net at an activity of 0.2, before the dense SRAM straps) it gave sums
+of 8.48 mV (VDD) and 8.71 mV (VSS).
 
 The check was seen to fail on bad inputs, each on the final databases with the
 stand-in:
@@ -697,9 +704,9 @@ alone on its own scale, for the instance with the larger drop. Each bin of 1 um
 shows its worst instance pin, each SRAM is filled with its own entry, and the
 sources are marked in red.
 
-The committed map was drawn from ``build/juneberry_ecc/final/juneberry_ecc.odb``
-and ``build/row_decoder/final/row_decoder.odb`` with the stand-in power above,
-so it is an estimate.
+The committed map was drawn from the final databases of R20 and R18 with the
+full-load power file above. Its SRAM figures are the specification's, so the
+drop at the SRAMs is an estimate.
 
 .. image:: ir_map.png
    :width: 100%

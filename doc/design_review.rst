@@ -112,9 +112,11 @@ Findings of the first review
        at 2.4%.
      - sign-off IR drop at both levels; the project's IR map at 1.25 x full
        load with the specification's SRAM powers
-     - sign-off's drop at full load: top 0.66% against 2.1% with the bumps as
-       points over their pads; row decoder 0.69% against 0.3% (listed); the
-       own map at 1.25 x could not run on the frozen layout (listed)
+     - sign-off's drop at full load: top 1.63% against 2.1% with the bumps as
+       points over their pads and each row decoder at the power of its own
+       run (R20); row decoder 0.219% against 0.3% (R18); own map at 1.25 x
+       full load 1.49% (VDD) and 1.35% (VSS) for both levels together against
+       3%
 
 Findings of the second review
 -----------------------------

@@ -156,7 +156,10 @@ shift, and hold is +9.6 ps at FF in every mode. The gate simulation passed all
 runs, MBIST through the TAP included, on the final netlist from every start.
 The static drop is 4.6 mV (0.66%) on each rail against the top's 2.1%, fed at
 the 102 VDD and 96 VSS points over the bumps. DRC, coverage, mutants, levels
-and the record were still running. An
+and the record were still running. The run ended after that, with every check
+passed but ``levels`` (0 DRC violations on 171 of 855 windows, 98.6% of lines
+and 96.5% of branches covered, 86.7% of mutants and 90% of control mutants
+caught), so its verdict was FAIL, because the row decoder had no passing run. An
 earlier run of the top (on the layout of commit e05556f) found its
 equivalence failing on the tiles' scan inputs, which led to commit 0add35a.
 

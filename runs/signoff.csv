@@ -9,7 +9,7 @@ juneberry_ecc,bench_row_decoders,2
 juneberry_ecc,bench_stage_cycles,28622
 juneberry_ecc,bench_steady_end_ns,219263
 juneberry_ecc,bench_steady_start_ns,110274
-juneberry_ecc,cell_area_um2,5560.67
+juneberry_ecc,cell_area_um2,5560.81
 juneberry_ecc,core_area_um2,78225.6
 juneberry_ecc,die_area_um2,79745.8
 juneberry_ecc,excepted_endpoints,180
@@ -22,7 +22,7 @@ juneberry_ecc,setup_slack_ns,0.116657
 juneberry_ecc,stage_cycles_per_four_decoders,14311
 juneberry_ecc,synth_cells,26869
 juneberry_ecc,timed_endpoints,50920
-juneberry_ecc,wire_length_um,288804
+juneberry_ecc,wire_length_um,288807
 row_decoder,bench_row_cycles_repeat,823
 row_decoder,bench_row_cycles_stage1,856
 row_decoder,bench_row_cycles_stage2,852

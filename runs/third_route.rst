@@ -178,3 +178,80 @@ The same command on R18 gave the row decoder's first pass, in 2,368 s:
 The record (``--record``) wrote the row decoder's rows of ``runs/signoff.csv``.
 The figures that rest on the SRAMs' typical-only views (slack through them,
 SRAM power and so the drop at the register files) are estimates.
+
+Sign-off of R20
+---------------
+
+``signoff run signoff/juneberry_ecc.toml --record -j 9`` on R20, with R18's
+run in ``build/signoff/row_decoder``, gave the top's first pass, in 2,859 s:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        72 of 72 items passed, 503 s
+   PASS  ir           2 of 2 items passed, 1437 s
+   PASS  mutants      2 of 2 items passed, 2552 s
+   PASS  drc          3 of 3 items passed, 2859 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS juneberry_ecc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R15 (last complete run)
+     - R20
+   * - setup slack, SS (ps)
+     - +99.0
+     - +116.7
+   * - hold slack, FF (ps)
+     - +9.6
+     - +1.4
+   * - IR drop, worse rail
+     - 0.66%
+     - 1.63% (11.39 mV)
+   * - cells at synthesis, top alone
+     - 26,962
+     - 26,869
+   * - cells of all levels
+     - 
+     - 145,469
+   * - DRC violations (171 of 855 windows)
+     - 0
+     - 0
+   * - lines, branches covered
+     - 98.6%, 96.5%
+     - 98.8%, 98.3%
+   * - mutants, control mutants caught
+     - 86.7%, 90%
+     - 86.7%, 90%
+   * - clock skew, latency (ps)
+     - 36.0, 431.4
+     - 27.9, 374.0
+   * - levels
+     - FAIL (no row decoder pass)
+     - PASS
+
+The worst hold path is an input port, ``in_data[46]`` to
+``u_input_buffer.beat_data[46]`` at FF in every mode, at +1.4 ps against the
+port's budget. The router's route check read +9.5 ps, because it takes the
+port budgets from its own tree. The margin is thin, and any change at the
+input buffer's ports must be checked against it. The IR drop now counts each
+row decoder with the 25.45 mW of its own sign-off run, which R15 could not
+(the row decoder had no passing run), so the top's figure rose from 0.66% to
+1.63% against 2.1%. SRAM power, and so the drop, rests on the typical-only
+SRAM views and is an estimate. The record wrote the top's rows of
+``runs/signoff.csv``. The bench's seven runs took 46 s together (sign-off's
+note), against the 40 s that it advises.
+
+Not run or not checked
+----------------------
+
+- DRC ran on the windows that sign-off draws (42 of 208 in the row decoder,
+  171 of 855 at the top), not on the whole die.
+- A sign-off run without ``--record``, which compares the figures with
+  ``runs/signoff.csv``, was not made.
+- The GDS files carry the date of their writing, so a rebuild changes their
+  digest while the layout stays identical. Sign-off's ``levels`` check matches
+  the row decoder's run by that digest, so a rebuilt row decoder needs its run
+  again before the top's.

@@ -12,51 +12,56 @@ and laid out on the ASAP7 kit for 1.05 GHz, in two levels: the top
 
 *The routed top level (564.7 x 141.2 um): the two row decoder tiles at the
 ends, the input and output buffer SRAMs in the centre, the bus channel along
-the north edge, with the density of the cells drawn over them. Run R19 of
-`runs/third_route.rst`, built by `make` with THREADS=6 from commit f3d959d.*
+the north edge, with the density of the cells drawn over them. Run R20 of
+`runs/third_route.rst`, built by `make` with THREADS=6 from commit f208d6a.*
 
 ## Status
 
-The design is **not signed off** at the top yet. The row decoder is: its full
-sign-off run on layout R18 says `SIGNOFF PASS` (27 checks, setup +8.4 ps,
-hold +5.7 ps, IR drop 0.219% against its 0.3% share, 59,600 cells against
-60,000). The top's full run on layout R19, which holds R18's views, was
-started after it and has not ended at this commit; the top's last complete
-run (R15, on the row decoder of R14) passed every check but `levels`, which
-needed the row decoder's pass. The RTL is frozen (`doc/specification.rst`,
-section RTL freeze), with a die of 564.7 x 141.2 um; one post-freeze change
-masks `out_last` during reset, found by the netlist reset check. Own checks on
-R18 and R19: flat timing, reset (RTL and netlists), MBIST on the final
-netlists, scan shift, clock gating, Vt mix and SRAM idle pass; power at three
-loads and the IR map are running on R19.
+Both levels are **signed off**: the sign-off command's full run says
+`SIGNOFF PASS` for the row decoder on layout R18 (27 checks) and for the top
+on layout R20 (29 checks, `levels` included), and `runs/signoff.csv` holds
+both records (`runs/third_route.rst`). The RTL is frozen
+(`doc/specification.rst`, section RTL freeze), with a die of 564.7 x 141.2 um;
+one post-freeze change masks `out_last` during reset, found by the netlist
+reset check. The project's own checks pass on the same layouts: flat timing
+across both levels, reset on the RTL and the netlists, power at three loads,
+the IR map at 1.25 x full load, MBIST on the final netlists, scan shift, clock
+gating, Vt mix, SRAM idle and the floorplan rules.
 
-The figures below come from runs R18 (row decoder) and R19 (top) of
-`runs/third_route.rst`, built from commit f3d959d with THREADS=6, and from
-the sign-off runs recorded at commit f0188a5, unless a row names another run.
-Open items with their figures stand in `signoff/pending`.
+Open, in `signoff/pending`: the block's size against the plan's estimate of
+about 80,000 cells, and the testbench's run time against the 40 s that
+sign-off advises. Thin: the top's hold slack is +1.4 ps, on an input port
+path at FF.
+
+The figures below come from runs R18 (row decoder) and R20 (top) of
+`runs/third_route.rst` and their sign-off runs. The layouts are built by
+`make` with THREADS=6 from commit f208d6a (the row decoder's databases are the
+same from commit f3d959d on), and a fresh clone of f3d959d rebuilt R18 and R19
+byte for byte in DEF and netlist.
+Figures that rest on the SRAMs' typical-only views are estimates.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.952 ns, 30 ps uncertainty | row decoder +8.4 ps in sign-off (R18); top +102.3 ps by the router (R19), +99.0 ps in sign-off on R15; flat across both levels +5.09 ps | met |
-| hold at SS and FF | 8 ps uncertainty | row decoder +5.7 ps in sign-off (R18); top +9.5 ps by the router (R19); flat +6.10 ps | met |
+| core clock, setup at SS with OCV | 0.952 ns, 30 ps uncertainty | row decoder +8.4 ps, top +116.7 ps (sign-off); flat across both levels +5.09 ps | met |
+| hold at SS and FF | 8 ps uncertainty | row decoder +5.7 ps, top +1.4 ps (sign-off, `in_data[46]` at FF); flat +6.10 ps | met, thin at the top |
 | throughput (`stage_cycles x row_decoders / 4`) | at most 14,700 cycles | 14,311 (28,622 with two decoders, workload run) | met |
 | row time in stage 1 | 860 cycles | 856 (row decoder unit testbench) | met |
 | row decoder size at synthesis | at most 60,000 cells (1.5 x 40,000) | 59,600, buffers and ties aside | met |
-| size of the block | about 80,000 cells | 146,024 synthesized with two decoders (26,824 + 2 x 59,600) | open: two decoders is the least the plan allows |
+| size of the block | about 80,000 cells | 145,469 in all levels at sign-off (26,869 + 2 x 59,300) | open, in `signoff/pending`: two decoders is the least the plan allows |
 | SRAMs | 22 with four decoders | 16 with two decoders | follows the decoder count |
 | outline | 4:1, 62% starting utilization | 564.7 x 141.2 um die, 61.5% at the floorplan | met, frozen |
 | pin edges | LLRs south, output and status north, test west | floorplan check passes | met |
-| static IR drop at full load (sign-off) | 0.3% in the row decoder, 2.1% at the top | row decoder 0.206% (VDD) and 0.219% (VSS) (R18); top 0.66% on both rails on R15, fed at the bump points | met at the row decoder; top on R19 pending its run |
-| static IR drop at 1.25 x full load, own map | 3% | running on R19; 1.35% on a stand-in power and an earlier layout (estimate) | open, in `signoff/pending` |
+| static IR drop at full load (sign-off) | 0.3% in the row decoder, 2.1% at the top | row decoder 0.219%; top 1.63% with each row decoder at its own run's power, fed at the bump points | met |
+| static IR drop at 1.25 x full load, own map | 3% | 1.49% (VDD) and 1.35% (VSS) for both levels together (`doc/ir_map.png`) | met |
 | flops behind clock gates | at least 95% | 97.55% of 26,941 (final netlists) | met |
 | SLVT cells | at most 32% | 0.02% (15 cells in each row decoder, from the ECO) | met |
 | SRAMs while idle | none enabled, clocks stopped | 0 clock edges, 0 enables on 16 SRAMs (RTL and final netlists) | met |
 | control outputs after reset | never unknown | 0 unknown on the RTL and on the final netlists | met |
 | scan | 16 chains, every flop but TAP and synchronizers | 16 chains shift 256 bits each (final netlists, longest 3,351) | met |
 | testbench | every run passes | all runs pass on the RTL and on the final netlists in sign-off (gatesim) at both levels | met |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | row decoder 99.8% and 99.8%, 96.7% and 85% caught (R18 sign-off); top 98.6% and 96.5%, 86.7% and 90% on R15 | met |
-| testbench run time | under 40 s together | 43 to 54 s for the top's seven runs on a loaded machine | open, in `signoff/pending` |
-| standard-cell power idle, quarter load | 15%, 40% of full load | idle 7.6%, quarter 31.0% of 26.14 mW at full load (final netlists of commit e05556f, typical corner; SRAM power 29.3 mW is an estimate); running on R19 | met on e05556f |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | top 98.8% and 98.3%, 86.7% and 90% caught; row decoder 99.8% and 99.8%, 96.7% and 85% caught (sign-off) | met |
+| testbench run time | under 40 s together (sign-off's advice) | 46 s for the top's seven runs (sign-off on R20) | open, in `signoff/pending` |
+| standard-cell power idle, quarter load | 15%, 40% of full load | idle 7.7%, quarter 31.0% of 25.75 mW at full load (final netlists, typical corner; SRAM power 29.3 mW is an estimate) | met |
 | memory BIST through the TAP on the final netlist | passes | passes in sign-off's gate simulation of each level and on both final netlists together | met |
 
 ## Building and testing
