@@ -366,15 +366,14 @@ Choices where the specification is silent
 Tests
 -----
 
-The top testbench was run with all its runs (workload, quarter, idle,
-core_reset, tap_reset, config_change, malformed, rs_limits, backpressure,
-mbist) through the sign-off bench check with two decoders, and every run
-passed. The workload run printed ``stage_cycles`` 28,622, which is 14,311 for
+The top testbench was run with all its runs (``workload``, ``quarter``,
+``idle``, ``resets``, ``malformed``, ``backpressure`` and ``mbist``, as
+``design.json`` lists them) through the sign-off bench check with two
+decoders, and every run passed. The workload run printed ``stage_cycles`` 28,622, which is 14,311 for
 four decoders and meets the specification's goal of 14,700. With the previous
 row decoder schedule, which took about 1,100 cycles a row, the same run gave
-36,877, or 18,439 for four decoders. The runs took 113 seconds in all, over
-the 40 seconds that the bench check asks for, nearly all of it in the row
-decoders. The same runs also passed in the four-state simulator, where the
+36,877, or 18,439 for four decoders. The runs took 46 seconds in all in the sign-off run of R20, over the
+40 seconds that the bench check advises, nearly all of it in the row decoders. The same runs also passed in the four-state simulator, where the
 workload gave the same ``stage_cycles``.
 
 From a random start state the ports may show stale values in the first two
