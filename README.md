@@ -83,7 +83,7 @@ floorplan check. Other targets:
 | `make bench-juneberry_ecc` | the testbench through the sign-off command |
 | `make cases` | regenerates the testbench cases from the reference model |
 | `make own-checks` | the project's own checks (reset, gating, Vt mix, SRAM idle, scan shift, flat timing, power, IR map, MBIST on the final netlists) |
-| `make signoff` | every level from a clean checkout to GDS and sign-off, then the own checks |
+| `make signoff THREADS=6` | every level from a clean checkout to GDS and sign-off, then the own checks; the router repeats the layouts of record only at six threads |
 
 The project needs:
 
