@@ -244,6 +244,15 @@ SRAM views and is an estimate. The record wrote the top's rows of
 ``runs/signoff.csv``. The bench's seven runs took 46 s together (sign-off's
 note), against the 40 s that it advises.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of commit a6114fb, with an empty ``HOME`` and only
+``/usr/local/bin``, ``/usr/bin`` and ``/bin`` on the path, passed all 18 steps
+in 35 minutes. An earlier dry run found that the distribution's python3
+refuses pip installs, so ``.ci/run`` now installs ``python3-pytest`` from the
+distribution.
+
 Not run or not checked
 ----------------------
 
