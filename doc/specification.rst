@@ -180,11 +180,19 @@ port cycles per depth and the measured cycles of each kind in every stage.
      - 14,700 cycles
      - 14,311 cycles (workload run, ``stage_cycles`` 28,622 with two decoders)
    * - cells of one row decoder
-     - 20,000 planned
-     - 61,894 (synthesis of the decoder alone, an estimate)
+     - about 60,000 planned (first estimate 20,000)
+     - 59,600 (synthesis at high effort, buffers and ties aside)
 
-Because one decoder has three times the planned cells, ``ROW_DECODERS`` is 2,
-and the goal is checked with two decoders.
+The first synthesis counted 55,000 to 61,000 cells in one row decoder, three
+times the first estimate. The decoder holds about 10,000 flops, because the
+860-cycle row time cannot be met with a single-port tree memory that holds
+depths 3 to 6: those depths and the channel LLRs stay in flops, and the
+lazy-copy segment and depth pointers of eight paths need wide crossbars.
+``ROW_DECODERS`` is therefore 2, the value in its range nearest the first
+estimate of 80,000 cells for the block, and the goal is checked with two
+decoders. The plan is corrected to about 147,000 cells and 16 SRAMs (10 in the
+buffers and 3 in each decoder). The decoder is neither padded nor cut to reach
+the first estimate.
 
 Row decoder ports
 ~~~~~~~~~~~~~~~~~

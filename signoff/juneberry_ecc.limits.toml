@@ -72,3 +72,8 @@ load_ff = 10.0
 figure = "stage_cycles_per_four_decoders"
 value = "bench_stage_cycles * bench_row_decoders / 4"
 max = 14700
+
+# Outline frozen with the RTL: a 4:1 die of 564.732 x 141.210 um, sized for 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 79750

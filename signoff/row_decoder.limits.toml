@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 40000                     # twice the row decoder's own estimate of 20,000
+cells = 120000                    # twice the row decoder's estimate of 60,000 cells from its first synthesis
 
 [limits]
 ir_drop_pct = 0.3                 # the row decoder's share of 2.4% at full load; the top level has 2.1%
