@@ -53,6 +53,10 @@ for cell in merged.each_cell():
         print(f"orphan cell {cell.name}")
         errors += 1
 
-merged.write(args.out)
+# The library and structure dates are written as zeros, so that the same layout always gives the same bytes and the
+# digest by which sign-off matches a hardened block's GDS survives a rebuild.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(args.out, save_options)
 print(f"GDS: {args.out}, {merged.cells()} cells, {errors} errors")
 sys.exit(1 if errors else 0)
