@@ -17,6 +17,11 @@ write_spef $layout_dir/routed.spef
 foreach corner $corners {
   read_spef -corner $corner $layout_dir/routed.spef
 }
+# The constraints are read again, so that the port budgets count from the register nearest the mean clock arrival
+# with the extracted wires, as in sign-off. Picked on the estimated wires, that register left the top's hold at
+# in_data[46] 8 ps better here than in sign-off (R20).
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 puts "ECO: before repair"
 report_worst_slack -max
 report_tns -max

@@ -23,6 +23,8 @@ write_spef $layout_dir/$level.spef
 foreach corner $corners {
   read_spef -corner $corner $layout_dir/$level.spef
 }
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # REPORTS
 report_design_area
