@@ -39,7 +39,7 @@ include tools/tools.mk
 OPENROAD ?= openroad
 
 .DEFAULT_GOAL := synth
-.PHONY: FORCE synth equiv early bench model-tests unit-tests ci-group cases handoff handoff-views signoff signoff-level own-checks ci clean-level
+.PHONY: FORCE synth equiv early bench model-tests unit-tests ci-group cases handoff handoff-views signoff signoff-level own-checks release ci clean-level
 
 # DESIGN
 ifeq ($(LEVEL),juneberry_ecc)
@@ -204,8 +204,9 @@ cases:
 # HAND-OFF VIEWS
 HANDOFF := $(LEVEL_DIR)/handoff
 HANDOFF_FILES := $(HANDOFF)/$(LEVEL).gds $(HANDOFF)/$(LEVEL).def $(HANDOFF)/$(LEVEL).lef $(HANDOFF)/$(LEVEL).v \
-    $(HANDOFF)/$(LEVEL).spef $(HANDOFF)/$(LEVEL)_slow.lib $(HANDOFF)/$(LEVEL)_fast.lib $(HANDOFF)/$(LEVEL)_typical.lib \
-    $(HANDOFF)/$(LEVEL)_func.sdc $(HANDOFF)/$(LEVEL)_shift.sdc $(HANDOFF)/$(LEVEL)_mbist.sdc
+    $(HANDOFF)/$(LEVEL)_slow.spef $(HANDOFF)/$(LEVEL)_fast.spef $(HANDOFF)/$(LEVEL)_typical.spef \
+    $(HANDOFF)/$(LEVEL)_slow.lib $(HANDOFF)/$(LEVEL)_fast.lib $(HANDOFF)/$(LEVEL)_typical.lib \
+    $(HANDOFF)/$(LEVEL)_func.sdc $(HANDOFF)/$(LEVEL)_shift.sdc $(HANDOFF)/$(LEVEL)_mbist.sdc $(HANDOFF)/$(LEVEL).odb
 
 # A view is copied only when its content differs, so that the stages behind it keep their inputs' dates.
 copy_view = mkdir -p $(@D) && { cmp -s $< $@ || cp -f $< $@; }
@@ -214,7 +215,11 @@ $(HANDOFF)/$(LEVEL).gds: $(FINAL_GDS) ; $(copy_view)
 $(HANDOFF)/$(LEVEL).def: $(FINAL_DEF) ; $(copy_view)
 $(HANDOFF)/$(LEVEL).lef: $(ABSTRACT_LEF) ; $(copy_view)
 $(HANDOFF)/$(LEVEL).v: $(FINAL_NETLIST) ; $(copy_view)
-$(HANDOFF)/$(LEVEL).spef: $(FINAL_SPEF) ; $(copy_view)
+# The kit has one set of extraction rules, so the slow (maximum RC), fast (minimum RC) and typical parasitics are
+# the same extraction, given under each corner's name as sign-off reads them.
+$(HANDOFF)/$(LEVEL)_%.spef: $(FINAL_SPEF) ; $(copy_view)
+# The router's final database is the tapeout database.
+$(HANDOFF)/$(LEVEL).odb: $(FINAL_DB) ; $(copy_view)
 $(HANDOFF)/$(LEVEL)_slow.lib: $(TIMING_LIB_SLOW) ; $(copy_view)
 $(HANDOFF)/$(LEVEL)_fast.lib: $(TIMING_LIB_FAST) ; $(copy_view)
 $(HANDOFF)/$(LEVEL)_typical.lib: $(TIMING_LIB_TYPICAL) ; $(copy_view)
@@ -248,14 +253,29 @@ power-sources-check: $(BUILD)/juneberry_ecc/floorplan/juneberry_ecc.odb
 OWN_CHECKS ?= floorplan-check-row_decoder floorplan-check-juneberry_ecc reset-x reset-x-netlist sram-idle \
     sram-idle-netlist clock-gating vt-mix scan-shift flat-timing power ir-map mbist-netlist
 
+# SIGNOFF_FLAGS passes --record or --release to the sign-off command, and SIGNOFF_JOBS its parallel checks.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
+
 signoff-level: handoff
-	$(PIN) signoff run signoff/$(LEVEL).toml -j $(THREADS)
+	$(PIN) signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 own-checks: $(OWN_CHECKS)
 
 signoff:
 	$(MAKE) LEVEL=row_decoder signoff-level
 	$(MAKE) LEVEL=juneberry_ecc signoff-level
+	$(MAKE) -k own-checks
+
+# RELEASE
+# From an empty build folder, as in a fresh clone: every level to GDS and its hand-off views, the sign-off
+# command's release run at each level, the row decoder first, then the project's own checks.
+release:
+	@test -z "$$(ls -A $(BUILD)/ 2>/dev/null)" || { echo "release: $(BUILD)/ is not empty"; exit 1; }
+	$(MAKE) LEVEL=row_decoder handoff
+	$(MAKE) LEVEL=row_decoder signoff-level SIGNOFF_FLAGS=--release
+	$(MAKE) LEVEL=juneberry_ecc handoff
+	$(MAKE) LEVEL=juneberry_ecc signoff-level SIGNOFF_FLAGS=--release
 	$(MAKE) -k own-checks
 
 # CONTINUOUS INTEGRATION
