@@ -286,7 +286,7 @@ CI_TESTS := model-tests unit-tests bench-row_decoder bench-juneberry_ecc
 CI_FLOW := synth-row_decoder final-row_decoder route-check-row_decoder handoff-views-row_decoder \
     equiv-row_decoder early-row_decoder floorplan-check-row_decoder \
     synth-juneberry_ecc final-juneberry_ecc route-check-juneberry_ecc equiv-juneberry_ecc early-juneberry_ecc \
-    floorplan-check-juneberry_ecc power-sources-check
+    floorplan-check-juneberry_ecc scan-chains power-sources-check
 CI_DIR := $(BUILD)/ci
 
 ci-group:

@@ -1,4 +1,4 @@
-.PHONY: reset-x reset-x-netlist sram-idle sram-idle-netlist clock-gating vt-mix scan-shift
+.PHONY: reset-x reset-x-netlist sram-idle sram-idle-netlist clock-gating vt-mix scan-chains scan-shift
 
 CHECK_DIR := $(BUILD)/checks
 CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -93,10 +93,13 @@ SCAN_ARGUMENTS := $(CHECK_DIR)/scan_shift/chains.args
 SCAN_SHIFT = $(PIN) $(SIM) $(SIM_THREADS) $(SIM_GATE_OPTIONS) $(CHECK_CELLS) $(CHECK_MACRO_MODELS) \
     $(SCAN_DECODER_NETLIST) $(SCAN_TOP_NETLIST) checks/scan_shift_tb.sv $(SIM_TOP) scan_shift_tb
 
-scan-shift: $(CHECK_CELLS)
+# scan-chains traces the chains and holds every one within 5% of their mean length, which CI runs after the flow.
+scan-chains:
 	@mkdir -p $(dir $(SCAN_ARGUMENTS))
 	$(PIN) python3 checks/scan_chains.py --top $(SCAN_TOP_NETLIST) --decoder $(SCAN_DECODER_NETLIST) \
 	    --lef $(CHECK_LEFS) --arguments $(SCAN_ARGUMENTS)
+
+scan-shift: $(CHECK_CELLS) scan-chains
 	$(call run_check,$(CHECK_DIR)/scan_shift/netlist.log,scan_shift,$(SCAN_SHIFT) $$(cat $(SCAN_ARGUMENTS)))
 
 # POWER, IR MAP, FLAT TIMING AND MBIST ON THE FINAL NETLISTS

@@ -10,7 +10,16 @@ BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 AND_GATE = re.compile(r"^AND2x")
 MAX_BUFFERS = 32
-CHAINS = 16
+BALANCE = 0.05           # every chain within 5% of the mean, since the longest sets the shift cycles
+
+
+def package_chain_count(path):
+    """The number of scan chains that the design package gives."""
+    with open(path) as handle:
+        found = re.search(r"localparam int SCAN_CHAINS = (\d+);", handle.read())
+    if not found:
+        raise netlist.NetlistError(f"SCAN_CHAINS not found in {path}")
+    return int(found.group(1))
 
 
 class Level:
@@ -144,6 +153,7 @@ def main():
     parser.add_argument("--decoder", required=True, help="placed netlist of row_decoder with scan stitched")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the cells and macros")
     parser.add_argument("--arguments", required=True, help="file of plusargs for the shift testbench")
+    parser.add_argument("--package", default="rtl/juneberry_pkg.sv", help="design package with the chain counts")
     arguments = parser.parse_args()
 
     directions = netlist.read_lef_directions(arguments.lef)
@@ -155,10 +165,13 @@ def main():
     top = Level(top_modules["juneberry_ecc"], directions)
     decoder = Level(decoder_modules["row_decoder"], directions)
 
+    chain_count = package_chain_count(arguments.package)
     tracer = ChainTracer(top, decoder)
     lines = []
-    for index in range(CHAINS):
+    lengths = []
+    for index in range(chain_count):
         flops, latency, inverted = tracer.chain(index)
+        lengths.append(flops)
         print(f"scan_chains: chain {index}: {flops} flops, {latency} cycles, "
               f"{'inverted' if inverted else 'not inverted'}")
         lines.append(f"+chain{index}_latency={latency} +chain{index}_inverted={inverted}")
@@ -172,6 +185,16 @@ def main():
 
     with open(arguments.arguments, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+
+    mean = sum(lengths) / len(lengths)
+    print(f"scan_chains: longest chain {max(lengths)} flops, mean {mean:.1f}")
+    unbalanced = [index for index, flops in enumerate(lengths) if abs(flops - mean) > BALANCE * mean]
+    for index in unbalanced:
+        print(f"scan_chains FAIL: chain {index} holds {lengths[index]} flops, "
+              f"{100.0 * (lengths[index] - mean) / mean:+.1f}% from the mean of {mean:.1f}")
+    if unbalanced:
+        return 1
+    print(f"scan_chains PASS: {len(lengths)} chains within {100 * BALANCE:.0f}% of the mean")
     return 0
 
 

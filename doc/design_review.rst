@@ -281,6 +281,112 @@ Findings of the first layout and sign-off runs
      - sign-off's clocks check at both levels
      - not checked: the row decoder's full run ended before its clocks check
 
+Review of the scan chain allocation
+-----------------------------------
+
+With two row decoders the allocation planned for four left each decoder's
+three chains at 3,351 flops and the top's ten at about 675, so shift took
+twice the cycles that 16 balanced chains would. The new allocation was
+reviewed before the RTL changed, by working the cases below through it:
+pins on the tile edge, chain heads and tails at the top, shift timing across
+the die, the ``test_mode`` gating of the ports and the checks that count
+chains. The cases that showed no fault are listed after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 20 14
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - DR22
+     - medium
+     - A decoder share rounded from the proportional one misses the 5%
+       balance at 3, 4 and 5 decoders and picks the worse of two splits at 5:
+       three chains a decoder leave the top one chain of 6,750 flops, where
+       two give a longest chain of 5,025.
+     - The package takes the share next to the proportional one that gives
+       the shorter longest chain: 6 and 4 chains at 2 decoders (longest 1,688
+       planned), 4 and 4 at 3, 3 and 4 at 4, 2 and 6 at 5. No split of 16
+       chains meets 5% at 3 to 5 decoders, so the target holds at 2.
+     - the package evaluated at 2 to 5 decoders in the RTL simulator and in the
+       floorplan check; ``make scan-chains``
+     - RESULT_DR22
+   * - DR23
+     - low
+     - With a larger decoder (11,813 flops at 4 decoders) the rounded share
+       gave 4 chains a decoder and none at the top, so ``scan_out`` of the top
+       would have had no bits.
+     - The smaller of the two shares is always below 16 over the decoder
+       count, so the top keeps at least one chain.
+     - the package's derivation
+     - holds by construction
+   * - DR24
+     - medium
+     - The floorplan check read ``DECODER_CHAINS`` from the package as a
+       number. A derived count did not match, and both levels' checks in CI
+       would have failed with "not found".
+     - The check evaluates the package's integer constants in order, and
+       counts the level's own chains against ``DECODER_CHAINS`` or
+       ``TOP_CHAINS`` as well as all 16.
+     - ``make floorplan-check`` at both levels in CI
+     - the old placed layouts fail it (3 chains against 6, 10 own chains against 4)
+   * - DR25
+     - medium
+     - Only the scan shift check sees all 16 chain lengths, and it does not
+       run in CI, so an unbalanced split would land unnoticed.
+     - ``make scan-chains`` traces the chains through both final netlists and
+       fails when a chain lies more than 5% from the mean. CI runs it after
+       the flow. The shift testbench's arguments are written before the
+       verdict.
+     - ``make scan-chains`` in CI
+     - the R18 and R20 netlists fail it (3,351 and 675 flops against a mean of 1,678.7)
+   * - DR26
+     - low
+     - Falling-edge scan flops go last in the last chain, where the last flop
+       would launch into ``scan_out`` half a period early against a 50%
+       budget outside.
+     - None needed now: neither level has a falling-edge scan flop.
+     - the stitching log (``Scan: chain N has M flops``)
+     - no case; not covered by a check
+   * - DR27
+     - low
+     - The stitching placed a synchronizer's first stage just ahead of its
+       second only when it could see the other clock's flop behind it.
+       ``u_request_sync`` has a synchronous reset gate there, so its first
+       stage was stitched like any flop and its output also reached the scan
+       input of ``fail_flags[23]``. The floorplan check's rule could not see
+       it either.
+     - The stitching and the floorplan check also know a synchronizer's first
+       stage by its register name, and the check fails when a first stage
+       reaches any flop but its second stage.
+     - ``make floorplan-check`` at the top
+     - the R20 placed layout fails it (2 flops reached)
+   * - DR28
+     - low
+     - The sign-off configuration, the specification, the integration and
+       floorplan notes and the README still gave three chains a decoder and the
+       old port slices.
+     - Updated with the change.
+     - this change
+     - done
+
+No fault was found in these cases. The tile's north edge takes the six more
+scan pins (174 signal pins on 151 um of M5). Each decoder chain starts and
+ends at the north edge. The mirrored west tile's scan pins lie about 16 to
+150 um from the west edge and the east tile's about 415 to 548 um, and in
+sign-off of R20 the shift paths to and from them had at least +3.81 ns of
+setup at SS and +39 ps of hold at FF. The top's four chains start and end at
+least 214 um from the west ports, as its ten did, and take about twice the
+scan wire (an estimate of 30 mm against 15 mm). ``test_mode`` gates the ports
+by whether they feed a tile, not by index, so the new split needs no change
+there. Note that the layout repairs hold with the functional constraints
+only, where ``scan_in`` is held at 0, so hold in shift from the scan ports to
+the tiles is judged by sign-off alone (+39 ps at ``scan_in[11]`` on R20).
+
 Findings while writing the specification
 ----------------------------------------
 

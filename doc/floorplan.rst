@@ -279,8 +279,12 @@ stays and each chain inverts at every flop. These keep their cells:
 - every flop of the TAP, found by its clock (``tck``), including its own reset synchronizer.
 
 The chains are stitched after a first placement that minimizes wire length only. A ``scan_in`` port
-that drives nothing yet starts one of the level's own chains, so the row decoder has 3 and the top
-has 16 - 3 x ``ROW_DECODERS``. The flops are cut into as many strips, running away from the scan
+that drives nothing yet starts one of the level's own chains, so the row decoder has
+``DECODER_CHAINS`` and the top ``TOP_CHAINS``, 6 and 4 with two decoders. The design package
+derives them from the two levels' scan flops (about 10,050 in a decoder and 6,750 at the top):
+of the two decoder shares next to the proportional one it takes the one with the shorter longest
+chain, because that chain sets the shift cycles of every pattern. The top's chains are
+``scan_in[3:0]``, and decoder k takes ``scan_in[4 + 6k +: 6]``. The flops are cut into as many strips, running away from the scan
 pins, and each chain goes out along one half of its strip and back along the other, so both of its
 ends lie near its pins. A synchronizer's first stage is put just ahead of its second stage, so no
 chain ends on it. The ports are buffered only after stitching, and ``scan_en`` and ``test_mode``,
@@ -309,8 +313,9 @@ floorplan-check``) and fails with a message on any of these:
 - in the row decoder, an M2 rail piece whose last via to the straps lies more than
   ``rail_end_reach`` (1.0 um) from its end, or two vias along it further apart than the M5 pitch
 - scan chains that do not run from each ``scan_in`` to its ``scan_out``, a count other than the
-  design package's (16 at the top, counting the decoders' 3 each, and 3 in a row decoder), a scan
-  flop left off the chains, or a chain that ends on a synchronizer's first stage
+  design package's (16 at the top, of which ``TOP_CHAINS`` of its own, and ``DECODER_CHAINS`` in a
+  row decoder), a scan flop left off the chains, a chain that ends on a synchronizer's first stage,
+  or a first stage that reaches any flop but its second stage
 
 A placed DEF with ``in_valid`` moved from the south to the north edge made it fail with
 ``pin in_valid is on the top edge, not bottom`` and exit 1. The row decoder's floorplan with the 5.4 um pitch and

@@ -217,8 +217,8 @@ is registered at its boundary, with no logic between pin and flop.
      - scan controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 3
-     - the decoder's own three scan chains
+     - ``DECODER_CHAINS``
+     - the decoder's own scan chains, six with two decoders
    * - ``ld_valid``
      - in
      - 1

@@ -23,16 +23,24 @@ proc um {value} {
   expr {$value / double([[ord::get_db_block] getDefUnits])}
 }
 
-# Counts of the specification, from the design package.
+# Counts of the specification, from the design package. Its integer constants are evaluated in order, so that a
+# derived count such as DECODER_CHAINS comes out as the RTL computes it.
 set channel [open [file join $flow_dir .. rtl juneberry_pkg.sv]]
 set package [read $channel]
 close $channel
-foreach name {SCAN_CHAINS DECODER_CHAINS} {
-  if {![regexp "localparam int $name = (\\d+);" $package -> value]} {
-    miss "$name not found in the design package"
+foreach {-> name expression} [regexp -all -inline {localparam int (\w+) = ([^;]+);} $package] {
+  regsub -all {\m([A-Z][A-Z_]*)\M} $expression {$spec(\1)} expression
+  if {[catch {expr [subst $expression]} value]} {
+    miss "$name of the design package cannot be evaluated: $value"
     set value 0
   }
   set spec($name) $value
+}
+foreach name {SCAN_CHAINS DECODER_CHAINS TOP_CHAINS} {
+  if {![info exists spec($name)]} {
+    miss "$name not found in the design package"
+    set spec($name) 0
+  }
 }
 
 set die [$block getDieArea]
@@ -365,7 +373,10 @@ proc clock_source {iterm} {
   return ""
 }
 
+# A synchronizer wrapper's first stage is also known by its register name, because a synchronous reset gate ahead of
+# it hides the flop of the other clock.
 proc synchronizer_first_stage {flop} {
+  if {[string match {*_sync.first_stage*} [$flop getName]]} { return 1 }
   set iterm [$flop findITerm D]
   for {set depth 0} {$depth < 8} {incr depth} {
     set net [$iterm getNet]
@@ -388,6 +399,7 @@ proc synchronizer_first_stage {flop} {
 if {$stage eq "place"} {
   set chains 0
   set chained 0
+  set own_lengths {}
   set scan_flops 0
   foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
@@ -433,14 +445,47 @@ if {$stage eq "place"} {
     if {$last ne "" && [synchronizer_first_stage $last]} {
       miss "chain $index ends on the synchronizer first stage [$last getName]"
     }
-    if {[string is integer $length]} { incr chained $length }
+    if {[string is integer $length]} {
+      incr chained $length
+      lappend own_lengths $index $length
+    }
     puts "Scan: chain $index, $length"
     incr chains
   }
+
+  # A synchronizer's first stage may reach one flop alone, its second stage, through the reset gate or the scan
+  # input.
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]] || ![synchronizer_first_stage $inst]} continue
+    set pending [list [[$inst findITerm QN] getNet]]
+    set flops {}
+    for {set step 0} {$step < 64 && [llength $pending]} {incr step} {
+      set pending [lassign $pending net]
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        set load [$iterm getInst]
+        if {[regexp {^(SDF|DFF)} [[$load getMaster] getName]]} {
+          if {[$load getName] ni $flops} { lappend flops [$load getName] }
+          continue
+        }
+        foreach output [$load getITerms] {
+          if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+      }
+    }
+    if {[llength $flops] != 1} {
+      miss "synchronizer first stage [$inst getName] reaches [llength $flops] flops: [lrange $flops 0 3]"
+    }
+  }
+
   set tiles [llength [lsearch -all -inline [lmap inst $macros {[$inst getMaster] getName}] row_decoder]]
   set expected [expr {$level eq "row_decoder" ? $spec(DECODER_CHAINS) : $spec(SCAN_CHAINS)}]
   if {$chains != $expected} {
     miss "$chains scan chains, expected $expected"
+  }
+  set own_expected [expr {$level eq "row_decoder" ? $spec(DECODER_CHAINS) : $spec(TOP_CHAINS)}]
+  if {[llength $own_lengths] / 2 != $own_expected} {
+    miss "[expr {[llength $own_lengths] / 2}] chains of the level's own flops, expected $own_expected"
   }
   if {$chained != $scan_flops} {
     miss "$chained flops are on chains, out of $scan_flops scan flops"

@@ -117,7 +117,10 @@ proc stitch_scan_chains {} {
     set master [[$inst getMaster] getName]
     if {![string match SDF* $master] || [[pin_of $inst SI] getNet] ne "NULL"} continue
     set source [driving_flop [pin_of $inst D]]
-    if {$source ne "" && [clock_root [pin_of $source CLK]] ne [clock_root [pin_of $inst CLK]]} {
+    set crossing [expr {$source ne "" && [clock_root [pin_of $source CLK]] ne [clock_root [pin_of $inst CLK]]}]
+    # A synchronizer wrapper's first stage is also known by its register name, because a synchronous reset gate
+    # ahead of it hides the flop of the other clock.
+    if {$crossing || [string match {*_sync.first_stage*} [$inst getName]]} {
       dict set first_stages [$inst getName] $inst
     } elseif {[string match SDFL* $master]} {
       lappend falling $inst

@@ -3,11 +3,29 @@ package juneberry_pkg;
 
   // SIZING
   localparam int ROW_DECODERS = 2;
-  localparam int DECODER_CHAINS = 3;
-  localparam int SCAN_CHAINS = 16;
-  localparam int TOP_CHAINS = SCAN_CHAINS - DECODER_CHAINS * ROW_DECODERS;
   localparam int SRAMS = 10 + 3 * ROW_DECODERS;
   localparam int FAIL_BITS = 25;
+
+  // SCAN CHAINS
+  // The longest chain sets the shift cycles of every pattern, so the decoder's share of the chains is the one next
+  // to the proportional share that gives the shorter longest chain. The flop counts are those of the placed
+  // databases. The smaller share always leaves the top at least one chain of its own.
+  localparam int SCAN_CHAINS = 16;
+  localparam int DECODER_FLOPS = 10050;
+  localparam int TOP_FLOPS = 6750;
+  localparam int ALL_FLOPS = ROW_DECODERS * DECODER_FLOPS + TOP_FLOPS;
+  localparam int FEWER_CHAINS = SCAN_CHAINS * DECODER_FLOPS / ALL_FLOPS;
+  localparam int MORE_CHAINS = FEWER_CHAINS + 1;
+  localparam int FEWER_LONGEST = (DECODER_FLOPS + FEWER_CHAINS - 1) / FEWER_CHAINS >
+      (TOP_FLOPS + SCAN_CHAINS - ROW_DECODERS * FEWER_CHAINS - 1) / (SCAN_CHAINS - ROW_DECODERS * FEWER_CHAINS) ?
+      (DECODER_FLOPS + FEWER_CHAINS - 1) / FEWER_CHAINS :
+      (TOP_FLOPS + SCAN_CHAINS - ROW_DECODERS * FEWER_CHAINS - 1) / (SCAN_CHAINS - ROW_DECODERS * FEWER_CHAINS);
+  localparam int MORE_TOP_CHAINS = SCAN_CHAINS - ROW_DECODERS * MORE_CHAINS;
+  localparam int MORE_LONGEST = MORE_TOP_CHAINS < 1 ? TOP_FLOPS + DECODER_FLOPS :
+      (DECODER_FLOPS + MORE_CHAINS - 1) / MORE_CHAINS > (TOP_FLOPS + MORE_TOP_CHAINS - 1) / MORE_TOP_CHAINS ?
+      (DECODER_FLOPS + MORE_CHAINS - 1) / MORE_CHAINS : (TOP_FLOPS + MORE_TOP_CHAINS - 1) / MORE_TOP_CHAINS;
+  localparam int DECODER_CHAINS = MORE_LONGEST < FEWER_LONGEST ? MORE_CHAINS : FEWER_CHAINS;
+  localparam int TOP_CHAINS = SCAN_CHAINS - DECODER_CHAINS * ROW_DECODERS;
 
   // PACKETS
   localparam logic [3:0] TYPE_CONFIGURATION = 4'd1;

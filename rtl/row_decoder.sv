@@ -1,11 +1,13 @@
 // Successive-cancellation list decoder of one 256-bit row with eight paths.
-module row_decoder (
+module row_decoder
+  import juneberry_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [2:0]  scan_in,
-  output logic [2:0]  scan_out,
+  input  logic [DECODER_CHAINS-1:0] scan_in,
+  output logic [DECODER_CHAINS-1:0] scan_out,
   input  logic        ld_valid,
   input  logic [1:0]  ld_kind,
   input  logic [3:0]  ld_index,
@@ -319,7 +321,7 @@ module row_decoder (
   always_ff @(posedge clk)
     bist_fail <= memory_fail;
 
-  assign scan_out = 3'b000;
+  assign scan_out = '0;
 
   // DECODER STATE
   logic [2:0]  depth;

@@ -35,7 +35,7 @@ reason = "the tile's scan interface carries test_mode as the architecture's port
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout swaps every flop for its scan twin and stitches the decoder's three chains by location"
+reason = "the layout swaps every flop for its scan twin and stitches the decoder's chains (DECODER_CHAINS of the design package, six with two decoders) by location"
 
 # Every port is registered at the boundary. The top's channel register, its wire along the channel to the tile edge and the
 # hold buffers that flat timing adds take 60% of the period, which leaves 0.35 ns inside for a pin buffer and the boundary

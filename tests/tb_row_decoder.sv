@@ -27,7 +27,7 @@ module tb_row_decoder;
   logic        bist_pattern = 1'b0;
   logic [7:0]  bist_address = '0;
   logic [2:0]  bist_fail;
-  logic [2:0]  scan_out;
+  logic [juneberry_pkg::DECODER_CHAINS-1:0] scan_out;
 
   always #0.476 clk = ~clk;
 
@@ -36,7 +36,7 @@ module tb_row_decoder;
     .rst_n        (rst_n),
     .test_mode    (1'b0),
     .scan_en      (1'b0),
-    .scan_in      (3'b000),
+    .scan_in      ('0),
     .scan_out     (scan_out),
     .ld_valid     (ld_valid),
     .ld_kind      (ld_kind),
