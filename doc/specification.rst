@@ -466,12 +466,16 @@ RTL freeze
 ----------
 
 The RTL is frozen as of commit b99bae7, which gates the stream handshakes
-with the reset synchronizer's output. Two changes followed, each with a reason
-from a report or a failing test. Sign-off's RTL check read one register array
+with the reset synchronizer's output. Three changes followed, each with a reason
+from a report, a failing test or a review finding. Sign-off's RTL check read one register array
 of the row decoder as a memory, and the array is now packed (commit 0cd9011).
 The four-state reset check of the final netlists found ``out_last`` unknown
 for one sample after the reset's assertion, and the port is now masked by the
-reset synchronizer's clocked output like ``out_valid`` (commit 8959ccf). The outline that 62%
+reset synchronizer's clocked output like ``out_valid`` (commit 8959ccf). With
+two decoders the scan chains were shared out as planned for four, so the
+decoders' chains held five times the flops of the top's, and the row decoder's
+scan ports now take ``DECODER_CHAINS`` bits from the design package, six with
+two decoders (design review DR22, commit c8b0fc1). The outline that 62%
 starting utilization gives in a 4:1 strip is fixed with the RTL:
 
 .. list-table::
