@@ -149,6 +149,13 @@ proc stitch_scan_chains {} {
         }
       }
     }
+    # Behind a synchronous reset gate the second stage is found by its register name.
+    if {$target eq ""} {
+      set second [regsub {\$.*$} [string map {first_stage second_stage} $name] ""]
+      foreach candidate [concat $flops $falling] {
+        if {[regsub {\$.*$} [$candidate getName] ""] eq $second} { set target $candidate }
+      }
+    }
     if {$target eq ""} {
       error "Scan: synchronizer first stage $name feeds no scan flop"
     }
