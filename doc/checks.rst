@@ -162,6 +162,13 @@ walk gives each chain's latency in ``clk`` cycles (a falling-edge flop takes
 half a cycle) and its inversion, and writes them as plusargs for
 ``checks/scan_shift_tb.sv``.
 
+``make scan-chains`` runs the walk alone, in CI after the flow. It also fails
+when a chain holds more than 5% above or below the mean length of the 16
+chains, because the longest chain sets the shift cycles of every pattern. On
+the final netlists of R18 and R20, with three chains a decoder, it failed on
+every chain (``scan_chains FAIL: chain 12 holds 3351 flops, +99.6% from the
+mean of 1678.7``, and 675 or 676 flops, -59.8%, on the top's ten).
+
 The testbench sets ``test_mode`` and ``scan_en`` to 1 with a 10 ns clock,
 changes ``scan_in`` 1 ns after each falling edge and samples ``scan_out`` 1 ns
 before each rising edge. It shifts the longest chain's length plus 256 cycles
