@@ -1,25 +1,80 @@
 Integration notes
 =================
 
-These notes are for the chip team that places juneberry-ecc beside the flash
-channel datapath and the buffer manager. The ports and their protocols are in
-the interface note, and the block's own floorplan in the floorplan note.
+Juneberry-ecc is the soft-decision decoder of the read-retry path. The chip
+places it as one hard macro of 564.732 x 141.210 um, a 4:1 strip that lies
+along its length between the flash channel datapath (south) and the buffer
+manager (north). Inside it, two copies of the hardened row decoder stand at the
+ends of the strip, and the buffer SRAMs and the top-level logic sit between
+them. The ports and their protocols are defined in the interface note
+(``doc/interface.rst``), and the floorplan is derived in the floorplan note.
+
+.. image:: layout.png
+   :width: 100%
+
+The picture shows the top level as routed: the row decoder tiles in green
+(the west one mirrored), the eight input buffer SRAMs in yellow, the two output
+buffer SRAMs in teal, the standard cells in blue, the 10 um bus channel along
+the north edge, and the pin markers of each edge with the buses they carry.
+The bar at the bottom right is 50 um long.
+
+The figures in this note that come from a layout are those of layouts FIGURE?
+(row decoder) and FIGURE? (top) and their sign-off runs.
 
 Placement and pins
 ------------------
 
-The block is a 4:1 strip, 564.7 x 141.2 um with two row decoders. It is meant
-to sit between its two neighbours along its length:
+.. list-table::
+   :header-rows: 1
 
-- the LLR stream, ``clk`` and ``rst_n`` are on the middle 40% of the south edge,
-  on M5, facing the flash channel datapath;
-- the output and status streams are on the middle 40% of the north edge, on M5,
-  facing the buffer manager;
-- the TAP and scan pins are on the west edge, on M4.
+   * - item
+     - value
+   * - die
+     - 564.732 x 141.210 um, origin at the south-west corner
+   * - core
+     - 1.08 um inside the die on every side
+   * - row decoder tile
+     - 151.038 x 121.230 um, placed twice, decoder 0 at the west end (MY) and
+       decoder 1 at the east end (R0)
+   * - signal layers
+     - M1 to M7 (M2 to M6 inside the row decoder)
+   * - grid layers
+     - M8 and M9 carry the power grid only
+   * - abstract
+     - an obstruction over the whole outline on every layer from M1 to M9
 
-Signals inside the block use M1 to M7. M8 and M9 carry the power grid only, and
-the block expects its supplies from bumps on a 50 um grid, VDD and VSS
-alternating, landing on its M9 straps.
+The abstract blocks every layer over the whole block, so the chip routes
+around the block and never across it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+     - layer
+     - span
+   * - south
+     - ``clk``, ``rst_n``, ``in_valid``, ``in_ready``, ``in_data[63:0]``,
+       ``in_last``
+     - 69
+     - M5
+     - middle 40% of the edge (x = 169.4 to 395.3 um)
+   * - north
+     - ``out_valid``, ``out_ready``, ``out_data[63:0]``, ``out_last``,
+       ``sts_valid``, ``sts_ready``, ``sts_data[31:0]``
+     - 101
+     - M5
+     - middle 40% of the edge (x = 169.4 to 395.3 um)
+   * - west
+     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``trst_n``,
+       ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 40
+     - M4
+     - whole edge
+
+The exact pin positions are in the DEF and LEF of the hand-off. The pins are
+placed by the layout within these spans, so they may move between layouts.
 
 Clocks and resets
 -----------------
@@ -28,58 +83,623 @@ Clocks and resets
    :header-rows: 1
 
    * - clock
+     - pin
      - period
+     - modes
      - notes
    * - ``clk``
-     - 0.952 ns in operation and BIST, 10 ns in scan shift
-     - one clock for the whole core; its tree starts near the south centre
+     - south
+     - 0.952 ns (1.05 GHz)
+     - functional, memory BIST
+     - one clock for the whole core, both row decoders included
+   * - ``clk``
+     - south
+     - 10 ns
+     - scan shift and capture
+     -
    * - ``tck``
-     - 20 ns or slower
-     - asynchronous to ``clk``
+     - west
+     - 20 ns or longer
+     - every mode
+     - asynchronous to ``clk``, so the chip need not balance the two
 
-``rst_n`` is synchronized inside the block in both directions, so it may be
-driven from any domain. It must stay low for at least 8 ``clk`` cycles, and the
-stream ports go quiet two to three ``clk`` edges after it falls. ``trst_n`` is
-taken asynchronously by the TAP and released on ``tck``.
+The block was closed with 30 ps of setup and 8 ps of hold uncertainty on each
+clock and 5% of on-chip variation. The port budgets below come on top of
+these, and the chip's own skew to the block's port registers counts against
+its side of each budget.
+
+Each reset quiets only the ports of its own domain, and the other domain keeps
+working through it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - assertion
+     - release
+     - while asserted
+   * - ``rst_n``
+     - may change at any time, because ``u_reset_sync`` registers it twice on
+       ``clk`` in both directions. It must stay low for at least 8 ``clk``
+       cycles with ``clk`` running.
+     - two ``clk`` edges after ``rst_n`` rises. The first beat accepted after
+       the release is taken as a header.
+     - from the third ``clk`` edge after ``rst_n`` falls, ``in_ready``,
+       ``out_valid``, ``out_last`` and ``sts_valid`` are low. The buffered
+       codewords and the configuration are lost, no status word is given for
+       them, and a BIST run is aborted. The TAP keeps working.
+   * - ``trst_n``
+     - clears the TAP at once, without a ``tck`` edge, and ``tdo_en`` falls
+       with it
+     - on the second rising edge of ``tck`` after ``trst_n`` rises. The TAP
+       stays in Test-Logic-Reset for those two edges whatever TMS is.
+     - ``tdo_en`` is low. The streams go on, and a BIST run in progress
+       completes without an answer.
+
+The core reset is synchronous at every flop and forces every clock gate open,
+so ``clk`` must run during the reset. The 8 cycles give the synchronizer and
+the gates time to pass the reset to every flop.
+
+At power-up we expect this order:
+
+#. Hold ``rst_n`` and ``trst_n`` low, and ``test_mode``, ``scan_en`` and
+   ``scan_in`` at 0.
+#. Run ``clk`` for at least 8 cycles. Until the third edge, the stream outputs
+   are unknown and must be ignored.
+#. Release ``trst_n``, before or after ``rst_n``. It must have been low at
+   least once before ``rst_n`` is released. The BIST request flop of the TAP is
+   cleared only by ``trst_n`` (five ``tck`` cycles with TMS high do not clear
+   it). A request left over from power-up can start a BIST run, which holds
+   ``in_ready`` low for about 2,600 cycles, or give an aborted answer once the
+   core leaves reset.
+#. Release ``rst_n``, and send a configuration packet before the first
+   codeword. A codeword that arrives with no configuration is read in full and
+   reported with status kind 4.
+
+A chip that never uses the TAP may hold ``trst_n`` low for good. The streams
+do not depend on it.
+
+With ``test_mode`` high, both reset synchronizers are bypassed and the flops
+take their reset from the pins directly. ``test_mode`` must be 0 in functional
+operation and in memory BIST.
 
 Port budgets
 ------------
 
-The block was closed against these outside delays, counted from the mean clock
-arrival at its port registers. The chip's paths to and from the block must fit
-in them.
+The block was closed against these delays outside it. Every budget counts from
+the mean clock arrival at the block's port registers, not from the clock pin,
+and every minimum is 0 ps. Inputs were driven by a BUFx2 (BUFx4 on ``clk`` and
+``tck``) and outputs loaded with 10 fF.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - outside the block
-   * - ``in_valid``, ``in_data``, ``in_last`` (in), ``in_ready`` (out)
-     - 380 ps
-   * - ``out_*`` and ``sts_*`` outputs, ``out_ready`` and ``sts_ready`` (in)
-     - 430 ps
-   * - TAP pins
-     - a quarter of the ``tck`` period, because TDO changes on the falling edge
-   * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - half of the clock period of the mode
+     - dir
+     - functional and memory BIST (ps)
+     - scan shift (ps)
+   * - ``in_valid``, ``in_data``, ``in_last``
+     - in
+     - 380
+     - 5,000
+   * - ``in_ready``
+     - out
+     - 380
+     - 5,000
+   * - ``out_ready``, ``sts_ready``
+     - in
+     - 430
+     - 5,000
+   * - ``out_valid``, ``out_data``, ``out_last``, ``sts_valid``, ``sts_data``
+     - out
+     - 430
+     - 5,000
+   * - ``rst_n``, ``test_mode``, ``scan_en``
+     - in
+     - 476
+     - 5,000
+   * - ``scan_in``
+     - in
+     - held at 0
+     - 5,000
+   * - ``scan_out``
+     - out
+     - no path (gated by ``test_mode``)
+     - 5,000
+   * - ``tms``, ``tdi``, ``trst_n``
+     - in
+     - 5,000 of ``tck``
+     - 5,000 of ``tck``
+   * - ``tdo``, ``tdo_en``
+     - out
+     - 5,000 of ``tck``
+     - 5,000 of ``tck``
 
-The budgets assume a BUFx2 driver outside and 10 fF of load.
+The ``clk`` ports get half of the clock period of their mode, apart from the
+streams in functional operation. The TAP pins get a quarter of the ``tck``
+period, because TDO changes on the falling edge. The functional and BIST
+constraints hold ``scan_in`` at 0 by case analysis, so the chip must keep it at
+0 outside test.
 
-Test
-----
+Timing views at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Scan: 16 chains, ``scan_in[i]`` to ``scan_out[i]``, with ``test_mode`` and
-  ``scan_en`` high during shift. Chains 10 to 15 run through the row decoders
-  (three each) and hold about 2,560 flops each; chains 0 to 9 hold about 675.
-  The chains invert, because the scan flops have only an inverted output.
-- Memory BIST: started and read through the TAP (MBIST_START, MBIST_STATUS),
-  only while no packet is in flight. A run takes about 2,600 ``clk`` cycles.
+The timing views count from the edge at the block's ``clk`` pin, so every arc
+includes the block's own clock tree. The budgets above count from the port
+registers, which lie one insertion delay behind the pin. The table gives a few
+arcs of the top's views at 20 ps of clock and data transition and 10 fF of
+load, from layout R20.
 
-Views
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - slow (ps)
+     - fast (ps)
+   * - ``clk`` insertion delay, min to max clock tree path
+     - 324.4 to 508.1
+     - 192.6 to 305.9
+   * - ``in_data[0]`` setup to ``clk``
+     - -182.9
+     - -118.3
+   * - ``in_data[0]`` hold to ``clk``
+     - 270.0
+     - 169.9
+   * - ``clk`` to ``out_data[0]``, min and max
+     - 441.5, 467.2
+     - 259.2, 269.4
+
+The negative setup means that ``in_data[0]`` may reach the pin up to 183 ps
+after the capturing edge at ``clk`` (slow), and the hold means that it must not
+change until 270 ps after that edge (170 ps at fast). The window sits that late
+because the port register sees the clock an insertion delay after the pin.
+
+What this leaves for the chip depends on where its own flops facing the block
+are clocked:
+
+- If the chip's tree brings the edge to its flops facing the block when the
+  block's port registers get it, one insertion delay after the pin, the chip
+  has the budgets above, 380 ps for the LLR stream and 430 ps for the output
+  streams, with a hold margin of 0 ps, counted from that common edge. The views
+  give the insertion delay as a range, and the port registers' mean arrival
+  lies inside it. Balancing to the top of the range takes the difference out of
+  the input budgets.
+- If the chip clocks those flops at the time of the block's ``clk`` pin, it
+  gains the insertion delay on its input paths but must pay it in hold. At fast,
+  new data on ``in_data[0]`` must then reach the pin no earlier than 170 ps
+  after the edge, which takes hold buffers on every input of the stream. On the output side
+  ``out_data[0]`` leaves 467 ps after the edge at slow, so a chip flop clocked
+  at the pin keeps 952 - 467 = 485 ps, less its setup and the uncertainty, for
+  the wire. Other outputs may leave later.
+
+We recommend the first way, because the budgets were closed for it. Note that
+the block's own hold margin at its input ports is thin (FIGURE? ps at FF), so
+the chip's minimum delay must honour the 0 ps budget.
+
+Supply
+------
+
+The block is fed from bumps that land on its M9 straps. The bumps are 16 um
+pads on a 50 um grid centred on the die, with VDD and VSS alternating in both
+directions. For this die there are 11 columns and 3 rows (17 VDD, 16 VSS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bump (i, j)
+     - x (um)
+     - y (um)
+     - supply
+   * - i = 0 to 10, j = 0 to 2
+     - 20.7 + 50 i
+     - 17.8 + 50 j
+     - VDD where i + j is even, VSS where it is odd
+
+The M9 straps of each supply repeat every 8 um, so every pad covers two straps
+of its own supply. The chip's bump plan must match this grid, since the block's
+drop was analysed with its sources at these points (six points on the two
+straps under each pad).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - VDD to VSS spacing (um)
+     - pitch of one supply (um)
+     - level
+   * - M1, M2
+     - horizontal, the cell rails
+     - 0.018
+     -
+     - 0.54
+     - both
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 5.4 (top), 4.94 (row decoder), 1.08 over the top's SRAMs, 0.54 over the
+       row decoder's
+     - both
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+     - both, the row decoder's supply pins
+   * - M7
+     - vertical
+     - 0.544
+     - 0.48
+     - 10.8
+     - top, dropped onto the tiles' M6
+   * - M8
+     - horizontal
+     - 1.6
+     - 2.4
+     - 8.0
+     - top
+   * - M9
+     - vertical
+     - 1.6
+     - 2.4
+     - 8.0
+     - top, the block's supply pins
+
+Static drop
+~~~~~~~~~~~
+
+The specification allows a static drop of 3% on each rail at 1.25 times
+full-load power. The drops of the two levels add, so sign-off holds them at
+full load to 2.1% at the top and 0.3% in the row decoder. Together that is 2.4%
+at full load, which is the 3% at 1.25 times. Those shares take up the whole
+limit from the bumps to the cells, with the bumps taken as ideal sources. What
+the chip may lose ahead of the bumps (package, bumps and any chip grid above
+the block) is therefore what the block's measured drop leaves of the 3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - VDD
+     - VSS
+   * - top, sign-off at full load
+     - 2.1%
+     - FIGURE?
+     - FIGURE?
+   * - row decoder, sign-off at full load
+     - 0.3%
+     - FIGURE?
+     - FIGURE?
+   * - both levels together, own map at 1.25 x full load
+     - 3% (18.9 mV)
+     - FIGURE? mV (FIGURE?%)
+     - FIGURE? mV (FIGURE?%)
+   * - left for the chip at 1.25 x full load
+     -
+     - FIGURE? mV
+     - FIGURE? mV
+
+Sign-off gives its figures against 0.7 V. The own map takes the drop against
+0.63 V, the slow corner's supply, where a given power draws the most current,
+and it adds the top's worst drop to the worst drop inside a row decoder. Every
+SRAM is taken as enabled, at the specification's power for its size, so the
+drop at the SRAMs is an estimate. The map
+drew FIGURE? mW at 1.25 times full load.
+
+Power
 -----
 
-``make handoff-views-<level>`` writes the hand-off views of each level under
-``build/<level>/handoff/``: the netlist, DEF, LEF, the slow, typical and fast
-Liberty views and the SDC of each mode. The GDS and SPEF follow once the levels
-are routed. The SRAM timing rests on the kit's typical-only views with a 10%
-derate, so every figure that depends on them is an estimate.
+Power is taken at the typical corner on the final netlists and their
+parasitics, with the activity of the testbench's own runs of each load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - total (mW, estimate)
+     - standard cells (mW)
+     - SRAMs (mW, estimate)
+     - standard cells against full load
+     - limit
+   * - full
+     - FIGURE?
+     - FIGURE?
+     - FIGURE?
+     - 100%
+     -
+   * - quarter
+     - FIGURE?
+     - FIGURE?
+     - FIGURE?
+     - FIGURE?
+     - 40%
+   * - idle
+     - FIGURE?
+     - FIGURE?
+     - FIGURE?
+     - FIGURE?
+     - 15%
+
+Full load is back-to-back retry codewords at the noise edge with every stage
+run on every row, quarter load one such stage in every four stage times, and
+idle the configured block with no codeword in flight. While idle, no SRAM is
+enabled and their clocks are stopped. The SRAM figures rest on the kit's
+typical-only SRAM views, so they and the totals are estimates. The simulation
+has no cell delays, so glitches are not counted.
+
+Scan
+----
+
+Every flop on ``clk`` but the two of the core reset synchronizer is a scan
+flop on one of 16 chains. The TAP's flops, on ``tck``, are not scanned. The top
+holds four chains, and each row decoder six, so decoder k takes
+``scan_in[4 + 6k +: 6]`` and gives ``scan_out[4 + 6k +: 6]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - level
+     - flops (about)
+     - length (shift cycles)
+     - ``scan_out`` inverted
+   * - 0
+     - top
+     - 1,688
+     - FIGURE?
+     - FIGURE?
+   * - 1
+     - top
+     - 1,688
+     - FIGURE?
+     - FIGURE?
+   * - 2
+     - top
+     - 1,688
+     - FIGURE?
+     - FIGURE?
+   * - 3
+     - top
+     - 1,688
+     - FIGURE?
+     - FIGURE?
+   * - 4
+     - row decoder 0
+     - 1,676
+     - FIGURE?
+     - FIGURE?
+   * - 5
+     - row decoder 0
+     - 1,676
+     - FIGURE?
+     - FIGURE?
+   * - 6
+     - row decoder 0
+     - 1,676
+     - FIGURE?
+     - FIGURE?
+   * - 7
+     - row decoder 0
+     - 1,676
+     - FIGURE?
+     - FIGURE?
+   * - 8
+     - row decoder 0
+     - 1,676
+     - FIGURE?
+     - FIGURE?
+   * - 9
+     - row decoder 0
+     - 1,676
+     - FIGURE?
+     - FIGURE?
+   * - 10
+     - row decoder 1
+     - 1,676
+     - FIGURE?
+     - FIGURE?
+   * - 11
+     - row decoder 1
+     - 1,676
+     - FIGURE?
+     - FIGURE?
+   * - 12
+     - row decoder 1
+     - 1,676
+     - FIGURE?
+     - FIGURE?
+   * - 13
+     - row decoder 1
+     - 1,676
+     - FIGURE?
+     - FIGURE?
+   * - 14
+     - row decoder 1
+     - 1,676
+     - FIGURE?
+     - FIGURE?
+   * - 15
+     - row decoder 1
+     - 1,676
+     - FIGURE?
+     - FIGURE?
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The kit's scan flop
+(SDFH) has only an inverted output, so a chain inverts once at every flop and
+at every inverter on its way. The last column gives the net result, which the
+tester must apply to what it shifts out. The longest chain takes FIGURE?
+cycles.
+
+The shift clock is 10 ns. The project's scan shift check changes ``scan_in``
+1 ns after each falling edge of ``clk`` and samples ``scan_out`` 1 ns before
+each rising edge, with ``rst_n`` high and ``trst_n`` low, and it shifts 256
+random bits through every chain. On the hand-off netlists it gave FIGURE?.
+To enter scan test:
+
+#. Set ``test_mode`` to 1 first. It bypasses the reset synchronizers, so the
+   flops take their reset from ``rst_n`` directly, and it opens the gates on
+   ``scan_out`` and on the heads of the top's chains, which hold those ports at
+   0 outside test.
+#. Set ``scan_en`` to 1 to shift. It selects the scan inputs and opens every
+   clock gate through its test enable.
+#. For capture, drop ``scan_en`` with ``test_mode`` still high. The shift
+   mode's constraints leave ``scan_en`` free, so capture is timed at the same
+   10 ns clock. The block has no at-speed test mode.
+
+To leave, drop ``scan_en`` first and ``test_mode`` after it, then apply a core
+reset as at power-up before functional use.
+
+Memory BIST
+-----------
+
+Memory BIST runs March C- on every SRAM of the block and is started and read
+through the TAP. The instruction register has 4 bits, captures ``0001`` and
+holds IDCODE after a TAP reset. Registers shift least significant bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - IDCODE
+     - ``0001``
+     - 32 bits, ``0x1EC00001``
+   * - MBIST_START
+     - ``1000``
+     - 1 bit, an Update-DR with 1 requests a run
+   * - MBIST_STATUS
+     - ``1001``
+     - 32 bits, captured in Capture-DR
+   * - BYPASS
+     - ``1111`` and every unused code
+     - 1 bit
+
+.. list-table:: MBIST_STATUS
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31
+     - request pending, from the MBIST_START update until its answer is taken
+   * - 30:28
+     - result: 0 none, 1 pass, 2 fail, 3 refused, 4 aborted
+   * - 27:25
+     - 0
+   * - 24:0
+     - fail flag of each SRAM from the last run: bits 7:0 the input buffer,
+       9:8 the output buffer, 10 + 3k to 12 + 3k row decoder k (tree,
+       partial-sum and path memory), bits 24:16 always 0
+
+A run goes like this:
+
+#. Wait until no codeword is in flight, meaning that every accepted packet has
+   had all its data beats, its status word and its output beats transferred.
+#. Scan ``1000`` into the instruction register, then scan 1 into the data
+   register. The Update-DR makes the request.
+#. Scan ``1001`` into the instruction register and scan the 32-bit data
+   register until bit 31 reads 0. Bits 30:28 then hold the result and bits 24:0
+   the fail flags.
+
+From the grant, ``in_ready`` is low until the run ends. A run holds the SRAMs
+for 2,588 ``clk`` cycles (2.46 us at 1.05 GHz), and with the two handshakes
+across the clock domains the answer reaches the TAP about 2.6 us after the
+Update-DR at a 20 ns ``tck``. The run leaves the buffers empty and keeps the
+configuration, so codewords can follow without a new configuration packet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - MBIST_STATUS after the answer
+   * - clean run
+     - result 1, fail flags 0
+   * - failing SRAM
+     - result 2, the flag of each failing SRAM set
+   * - request while a codeword is in flight
+     - result 3 at once, nothing changes, and the fail flags are those of the
+       last run
+   * - core reset during a run, or a request pending when a core reset ends or
+       rising within three ``clk`` cycles after it
+     - result 4, fail flags 0, and no run starts
+   * - TAP reset during a run
+     - no answer. The run completes, with ``in_ready`` low until it ends, and
+       bits 31:28 read 0.
+   * - MBIST_START while a request is pending
+     - ignored
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of one level into ``build/LEVEL/handoff/``,
+for ``LEVEL=row_decoder`` and for ``LEVEL=juneberry_ecc`` (the default). The
+top's target builds the row decoder's layout and views first, because the top
+reads them. The router repeats the layouts of record only at six threads, so
+the hand-off is built with ``THREADS=6``. ``make release`` builds both levels from an empty
+build folder and runs sign-off on each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``LEVEL.gds``
+     - the layout, merged from the cells' layouts, with the row decoder's
+       layout inside the top's. The kit has no layout for its SRAMs, so the
+       SRAM cells are empty.
+   * - ``LEVEL.def``
+     - the routed and filled design, the portable form of the database
+   * - ``LEVEL.odb``
+     - the router's final database, which is the tapeout database. Only the
+       router reads it, so the DEF stands in for it elsewhere.
+   * - ``LEVEL.lef``
+     - the abstract, with the signal pins, the supply pins (the M9 straps at
+       the top, the M6 straps in the row decoder) and the obstructions
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing views at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C. Each
+       is written in a session of its own, from the functional constraints
+       without their driving cells, which would otherwise count into every
+       arc. The chip times its own drivers. The views hold the functional
+       mode only.
+   * - ``LEVEL.v``
+     - the final netlist, without fill and decap cells
+   * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``, ``LEVEL_typical.spef``
+     - the parasitics under each sign-off corner's name. The kit has one set of
+       extraction rules, so the three files are the same extraction.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_mbist.sdc``
+     - the constraints of each mode
+
+Note that the mode constraints source the sign-off command's ``sdc.tcl`` for
+``at_mean_arrival``, which finds the port registers' mean clock arrival in the
+loaded layout. A tool without that file must replace it by a reference to a
+port register, or the budgets will count from the clock pin.
+
+Misses and estimates
+--------------------
+
+These stand against the hand-off layouts:
+
+- The testbench's seven runs take FIGURE? s together in sign-off, against the
+  40 s that sign-off advises. This is the one row of ``signoff/pending``. It
+  concerns the run time of the testbench, not the design.
+- The top's worst hold margin is FIGURE? ps, on an input port at FF. Any
+  change at the input buffer's ports must be checked against it.
+- The SRAMs have typical-only timing views, which carry a 10% derate in place
+  of 5%. Every slack through an SRAM is an estimate.
+- SRAM power, and so the totals of the power table and the drop at the SRAMs,
+  rest on the same views or on the specification's figures and are estimates.
+- The GDS has empty SRAM cells. DRC was run on the windows that sign-off draws,
+  not on the whole die.
+- Inside a row decoder the own drop map and sign-off differ (FIGURE?% against
+  FIGURE?% of 0.7 V at full load, with a share of 0.3%), because the map feeds
+  the tile at the top's vias and draws its current at 0.63 V. The limit judges
+  the sum of both levels.
+- The flat timing of both levels leaves out pulse width and crosstalk
+  (coupling counts as ground), and it reads the flow's parasitics.
+- The block holds two row decoders and 16 SRAMs, about 147,000 cells, where the
+  first plan had four decoders, 22 SRAMs and about 80,000 cells. Each stage
+  takes twice the cycles of a four-decoder block, and the throughput goal is
+  met normalized to four decoders.
