@@ -2,7 +2,6 @@
 source [file join [file dirname [info script]] $::env(LEVEL).tcl]
 
 # DESIGN
-
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
@@ -53,7 +52,8 @@ foreach bterm [$block getBTerms] {
 proc draw {} {
   global block dbu groups kinds sides block_master channel_height die_left die_right die_bottom die_top margin
 
-  # Pin markers are drawn only for visible nets, and routing stays hidden with its shape types.
+  # Pin markers are drawn only with the pin name control and visible nets. Routing stays hidden with its shape
+  # types.
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Nets/*" visible true
