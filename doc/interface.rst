@@ -96,7 +96,8 @@ valid is high and ready is low, and never drops valid before the transfer.
      - in, out
      - 16
      - west
-     - 16 scan chains
+     - 16 scan chains: 0 to 3 in the top, six in each row decoder (4 to 9
+       and 10 to 15)
 
 ``clk`` and ``tck`` are asynchronous to each other.
 
