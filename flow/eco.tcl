@@ -77,6 +77,26 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 if {[sta::worst_slack_cmd min] < 0} {
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 }
+
+# SHIFT HOLD
+# Outside shift the tiles' scan inputs are held at 0, so their paths from the top's scan ports are timed in the shift
+# mode alone, where the tile's view asked up to 70 ps more hold than the wire gave (R22, flat timing of the top
+# against the view). Those paths are repaired with the shift constraints, and the functional ones are read back.
+if {[info exists eco_shift_hold] && $eco_shift_hold} {
+  read_sdc $::env(SHIFT_SDC)
+  unset_case_analysis [get_ports {scan_en scan_in[*]}]
+  set_propagated_clock [all_clocks]
+  puts "ECO: shift hold before repair"
+  report_worst_slack -min
+  if {[sta::worst_slack_cmd min] < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+  }
+  puts "ECO: shift hold after repair"
+  report_worst_slack -min
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
+
 detailed_placement
 check_placement -verbose
 

@@ -38,7 +38,7 @@ LAYOUT_LIBS_SLOW := $(call kit_libs,SS) $(MACRO_LIBS) $(LAYOUT_BLOCK_LIBS_SLOW)
 LAYOUT_LIBS_FAST := $(call kit_libs,FF) $(MACRO_LIBS) $(LAYOUT_BLOCK_LIBS_FAST)
 LAYOUT_LIBS_TYPICAL := $(call kit_libs,TT) $(MACRO_LIBS)
 
-layout_env = LEVEL=$(LEVEL) SDC=$(SDC_FUNC) TECH_LEF=$(TECH_LEF) \
+layout_env = LEVEL=$(LEVEL) SDC=$(SDC_FUNC) SHIFT_SDC=$(SDC_SHIFT) TECH_LEF=$(TECH_LEF) \
     CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS) $(LAYOUT_BLOCK_LEFS)" \
     LIBS_SLOW="$(LAYOUT_LIBS_SLOW)" LIBS_FAST="$(LAYOUT_LIBS_FAST)" LIBS_TYPICAL="$(LAYOUT_LIBS_TYPICAL)" \
     DONT_USE_CELLS="$(DONT_USE_CELLS)" FAST_VT_CELLS="$(FAST_VT_CELLS)"
@@ -114,7 +114,7 @@ route: $(ROUTED_DB)
 
 # ECO
 # Setup and hold repaired on the extracted routed database, and the touched nets routed again.
-$(ECO_DIR)/inputs.sha: HASHED = $(ROUTED_DB) $(SDC_FUNC) $(FLOW_SCRIPTS) flow/eco.tcl
+$(ECO_DIR)/inputs.sha: HASHED = $(ROUTED_DB) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCRIPTS) flow/eco.tcl
 $(ECO_DIR)/inputs.sha: SETTINGS = $(LEVEL) $(DONT_USE_CELLS)
 $(ECO_DIR)/inputs.sha: $(ROUTED_DB)
 

@@ -46,3 +46,4 @@ set place_density 0.66
 # ECO
 set eco_setup_margin 5                 ;# ps kept on the extracted routed database
 set eco_hold_margin 8
+set eco_shift_hold 1                    ;# the paths from the scan ports into the tiles
