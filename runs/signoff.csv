@@ -28,15 +28,15 @@ row_decoder,bench_row_cycles_stage1,856
 row_decoder,bench_row_cycles_stage2,852
 row_decoder,bench_row_cycles_stage3,847
 row_decoder,bench_row_cycles_stage4,836
-row_decoder,cell_area_um2,11047.8
+row_decoder,cell_area_um2,11133.7
 row_decoder,core_area_um2,17726.9
 row_decoder,die_area_um2,18310.3
 row_decoder,excepted_endpoints,0
 row_decoder,exceptions,5
-row_decoder,hold_slack_ns,0.005711
+row_decoder,hold_slack_ns,0.009191
 row_decoder,period_ns,0.952
-row_decoder,power_mw,25.4477
-row_decoder,setup_slack_ns,0.0084
-row_decoder,synth_cells,59600
-row_decoder,timed_endpoints,72175
-row_decoder,wire_length_um,559274
+row_decoder,power_mw,25.513
+row_decoder,setup_slack_ns,0.018424
+row_decoder,synth_cells,59506
+row_decoder,timed_endpoints,72184
+row_decoder,wire_length_um,558423
