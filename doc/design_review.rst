@@ -314,7 +314,7 @@ chains. The cases that showed no fault are listed after the table.
        chains meets 5% at 3 to 5 decoders, so the target holds at 2.
      - the package evaluated at 2 to 5 decoders in the RTL simulator and in the
        floorplan check; ``make scan-chains``
-     - RESULT_DR22
+     - R21 and R23: chains of 1,675 to 1,689 flops against a mean of 1,678.7 (+0.6% at most); ``make scan-chains`` and the scan shift check pass
    * - DR23
      - low
      - With a larger decoder (11,813 flops at 4 decoders) the rounded share
@@ -373,6 +373,18 @@ chains. The cases that showed no fault are listed after the table.
      - Updated with the change.
      - this change
      - done
+   * - DR29
+     - medium
+     - The layout repairs hold with the functional constraints, which hold
+       ``scan_in`` at 0, so the paths from the scan ports into the tiles are
+       timed in shift alone. With six chains a decoder, R22 left
+       ``scan_in[6]`` to the west tile's ``scan_in[2]`` at -70.2 ps (SS) and
+       -55.5 ps (FF) against the tile's timing view, in the flat timing check
+       of the top alone. Sign-off of the top reads the same view.
+     - The top's ECO stage also repairs hold with the shift constraints, and
+       reads the functional ones back.
+     - ``make flat-timing``; sign-off's slack check of the top in shift
+     - R23: -69.1 ps to +12.5 ps in the ECO (776 hold buffers); flat timing passes, +28.1 ps at the tile's scan pins against the view at FF
 
 No fault was found in these cases. The tile's north edge takes the six more
 scan pins (174 signal pins on 151 um of M5). Each decoder chain starts and
@@ -383,9 +395,10 @@ setup at SS and +39 ps of hold at FF. The top's four chains start and end at
 least 214 um from the west ports, as its ten did, and take about twice the
 scan wire (an estimate of 30 mm against 15 mm). ``test_mode`` gates the ports
 by whether they feed a tile, not by index, so the new split needs no change
-there. Note that the layout repairs hold with the functional constraints
+there. Note that the layout repaired hold with the functional constraints
 only, where ``scan_in`` is held at 0, so hold in shift from the scan ports to
-the tiles is judged by sign-off alone (+39 ps at ``scan_in[11]`` on R20).
+the tiles was judged by sign-off alone (+39 ps at ``scan_in[11]`` on R20).
+The first layout with the new split missed there (DR29).
 
 Findings while writing the specification
 ----------------------------------------

@@ -18,8 +18,8 @@ buffer SRAMs in teal, the standard cells in blue, the 10 um bus channel along
 the north edge, and the pin markers of each edge with the buses they carry.
 The bar at the bottom right is 50 um long.
 
-The figures in this note that come from a layout are those of layouts FIGURE?
-(row decoder) and FIGURE? (top) and their sign-off runs.
+The figures in this note that come from a layout are those of layouts R21
+(row decoder) and R23 (top) and their sign-off runs.
 
 Placement and pins
 ------------------
@@ -228,7 +228,7 @@ The timing views count from the edge at the block's ``clk`` pin, so every arc
 includes the block's own clock tree. The budgets above count from the port
 registers, which lie one insertion delay behind the pin. The table gives a few
 arcs of the top's views at 20 ps of clock and data transition and 10 fF of
-load, from layout R20.
+load, from layout R23.
 
 .. list-table::
    :header-rows: 1
@@ -237,21 +237,21 @@ load, from layout R20.
      - slow (ps)
      - fast (ps)
    * - ``clk`` insertion delay, min to max clock tree path
-     - 324.4 to 508.1
-     - 192.6 to 305.9
+     - 305.5 to 525.4
+     - 183.7 to 313.4
    * - ``in_data[0]`` setup to ``clk``
-     - -182.9
-     - -118.3
+     - -116.6
+     - -82.0
    * - ``in_data[0]`` hold to ``clk``
-     - 270.0
-     - 169.9
+     - 209.8
+     - 135.3
    * - ``clk`` to ``out_data[0]``, min and max
-     - 441.5, 467.2
-     - 259.2, 269.4
+     - 430.1, 454.6
+     - 252.0, 261.6
 
-The negative setup means that ``in_data[0]`` may reach the pin up to 183 ps
+The negative setup means that ``in_data[0]`` may reach the pin up to 117 ps
 after the capturing edge at ``clk`` (slow), and the hold means that it must not
-change until 270 ps after that edge (170 ps at fast). The window sits that late
+change until 210 ps after that edge (135 ps at fast). The window sits that late
 because the port register sees the clock an insertion delay after the pin.
 
 What this leaves for the chip depends on where its own flops facing the block
@@ -266,10 +266,10 @@ are clocked:
   the input budgets.
 - If the chip clocks those flops at the time of the block's ``clk`` pin, it
   gains the insertion delay on its input paths but must pay it in hold. At fast,
-  new data on ``in_data[0]`` must then reach the pin no earlier than 170 ps
+  new data on ``in_data[0]`` must then reach the pin no earlier than 135 ps
   after the edge, which takes hold buffers on every input of the stream. On the output side
-  ``out_data[0]`` leaves 467 ps after the edge at slow, so a chip flop clocked
-  at the pin keeps 952 - 467 = 485 ps, less its setup and the uncertainty, for
+  ``out_data[0]`` leaves 455 ps after the edge at slow, so a chip flop clocked
+  at the pin keeps 952 - 455 = 497 ps, less its setup and the uncertainty, for
   the wire. Other outputs may leave later.
 
 We recommend the first way, because the budgets were closed for it. Note that
@@ -443,95 +443,95 @@ holds four chains, and each row decoder six, so decoder k takes
 
    * - chain
      - level
-     - flops (about)
+     - flops
      - length (shift cycles)
      - ``scan_out`` inverted
    * - 0
      - top
      - 1,688
-     - FIGURE?
-     - FIGURE?
+     - 1,688
+     - no
    * - 1
      - top
      - 1,688
-     - FIGURE?
-     - FIGURE?
+     - 1,688
+     - no
    * - 2
      - top
      - 1,688
-     - FIGURE?
-     - FIGURE?
+     - 1,688
+     - no
    * - 3
      - top
-     - 1,688
-     - FIGURE?
-     - FIGURE?
+     - 1,689
+     - 1,689
+     - yes
    * - 4
      - row decoder 0
-     - 1,676
-     - FIGURE?
-     - FIGURE?
+     - 1,675
+     - 1,675
+     - yes
    * - 5
      - row decoder 0
      - 1,676
-     - FIGURE?
-     - FIGURE?
+     - 1,676
+     - no
    * - 6
      - row decoder 0
-     - 1,676
-     - FIGURE?
-     - FIGURE?
+     - 1,675
+     - 1,675
+     - yes
    * - 7
      - row decoder 0
      - 1,676
-     - FIGURE?
-     - FIGURE?
+     - 1,676
+     - no
    * - 8
      - row decoder 0
-     - 1,676
-     - FIGURE?
-     - FIGURE?
+     - 1,675
+     - 1,675
+     - yes
    * - 9
      - row decoder 0
      - 1,676
-     - FIGURE?
-     - FIGURE?
+     - 1,676
+     - no
    * - 10
      - row decoder 1
-     - 1,676
-     - FIGURE?
-     - FIGURE?
+     - 1,675
+     - 1,675
+     - yes
    * - 11
      - row decoder 1
      - 1,676
-     - FIGURE?
-     - FIGURE?
+     - 1,676
+     - no
    * - 12
      - row decoder 1
-     - 1,676
-     - FIGURE?
-     - FIGURE?
+     - 1,675
+     - 1,675
+     - yes
    * - 13
      - row decoder 1
      - 1,676
-     - FIGURE?
-     - FIGURE?
+     - 1,676
+     - no
    * - 14
      - row decoder 1
-     - 1,676
-     - FIGURE?
-     - FIGURE?
+     - 1,675
+     - 1,675
+     - yes
    * - 15
      - row decoder 1
      - 1,676
-     - FIGURE?
-     - FIGURE?
+     - 1,676
+     - no
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The kit's scan flop
 (SDFH) has only an inverted output, so a chain inverts once at every flop and
 at every inverter on its way. The last column gives the net result, which the
-tester must apply to what it shifts out. The longest chain takes FIGURE?
-cycles.
+tester must apply to what it shifts out. The longest chain takes 1,689
+cycles, and the mean is 1,678.7 flops.
 
 The shift clock is 10 ns. The project's scan shift check changes ``scan_in``
 1 ns after each falling edge of ``clk`` and samples ``scan_out`` 1 ns before
