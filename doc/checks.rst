@@ -184,8 +184,8 @@ Results on the layouts of record
 --------------------------------
 
 The five checks above ran again on the final netlists and DEFs of both levels,
-with two row decoders: the row decoder of run R18 and the top of run R20
-(``runs/third_route.rst``). The figures in the sections above come from
+with two row decoders: the row decoder of run R21 and the top of run R23
+(``runs/fourth_route.rst``). The figures in the sections above come from
 earlier netlists and stay as the record of how each check was seen to fail.
 
 .. list-table::
@@ -197,10 +197,12 @@ earlier netlists and stay as the record of how each check was seen to fail.
      - PASS, 97.55% of 26,941 flops (6,687 of 6,755 at the top on ``clk``, 0 of
        80 on ``tck``, 9,797 of 10,053 in each row decoder)
    * - ``vt-mix``
-     - PASS, 0.02% SLVT of 196,180 standard cells (15 in each row decoder,
-       all placed by the ECO stage, none at the top)
+     - PASS, no SLVT cell among 199,695 standard cells (the ECO stage needed
+       none at either level)
    * - ``scan-shift``
-     - PASS, 256 bits through each of the 16 chains, longest 3,351 cycles
+     - PASS, 256 bits through each of the 16 chains, longest 1,689 cycles
+   * - ``scan-chains``
+     - PASS, 16 chains of 1,675 to 1,689 flops, mean 1,678.7
    * - ``sram-idle``, ``sram-idle-netlist``
      - PASS on both, 0 clock edges and 0 enabled samples on 16 SRAMs over 5,000
        idle cycles
@@ -210,7 +212,10 @@ earlier netlists and stay as the record of how each check was seen to fail.
    * - ``mbist-netlist``
      - PASS, ``+test=mbist +seed=10`` in 15,868 cycles
 
-The layouts of commit 0add35a (R14 and R15) had given the same results but for
+R18 and R20 had given the same results but for ``vt-mix`` (0.02%, 15 SLVT
+cells in each row decoder), the longest chain (3,351 cycles) and
+``scan-chains``, which did not exist then and fails on them. The layouts of
+commit 0add35a (R14 and R15) had given the same results but for
 ``vt-mix`` (0.33%, 326 SLVT cells in each row decoder) and ``reset-x-netlist``,
 which failed with ``rst_n: 1 unknown values on 405 sampled edges, first
 out_last=x at 2.856 ns`` (see the four-state reset section).
@@ -278,8 +283,8 @@ Results
 ~~~~~~~
 
 The figures come from the final netlists and SPEF of both levels
-(``build/row_decoder/final/``, ``build/juneberry_ecc/final/``) of runs R18 and
-R20 (``runs/third_route.rst``), with two row decoders. Paths through the SRAMs
+(``build/row_decoder/final/``, ``build/juneberry_ecc/final/``) of runs R21 and
+R23 (``runs/fourth_route.rst``), with two row decoders. Paths through the SRAMs
 rest on their typical-only views with the 10% derate, so those figures are
 estimates. Slack is in ps.
 
@@ -294,37 +299,42 @@ estimates. Slack is in ps.
      - worst setup path
    * - func, mbist
      - SS
-     - +5.09
-     - +22.01
-     - +113.69, +20.30
-     - inside row decoder 0, ``state`` to ``frozen_values``
+     - +11.27
+     - +24.47
+     - +93.40, +50.91
+     - inside row decoder 0, tree memory read to a depth 3 value
    * - func, mbist
      - FF
-     - +308.53
-     - +6.10
-     - +288.48, +3.61
-     - inside row decoder 0, partial sums read to ``leaf``
+     - +310.21
+     - +8.53
+     - +272.42, +22.56
+     - inside row decoder 0, tree memory read to a depth 6 value
    * - shift
      - SS
-     - +795.81
-     - +22.01
-     - +3,547.33, +20.30
+     - +762.77
+     - +24.47
+     - +3,370.37, +50.91
      - ``u_jtag_tap.mbist_request`` to the request synchronizer
    * - shift
      - FF
-     - +871.49
-     - +6.10
-     - as at SS
+     - +855.00
+     - +8.53
+     - +4,109.21, +22.56
      - as at SS
 
-TNS is 0 everywhere. The worst hold path in every mode is a scan shift path
-inside the row decoder (``SI`` pin), the same as in the row decoder alone.
+TNS is 0 everywhere. The worst hold path at FF is a scan shift path
+inside the row decoder (``SI`` pin), the same as in the row decoder alone, and
+at SS a scan path in the sequencer.
 Register-to-register paths inside the row decoder gave the same slack flat as
 alone to within 0.01 ps in every mode, and across the tile boundary the flat
-design and the top against the row decoder's view agreed to within 0.6 ps in
-func and mbist (into the tiles +175.67 and +56.48, out of them +138.66 and
-+127.72, setup at SS and hold at FF). The layouts of commit 0add35a (R14, R15)
-had given +3.61 ps of setup and +9.36 ps of hold.
+design and the top against the row decoder's view agreed to within 0.7 ps in
+func and mbist (into the tiles +150.61 and +55.87, out of them +127.39 and
++148.38, setup at SS and hold at FF). In shift the view is 12 to 19 ps more
+pessimistic than the flat design at the tiles' scan inputs (+28.05 against
++40.26 ps of hold at FF). R18 and R20 had given +5.09 ps of setup and +6.10 ps
+of hold, and R22 failed on hold in shift into the tiles (-70.18 ps against the
+view at SS, design review DR29). The layouts of commit 0add35a (R14, R15) had
+given +3.61 ps of setup and +9.36 ps of hold.
 
 The first run of the check, on the layouts before the fixes of DR18 and DR19,
 failed on ``rst_n`` to ``in_ready`` in shift (-457.87 ps at SS). The next,
@@ -464,10 +474,10 @@ macro power group that is not the SRAMs' sum.
 Results
 ~~~~~~~
 
-The final netlists of ``juneberry_ecc`` (sha256 ``a21d1cf233a6``) and
-``row_decoder`` (``6b5febeff925``), with their SPEF (``01e2a0de35bb`` and
-``2db11ed5f0f9``), gave the figures below. These are the layouts of runs R20
-and R18 (``runs/third_route.rst``).
+The final netlists of ``juneberry_ecc`` (sha256 ``7a2873f29851``) and
+``row_decoder`` (``0868c33112fb``), with their SPEF (``f2e3b58970a8`` and
+``ddc362af720e``), gave the figures below. These are the layouts of runs R23
+and R21 (``runs/fourth_route.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -478,27 +488,27 @@ and R18 (``runs/third_route.rst``).
      - SRAMs (mW, estimate)
      - standard cells against full load
    * - full
-     - 55.06
-     - 25.75
+     - 55.22
+     - 25.92
      - 29.31
      - 100%
    * - quarter
-     - 16.77
-     - 7.99
+     - 16.79
+     - 8.02
      - 8.78
-     - 31.0%
+     - 30.9%
    * - idle
-     - 4.05
-     - 1.98
+     - 4.03
+     - 1.97
      - 2.06
-     - 7.7%
+     - 7.6%
 
 ::
 
-  power PASS: standard cells at idle 7.7% and at quarter load 31.0% of full load (25.75 mW), limits 15% and 40%
+  power PASS: standard cells at idle 7.6% and at quarter load 30.9% of full load (25.92 mW), limits 15% and 40%
 
-Every run gave activity to all 792,905 pins. The layouts of commit e05556f had
-given 7.6% and 31.0% of 26.14 mW. The SRAM figures and totals are estimates, because
+Every run gave activity to every pin. R20 and R18 had given 7.7% and 31.0% of
+25.75 mW, and the layouts of commit e05556f 7.6% and 31.0% of 26.14 mW. The SRAM figures and totals are estimates, because
 they rest on the kit's typical-only fakeram Liberty. Note that the simulation
 has no cell delays, so glitches are not counted. They add mostly to the busy
 logic, so the idle and quarter shares are, if anything, on the high side.
@@ -643,7 +653,7 @@ rules, since the platform gives them none.
 Results
 ~~~~~~~
 
-On the final databases of R20 and R18, with the power file of the full-load
+On the final databases of R23 and R21, with the power file of the full-load
 run above, the check gave:
 
 .. list-table::
@@ -656,29 +666,30 @@ run above, the check gave:
      - sum (mV)
      - sum (% of 0.63 V)
    * - VDD
-     - 6.78
-     - 3.60, 3.91
-     - 2.62, 2.60
-     - 9.40
-     - 1.49
+     - 7.55
+     - 3.61, 3.92
+     - 2.57, 2.59
+     - 10.14
+     - 1.61
    * - VSS
-     - 5.64
-     - 4.18, 4.30
+     - 6.66
+     - 4.20, 4.32
      - 2.77, 2.84
-     - 8.48
-     - 1.35
+     - 9.50
+     - 1.51
 
 ::
 
-  ir_map PASS: VDD 9.40 mV (1.49%), VSS 8.48 mV (1.35%) of 0.63 V, top plus row decoder at 1.25 x full load, against 3%
+  ir_map PASS: VDD 10.14 mV (1.61%), VSS 9.50 mV (1.51%) of 0.63 V, top plus row decoder at 1.25 x full load, against 3%
 
-The power at 1.25 times was 62.19 mW in all, of which 20.4 mW in each row
-decoder. The worst points are clock buffers: a leaf buffer at the top
-(262.9, 98.5) and, inside the row decoder, a buffer of the clock tree near
+The power at 1.25 times was 62.40 mW in all, of which 20.5 mW in each row
+decoder. On R20 and R18 the sums had been 9.40 mV (1.49%) and 8.48 mV
+(1.35%). The worst points are clock buffers: a leaf buffer at the top
+(283.8, 105.6) and, inside the row decoder, a buffer of the clock tree near
 the middle of the tile. The SRAM figures are the specification's, and the
 SRAMs' share of the drop is an estimate. Inside the row decoder the drop is
 2.84 mV at 1.25 times, or 2.27 mV at full load, which is 0.32% of 0.7 V and so
-above the row decoder's 0.3% share. Sign-off read 1.53 mV (0.219%) on the same
+above the row decoder's 0.3% share. Sign-off read 1.61 mV (0.230%) on the same
 database: this check draws its current at 0.63 V, where a given power needs
 11% more, and feeds the tile at the top's vias rather than over its whole M6
 pins. The sum of both levels is what this check judges, and it passes.
@@ -711,7 +722,7 @@ alone on its own scale, for the instance with the larger drop. Each bin of 1 um
 shows its worst instance pin, each SRAM is filled with its own entry, and the
 sources are marked in red.
 
-The committed map was drawn from the final databases of R20 and R18 with the
+The committed map was drawn from the final databases of R23 and R21 with the
 full-load power file above. Its SRAM figures are the specification's, so the
 drop at the SRAMs is an estimate.
 

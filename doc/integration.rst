@@ -273,7 +273,8 @@ are clocked:
   the wire. Other outputs may leave later.
 
 We recommend the first way, because the budgets were closed for it. Note that
-the block's own hold margin at its input ports is thin (FIGURE? ps at FF), so
+the block's own hold margin at its input ports is small (+22.6 ps at FF in the flat
+timing of the top alone), so
 the chip's minimum delay must honour the 0 ps budget.
 
 Supply
@@ -367,27 +368,27 @@ the block) is therefore what the block's measured drop leaves of the 3%.
      - VSS
    * - top, sign-off at full load
      - 2.1%
-     - FIGURE?
-     - FIGURE?
+     - 1.63%
+     - 1.44%
    * - row decoder, sign-off at full load
      - 0.3%
-     - FIGURE?
-     - FIGURE?
+     - 0.208%
+     - 0.230%
    * - both levels together, own map at 1.25 x full load
      - 3% (18.9 mV)
-     - FIGURE? mV (FIGURE?%)
-     - FIGURE? mV (FIGURE?%)
+     - 10.14 mV (1.61%)
+     - 9.50 mV (1.51%)
    * - left for the chip at 1.25 x full load
      -
-     - FIGURE? mV
-     - FIGURE? mV
+     - 8.76 mV
+     - 9.40 mV
 
 Sign-off gives its figures against 0.7 V. The own map takes the drop against
 0.63 V, the slow corner's supply, where a given power draws the most current,
 and it adds the top's worst drop to the worst drop inside a row decoder. Every
 SRAM is taken as enabled, at the specification's power for its size, so the
 drop at the SRAMs is an estimate. The map
-drew FIGURE? mW at 1.25 times full load.
+drew 62.40 mW at 1.25 times full load.
 
 Power
 -----
@@ -405,22 +406,22 @@ parasitics, with the activity of the testbench's own runs of each load.
      - standard cells against full load
      - limit
    * - full
-     - FIGURE?
-     - FIGURE?
-     - FIGURE?
+     - 55.22
+     - 25.92
+     - 29.31
      - 100%
      -
    * - quarter
-     - FIGURE?
-     - FIGURE?
-     - FIGURE?
-     - FIGURE?
+     - 16.79
+     - 8.02
+     - 8.78
+     - 30.9%
      - 40%
    * - idle
-     - FIGURE?
-     - FIGURE?
-     - FIGURE?
-     - FIGURE?
+     - 4.03
+     - 1.97
+     - 2.06
+     - 7.6%
      - 15%
 
 Full load is back-to-back retry codewords at the noise edge with every stage
@@ -536,7 +537,8 @@ cycles, and the mean is 1,678.7 flops.
 The shift clock is 10 ns. The project's scan shift check changes ``scan_in``
 1 ns after each falling edge of ``clk`` and samples ``scan_out`` 1 ns before
 each rising edge, with ``rst_n`` high and ``trst_n`` low, and it shifts 256
-random bits through every chain. On the hand-off netlists it gave FIGURE?.
+random bits through every chain. On the hand-off netlists of R21 and R23 it
+passed, 256 bits through each of the 16 chains.
 To enter scan test:
 
 #. Set ``test_mode`` to 1 first. It bypasses the reset synchronizers, so the
@@ -682,19 +684,19 @@ Misses and estimates
 
 These stand against the hand-off layouts:
 
-- The testbench's seven runs take FIGURE? s together in sign-off, against the
+- The testbench's seven runs take 48 s together in sign-off, against the
   40 s that sign-off advises. This is the one row of ``signoff/pending``. It
   concerns the run time of the testbench, not the design.
-- The top's worst hold margin is FIGURE? ps, on an input port at FF. Any
-  change at the input buffer's ports must be checked against it.
+- The top's worst hold margin in sign-off is +12.1 ps at FF, on a scan path
+  inside the sequencer. Every port has at least +22.6 ps at FF.
 - The SRAMs have typical-only timing views, which carry a 10% derate in place
   of 5%. Every slack through an SRAM is an estimate.
 - SRAM power, and so the totals of the power table and the drop at the SRAMs,
   rest on the same views or on the specification's figures and are estimates.
 - The GDS has empty SRAM cells. DRC was run on the windows that sign-off draws,
   not on the whole die.
-- Inside a row decoder the own drop map and sign-off differ (FIGURE?% against
-  FIGURE?% of 0.7 V at full load, with a share of 0.3%), because the map feeds
+- Inside a row decoder the own drop map and sign-off differ (0.45% at 1.25 x full
+  load of 0.63 V against 0.230% of 0.7 V at full load, with a share of 0.3%), because the map feeds
   the tile at the top's vias and draws its current at 0.63 V. The limit judges
   the sum of both levels.
 - The flat timing of both levels leaves out pulse width and crosstalk

@@ -300,4 +300,35 @@ the count of gcell edges over capacity after global routing and repair.
      - 49,391
      - ``third_route.rst``
 
+   * - R21
+     - row_decoder, six scan chains
+     - final, GDS, sign-off
+     - +11.3
+     - 0
+     - +8.5
+     - 26
+     - 0
+     - 13,214
+     - ``fourth_route.rst``
+   * - R22
+     - juneberry_ecc, four scan chains
+     - final, flat timing
+     - +93.2
+     - 0
+     - +8.8
+     - 118
+     - 0
+     - 49,532 (routed)
+     - ``fourth_route.rst``
+   * - R23
+     - juneberry_ecc
+     - final, GDS, sign-off
+     - +93.2
+     - 0
+     - +12.5
+     - 118
+     - 0
+     - 49,593
+     - ``fourth_route.rst``
+
 Areas are the design area that the layout reports, macros included at the top.

@@ -9,20 +9,20 @@ juneberry_ecc,bench_row_decoders,2
 juneberry_ecc,bench_stage_cycles,28622
 juneberry_ecc,bench_steady_end_ns,219263
 juneberry_ecc,bench_steady_start_ns,110274
-juneberry_ecc,cell_area_um2,5560.81
+juneberry_ecc,cell_area_um2,5762.41
 juneberry_ecc,core_area_um2,78225.6
 juneberry_ecc,die_area_um2,79745.8
 juneberry_ecc,excepted_endpoints,180
 juneberry_ecc,exceptions,19
-juneberry_ecc,hold_slack_ns,0.001364
+juneberry_ecc,hold_slack_ns,0.012098
 juneberry_ecc,max_delays_ns,0.952
 juneberry_ecc,period_ns,0.952
-juneberry_ecc,power_mw,54.5167
-juneberry_ecc,setup_slack_ns,0.116657
+juneberry_ecc,power_mw,54.6823
+juneberry_ecc,setup_slack_ns,0.103754
 juneberry_ecc,stage_cycles_per_four_decoders,14311
-juneberry_ecc,synth_cells,26869
-juneberry_ecc,timed_endpoints,50920
-juneberry_ecc,wire_length_um,288807
+juneberry_ecc,synth_cells,26932
+juneberry_ecc,timed_endpoints,50938
+juneberry_ecc,wire_length_um,322787
 row_decoder,bench_row_cycles_repeat,823
 row_decoder,bench_row_cycles_stage1,856
 row_decoder,bench_row_cycles_stage2,852

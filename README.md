@@ -10,63 +10,61 @@ and laid out on the ASAP7 kit for 1.05 GHz, in two levels: the top
 
 ![Routed top level](doc/layout.png)
 
-*The routed top level (564.7 x 141.2 um): the two row decoder tiles at the
-ends, the input and output buffer SRAMs in the centre, the bus channel along
-the north edge, with the density of the cells drawn over them. Run R20 of
-`runs/third_route.rst`, built by `make` with THREADS=6 from commit f208d6a.*
+*The routed top level (564.7 x 141.2 um) of run R23 (`runs/fourth_route.rst`),
+drawn by `make picture`: the two row decoder tiles in green at the ends, the
+input buffer SRAMs in yellow, the output buffer SRAMs in teal, the standard
+cells in blue, the bus channel along the north edge and the pin edges with
+their buses.*
 
 ## Status
 
-Both levels are **signed off**: the sign-off command's full run says
-`SIGNOFF PASS` for the row decoder on layout R18 (27 checks) and for the top
-on layout R20 (29 checks, `levels` included), and `runs/signoff.csv` holds
-both records (`runs/third_route.rst`). The RTL is frozen
-(`doc/specification.rst`, section RTL freeze), with a die of 564.7 x 141.2 um;
-one post-freeze change masks `out_last` during reset, found by the netlist
-reset check. The project's own checks pass on the same layouts: flat timing
-across both levels, reset on the RTL and the netlists, power at three loads,
-the IR map at 1.25 x full load, MBIST on the final netlists, scan shift, clock
-gating, Vt mix, SRAM idle and the floorplan rules.
+Both levels are **signed off** on layouts R21 (row decoder) and R23 (top):
+the sign-off command's full runs say `SIGNOFF PASS` for the row decoder (27
+checks) and for the top (29 checks, `levels` and the goals included), under
+the specification's amended limits, and `runs/signoff.csv` holds both
+records. The project's own checks pass on the same layouts. The layouts are
+built by `make` with THREADS=6 from commit d6e8188.
 
-The plan's size is corrected to about 147,000 cells and 16 SRAMs with two row
-decoders: one decoder holds about 10,000 flops (the LLR tree's depths 3 to 6
-and the channel LLRs) and wide pointer crossbars, which the 860-cycle row time
-needs with a single-port tree memory, so two decoders, the value of the range
-2 to 5 nearest the first estimate of 80,000 cells, give the block its size.
-Open, in `signoff/pending`: the testbench's run time against the 40 s that
-sign-off advises. Thin: the top's hold slack is +1.4 ps, on an input port
-path at FF.
+The scan chains are balanced: the design package derives six chains in each
+row decoder and four at the top from the two levels' flop counts, so the
+longest chain holds 1,689 flops against a mean of 1,678.7, where it held 3,351
+before (design review DR22 to DR29). The plan's size is corrected to about
+147,000 cells and 16 SRAMs with two row decoders, because one decoder holds
+about 10,000 flops (the LLR tree's depths 3 to 6 and the channel LLRs) and wide
+pointer crossbars, which the 860-cycle row time needs with a single-port tree
+memory. Two decoders is the value of the range 2 to 5 nearest the first
+estimate of 80,000 cells.
 
-The figures below come from runs R18 (row decoder) and R20 (top) of
-`runs/third_route.rst` and their sign-off runs. The layouts are built by
-`make` with THREADS=6 from commit f208d6a (the row decoder's databases are the
-same from commit f3d959d on), and a fresh clone of f3d959d rebuilt R18 and R19
-byte for byte in DEF and netlist.
+Open, in `signoff/pending`: the testbench's run time, 48 s against the 40 s
+that sign-off advises, after three attempts. The time is the simulator's
+evaluation of the design itself, and the cycles are those that the runs'
+decodes and power windows need.
+
 Figures that rest on the SRAMs' typical-only views are estimates.
 
-| target | specification | measured | status |
+| target | specification | measured (R21 and R23, their sign-off runs and own checks) | status |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.952 ns, 30 ps uncertainty | row decoder +8.4 ps, top +116.7 ps (sign-off); flat across both levels +5.09 ps | met |
-| hold at SS and FF | 8 ps uncertainty | row decoder +5.7 ps, top +1.4 ps (sign-off, `in_data[46]` at FF); flat +6.10 ps | met, thin at the top |
+| core clock, setup at SS with OCV | 0.952 ns, 30 ps uncertainty | row decoder +18.4 ps, top +103.8 ps (sign-off); flat across both levels +11.27 ps | met |
+| hold at SS and FF | 8 ps uncertainty | row decoder +9.2 ps, top +12.1 ps (sign-off, FF); flat +8.53 ps | met |
 | throughput (`stage_cycles x row_decoders / 4`) | at most 14,700 cycles | 14,311 (28,622 with two decoders, workload run) | met |
 | row time in stage 1 | 860 cycles | 856 (row decoder unit testbench) | met |
-| row decoder size at synthesis | at most 180,000 cells (1.5 x 120,000) | 59,600, buffers and ties aside | met |
-| size of the block | about 147,000 cells with two decoders (plan corrected from about 80,000, see below) | 145,469 in all levels at sign-off (26,869 + 2 x 59,300) | met |
-| SRAMs | 22 with four decoders | 16 with two decoders | follows the decoder count |
+| row decoder size at synthesis | at most 180,000 cells (1.5 x 120,000) | 59,506, buffers and ties aside | met |
+| size of the block | about 147,000 cells with two decoders (plan corrected from about 80,000) | 145,368 in all levels at sign-off | met |
+| SRAMs | 16 with two decoders (22 with four) | 16 | met |
 | outline | 4:1, 62% starting utilization | 564.7 x 141.2 um die, 61.5% at the floorplan | met, frozen |
-| die area | at most 79,750 um2 | 79,746 um2 (564.732 x 141.210 um) | met |
+| die area | at most 79,750 um2 | 79,746 um2 | met |
 | pin edges | LLRs south, output and status north, test west | floorplan check passes | met |
-| static IR drop at full load (sign-off) | 0.3% in the row decoder, 2.1% at the top | row decoder 0.219%; top 1.63% with each row decoder at its own run's power, fed at the bump points | met |
-| static IR drop at 1.25 x full load, own map | 3% | 1.49% (VDD) and 1.35% (VSS) for both levels together (`doc/ir_map.png`) | met |
+| static IR drop at full load (sign-off) | 0.3% in the row decoder, 2.1% at the top | row decoder 0.230%; top 1.63%, fed at the bump points | met |
+| static IR drop at 1.25 x full load, own map | 3% | 1.61% (VDD) and 1.51% (VSS) for both levels together (`doc/ir_map.png`) | met |
 | flops behind clock gates | at least 95% | 97.55% of 26,941 (final netlists) | met |
-| SLVT cells | at most 32% | 0.02% (15 cells in each row decoder, from the ECO) | met |
+| SLVT cells | at most 32% | 0% | met |
 | SRAMs while idle | none enabled, clocks stopped | 0 clock edges, 0 enables on 16 SRAMs (RTL and final netlists) | met |
 | control outputs after reset | never unknown | 0 unknown on the RTL and on the final netlists | met |
-| scan | 16 chains, every flop but TAP and synchronizers | 16 chains shift 256 bits each (final netlists, longest 3,351) | met |
+| scan | 16 chains, every flop but TAP and synchronizers, balanced | 16 chains within 0.6% of the mean (longest 1,689, mean 1,678.7), 256 bits shifted through each on the final netlists | met |
 | testbench | every run passes | all runs pass on the RTL and on the final netlists in sign-off (gatesim) at both levels | met |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | top 98.8% and 98.3%, 86.7% and 90% caught; row decoder 99.8% and 99.8%, 96.7% and 85% caught (sign-off) | met |
-| testbench run time | under 40 s together (sign-off's advice) | 46 s for the top's seven runs (sign-off on R20) | open, in `signoff/pending` |
-| standard-cell power idle, quarter load | 15%, 40% of full load | idle 7.7%, quarter 31.0% of 25.75 mW at full load (final netlists, typical corner; SRAM power 29.3 mW is an estimate) | met |
+| testbench run time | under 40 s together (sign-off's advice) | 48 s for the top's seven runs (sign-off on R23) | open, in `signoff/pending` |
+| standard-cell power idle, quarter load | 15%, 40% of full load | idle 7.6%, quarter 30.9% of 25.92 mW at full load (final netlists, typical corner; SRAM power 29.3 mW is an estimate) | met |
 | memory BIST through the TAP on the final netlist | passes | passes in sign-off's gate simulation of each level and on both final netlists together | met |
 
 ## Building and testing
@@ -84,11 +82,12 @@ floorplan check. Other targets:
 | target | does |
 |---|---|
 | `make synth-row_decoder`, `make final-juneberry_ecc` | one stage of one level; each stage restarts when its inputs' content changes |
-| `make handoff-row_decoder` | the hand-off views of a level: GDS, DEF, LEF, Liberty at three corners, netlist, SPEF and SDC |
+| `make handoff-row_decoder` | the hand-off views of a level: GDS, DEF, LEF, Liberty at three corners, netlist, SPEF under each sign-off corner, SDC of each mode and the final database |
 | `make bench-juneberry_ecc` | the testbench through the sign-off command |
 | `make cases` | regenerates the testbench cases from the reference model |
 | `make own-checks` | the project's own checks (reset, gating, Vt mix, SRAM idle, scan shift, flat timing, power, IR map, MBIST on the final netlists) |
-| `make signoff THREADS=6` | every level from a clean checkout to GDS and sign-off, then the own checks; the router repeats the layouts of record only at six threads |
+| `make signoff THREADS=6` | every level to GDS and sign-off, then the own checks; the router repeats the layouts of record only at six threads (`SIGNOFF_FLAGS=--record` renews the record) |
+| `make release THREADS=6` | from an empty build folder: every level to GDS, the sign-off command's release run at each level, then the own checks |
 
 The project needs:
 
