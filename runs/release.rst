@@ -62,9 +62,13 @@ Own checks
    scan_chains PASS: 16 chains within 5% of the mean
    scan_shift PASS: 256 bits through each of 16 chains, longest 1689 cycles
    flat_timing PASS: worst setup +11.27 ps (setup/func/slow), worst hold +8.53 ps (hold/func/fast) in 6 runs
+   power PASS: standard cells at idle 7.6% and at quarter load 30.9% of full load (25.92 mW), limits 15% and 40%
+   ir_map PASS: VDD 10.14 mV (1.61%), VSS 9.50 mV (1.51%) of 0.63 V, top plus row decoder at 1.25 x full load, against 3%
+   mbist_netlist PASS: +test=mbist +seed=10 +period_ns=0.952 on build/row_decoder/final/row_decoder.v and build/juneberry_ecc/final/juneberry_ecc.v, 15868 cycles
 
-The power check, the IR map and MBIST on the final netlists were still
-running when this record was written.
+The whole run took 2 h 54 min, from 04:37 to 07:31, of which about 70
+minutes went to the own checks (the power check's quarter run alone took about
+an hour in the simulator).
 
 Not run or not checked
 ----------------------
