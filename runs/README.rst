@@ -331,4 +331,15 @@ the count of gcell edges over capacity after global routing and repair.
      - 49,593
      - ``fourth_route.rst``
 
+   * - 1.0
+     - both levels, rebuilt from a fresh clone of v1.0
+     - release sign-off, own checks
+     - as R21 and R23
+     - 0
+     - as R21 and R23
+     - 26, 118
+     - 0
+     - 13,214, 49,593
+     - ``release.rst``
+
 Areas are the design area that the layout reports, macros included at the top.
