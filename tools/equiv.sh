@@ -52,6 +52,7 @@ clocks=$(quote_list $EQUIV_CLOCKS)
 options=()
 for lib in $EQUIV_LIBS; do options+=(--lib "$lib"); done
 for box in $EQUIV_BLACKBOXES; do options+=(--blackbox "$box"); done
+for define in ${EQUIV_DEFINES:-}; do options+=(-D "$define"); done
 gatesyn ref --top "$EQUIV_TOP" "${options[@]}" --remove-port scan_out \
     --findings "$out/in/reference.findings" -o "$out/in/reference.v" $EQUIV_RTL > "$out/reference.log" 2>&1
 touch "$out/in/reference.v.boxes"

@@ -9,11 +9,14 @@ set_dont_use $env(SYNTH_DONT_USE)
 read_lef {*}$env(SYNTH_LEFS)
 
 # DESIGN
-set boxes {}
+set options {}
 foreach box $env(SYNTH_BLACKBOXES) {
-    lappend boxes -blackbox $box
+    lappend options -blackbox $box
 }
-read_rtl -top $top {*}$boxes {*}$env(SYNTH_RTL)
+foreach define [expr {[info exists env(SYNTH_DEFINES)] ? $env(SYNTH_DEFINES) : ""}] {
+    lappend options -define $define
+}
+read_rtl -top $top {*}$options {*}$env(SYNTH_RTL)
 set_thread_count $env(SYNTH_THREADS)
 set_reset_inputs rst_n
 
