@@ -1,4 +1,5 @@
-# Every target works on one level at a time, LEVEL=juneberry_ecc (the default) or LEVEL=row_decoder.
+# Every target works on one level at a time, LEVEL=juneberry_ecc (the default), LEVEL=row_decoder, or the
+# four-decoder derivative LEVEL=juneberry_ecc_x4.
 # A target with a level's name behind it (make place-row_decoder) runs the same target for that level.
 #
 # Variables that the layout stages in flow/flow.mk read:
@@ -24,8 +25,10 @@
 # A stage restarts when the content of its inputs changes, whatever their dates. Its recipe depends on a .sha file
 # that lists the hashes of the files in HASHED and the words in SETTINGS, and that file is rewritten only when they differ.
 
-LEVELS := row_decoder juneberry_ecc
+LEVELS := row_decoder juneberry_ecc juneberry_ecc_x4
+TOP_LEVELS := juneberry_ecc juneberry_ecc_x4
 LEVEL ?= juneberry_ecc
+IS_TOP := $(filter $(LEVEL),$(TOP_LEVELS))
 BUILD := build
 LEVEL_DIR := $(BUILD)/$(LEVEL)
 
@@ -48,9 +51,14 @@ else
 DESIGN_JSON := designs/$(LEVEL).json
 endif
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
-SDC_FUNC := constraints/$(LEVEL)_func.sdc
-SDC_SHIFT := constraints/$(LEVEL)_shift.sdc
-SDC_MBIST := constraints/$(LEVEL)_mbist.sdc
+# The derivative is the same RTL with the design file's defines, which set its top's name and sizes.
+RTL_DEFINES := $(shell python3 -c 'import json, sys; defines = json.load(open(sys.argv[1])).get("defines") or {}; \
+    print(" ".join(f"{name}={value}" for name, value in defines.items()))' $(DESIGN_JSON))
+# Both tops have the same ports, clocks and budgets, so the derivative is timed by the constraints of juneberry_ecc.
+CONSTRAINTS_LEVEL := $(if $(IS_TOP),juneberry_ecc,$(LEVEL))
+SDC_FUNC := constraints/$(CONSTRAINTS_LEVEL)_func.sdc
+SDC_SHIFT := constraints/$(CONSTRAINTS_LEVEL)_shift.sdc
+SDC_MBIST := constraints/$(CONSTRAINTS_LEVEL)_mbist.sdc
 
 # KIT
 # LVT is the base threshold. SLVT cells are read at every stage but barred until the ECO on the routed database, which
@@ -73,13 +81,14 @@ CELL_GDS := $(foreach vt,$(ASAP7_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call 
 # Flops without a scan twin are barred, because the layout swaps every flop for its SDF twin. The TAP's flops keep
 # DFFASRHQNx1 at the top: they are not scanned, and trst_n must clear them while tck is stopped.
 DONT_USE_CELLS := DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7* $(FAST_VT_CELLS)
-ifneq ($(LEVEL),juneberry_ecc)
+ifeq ($(IS_TOP),)
 DONT_USE_CELLS += DFFASRHQNx1_*
 endif
 
 # MACROS
 MACROS_row_decoder := fakeram7_64x256 fakeregfile_64x64
 MACROS_juneberry_ecc := fakeram_256x64
+MACROS_juneberry_ecc_x4 := fakeram_256x64
 MACROS := $(MACROS_$(LEVEL))
 MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 MACRO_GDS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
@@ -94,7 +103,7 @@ ROW_DECODER_LIB_FAST := $(ROW_DECODER_HANDOFF)/row_decoder_fast.lib
 ROW_DECODER_LIB_TYPICAL := $(ROW_DECODER_HANDOFF)/row_decoder_typical.lib
 
 # Until the row decoder has been laid out, the top is synthesized with the decoder as a black box without timing.
-ifeq ($(LEVEL),juneberry_ecc)
+ifneq ($(IS_TOP),)
 BLACKBOXES := row_decoder
 BLOCK_LIBS_SLOW := $(wildcard $(ROW_DECODER_LIB_SLOW))
 BLOCK_LIBS_FAST := $(wildcard $(ROW_DECODER_LIB_FAST))
@@ -119,11 +128,13 @@ SYNTH_DIR := $(LEVEL_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(LEVEL).v
 
 $(SYNTH_DIR)/inputs.sha: HASHED = $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(BLOCK_LIBS_SLOW) $(BLOCK_LEFS)
-$(SYNTH_DIR)/inputs.sha: SETTINGS = $(LEVEL) $(SYNTH_EFFORT) $(ASAP7_VTS) $(DONT_USE_CELLS) $(BLACKBOXES) $(RTL_FILES)
+$(SYNTH_DIR)/inputs.sha: SETTINGS = $(LEVEL) $(SYNTH_EFFORT) $(ASAP7_VTS) $(DONT_USE_CELLS) $(BLACKBOXES) $(RTL_FILES) \
+    $(RTL_DEFINES)
 
 $(SYNTH_NETLIST): export SYNTH_TOP = $(LEVEL)
 $(SYNTH_NETLIST): export SYNTH_OUT = $(SYNTH_DIR)
 $(SYNTH_NETLIST): export SYNTH_RTL = $(RTL_FILES)
+$(SYNTH_NETLIST): export SYNTH_DEFINES = $(RTL_DEFINES)
 $(SYNTH_NETLIST): export SYNTH_SDC = $(SDC_FUNC)
 $(SYNTH_NETLIST): export SYNTH_LIBS = $(LIBS_SLOW)
 $(SYNTH_NETLIST): export SYNTH_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS)
@@ -163,9 +174,10 @@ equiv: export EQUIV_SYNTH = $(SYNTH_NETLIST)
 equiv: export EQUIV_STAGES = $(SYNTH_DIR)/stages
 equiv: export EQUIV_OUT = $(EQUIV_DIR)
 equiv: export EQUIV_RTL = $(RTL_FILES)
+equiv: export EQUIV_DEFINES = $(RTL_DEFINES)
 equiv: export EQUIV_LIBS = $(call kit_libs,SS) $(MACRO_LIBS)
 equiv: export EQUIV_BLACKBOXES = $(BLACKBOXES)
-equiv: export EQUIV_CLOCKS = $(if $(filter juneberry_ecc,$(LEVEL)),clk tck,clk)
+equiv: export EQUIV_CLOCKS = $(if $(IS_TOP),clk tck,clk)
 equiv: export EQUIV_THREADS = $(THREADS)
 equiv: $(LAST_NETLIST)
 	$(PIN) $(EQUIV)
@@ -223,7 +235,7 @@ $(HANDOFF)/$(LEVEL).odb: $(FINAL_DB) ; $(copy_view)
 $(HANDOFF)/$(LEVEL)_slow.lib: $(TIMING_LIB_SLOW) ; $(copy_view)
 $(HANDOFF)/$(LEVEL)_fast.lib: $(TIMING_LIB_FAST) ; $(copy_view)
 $(HANDOFF)/$(LEVEL)_typical.lib: $(TIMING_LIB_TYPICAL) ; $(copy_view)
-$(HANDOFF)/$(LEVEL)_%.sdc: constraints/$(LEVEL)_%.sdc ; $(copy_view)
+$(HANDOFF)/$(LEVEL)_%.sdc: constraints/$(CONSTRAINTS_LEVEL)_%.sdc ; $(copy_view)
 
 handoff: $(HANDOFF_FILES)
 
@@ -231,17 +243,17 @@ handoff: $(HANDOFF_FILES)
 handoff-views: $(HANDOFF)/$(LEVEL).lef $(HANDOFF)/$(LEVEL)_slow.lib $(HANDOFF)/$(LEVEL)_fast.lib $(HANDOFF)/$(LEVEL)_typical.lib
 
 # POWER SOURCES
-# The top's sign-off configuration includes the bump feed points that its floorplan stage writes (flow/pdn.tcl). The
+# A top's sign-off configuration includes the bump feed points that its floorplan stage writes (flow/pdn.tcl). The
 # committed copy is compared with the stage's list, so that the two never drift apart.
-BUMPS := $(BUILD)/juneberry_ecc/floorplan/bumps.toml
-POWER_SOURCES := signoff/juneberry_ecc_power.toml
+BUMPS := $(BUILD)/$(LEVEL)/floorplan/bumps.toml
+POWER_SOURCES := signoff/$(LEVEL)_power.toml
 power_sources_text = { echo "\# Generated by make power-sources from the bump list of the top's floorplan stage. Do not edit."; \
     echo "[power]"; grep '^sources\.' $(BUMPS); }
 
-power-sources: $(BUILD)/juneberry_ecc/floorplan/juneberry_ecc.odb
+power-sources: $(BUILD)/$(LEVEL)/floorplan/$(LEVEL).odb
 	$(power_sources_text) > $(POWER_SOURCES)
 
-power-sources-check: $(BUILD)/juneberry_ecc/floorplan/juneberry_ecc.odb
+power-sources-check: $(BUILD)/$(LEVEL)/floorplan/$(LEVEL).odb
 	@$(power_sources_text) | cmp -s - $(POWER_SOURCES) || { echo "POWER SOURCES FAIL: $(POWER_SOURCES) differs from $(BUMPS); run make power-sources"; exit 1; }
 	@echo "POWER SOURCES PASS: $$(grep -o '"M9"' $(POWER_SOURCES) | wc -l) feed points"
 
@@ -316,6 +328,9 @@ ci:
 
 %-juneberry_ecc: FORCE
 	$(MAKE) --no-print-directory LEVEL=juneberry_ecc $*
+
+%-juneberry_ecc_x4: FORCE
+	$(MAKE) --no-print-directory LEVEL=juneberry_ecc_x4 $*
 
 clean-level:
 	rm -rf $(LEVEL_DIR)

@@ -23,20 +23,12 @@ proc um {value} {
   expr {$value / double([[ord::get_db_block] getDefUnits])}
 }
 
-# Counts of the specification, from the design package. Its integer constants are evaluated in order, so that a
-# derived count such as DECODER_CHAINS comes out as the RTL computes it.
-set channel [open [file join $flow_dir .. rtl juneberry_pkg.sv]]
-set package [read $channel]
-close $channel
-foreach {-> name expression} [regexp -all -inline {localparam int (\w+) = ([^;]+);} $package] {
-  regsub -all {\m([A-Z][A-Z_]*)\M} $expression {$spec(\1)} expression
-  if {[catch {expr [subst $expression]} value]} {
-    miss "$name of the design package cannot be evaluated: $value"
-    set value 0
-  }
-  set spec($name) $value
+# Counts of the specification, from the design package with the level's defines
+source $flow_dir/package.tcl
+if {[catch {array set spec [package_constants]} message]} {
+  miss $message
 }
-foreach name {SCAN_CHAINS DECODER_CHAINS TOP_CHAINS} {
+foreach name {SCAN_CHAINS DECODER_CHAINS TOP_CHAINS FOLLOW_FLOPS} {
   if {![info exists spec($name)]} {
     miss "$name not found in the design package"
     set spec($name) 0

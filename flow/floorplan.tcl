@@ -88,6 +88,12 @@ source $flow_dir/pins.tcl
 # SCAN FLOPS
 swap_scan_flops
 
+# BUS REGISTERS
+if {[info exists bus_register_regions] && $bus_register_regions} {
+  source $flow_dir/bus_registers.tcl
+  hold_bus_registers
+}
+
 # SAVE
 report_design_area
 write_db $layout_dir/$level.odb

@@ -1,4 +1,4 @@
-.PHONY: floorplan place cts global-route route eco final views floorplan-check route-check picture
+.PHONY: floorplan place cts global-route route eco final views floorplan-check route-check picture session
 
 FLOW_SCRIPTS := flow/setup.tcl flow/$(LEVEL).tcl
 FLOORPLAN_DIR := $(LEVEL_DIR)/floorplan
@@ -20,7 +20,7 @@ FINAL_DB := $(FINAL_DIR)/$(LEVEL).odb
 PYTHON_EXE ?= python3
 
 # The layout reads the row decoder's views from its hand-off folder, which the row decoder's own make fills.
-ifeq ($(LEVEL),juneberry_ecc)
+ifneq ($(IS_TOP),)
 LAYOUT_BLOCK_LEFS := $(ROW_DECODER_LEF)
 LAYOUT_BLOCK_LIBS_SLOW := $(ROW_DECODER_LIB_SLOW)
 LAYOUT_BLOCK_LIBS_FAST := $(ROW_DECODER_LIB_FAST)
@@ -41,7 +41,7 @@ LAYOUT_LIBS_TYPICAL := $(call kit_libs,TT) $(MACRO_LIBS)
 layout_env = LEVEL=$(LEVEL) SDC=$(SDC_FUNC) SHIFT_SDC=$(SDC_SHIFT) TECH_LEF=$(TECH_LEF) \
     CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS) $(LAYOUT_BLOCK_LEFS)" \
     LIBS_SLOW="$(LAYOUT_LIBS_SLOW)" LIBS_FAST="$(LAYOUT_LIBS_FAST)" LIBS_TYPICAL="$(LAYOUT_LIBS_TYPICAL)" \
-    DONT_USE_CELLS="$(DONT_USE_CELLS)" FAST_VT_CELLS="$(FAST_VT_CELLS)"
+    DONT_USE_CELLS="$(DONT_USE_CELLS)" FAST_VT_CELLS="$(FAST_VT_CELLS)" RTL_DEFINES="$(RTL_DEFINES)"
 
 # run_stage,SCRIPT,FOLDER,EXTRA: one batch session of the router, with its log kept beside the results.
 define run_stage
@@ -53,7 +53,7 @@ endef
 # FLOORPLAN
 # Floorplan, macros, taps, power grid, pins and the swap to scan flops.
 $(FLOORPLAN_DIR)/inputs.sha: HASHED = $(SYNTH_NETLIST) $(SDC_FUNC) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/macros.tcl \
-    flow/pins.tcl flow/pdn.tcl flow/scan.tcl $(LAYOUT_BLOCK_VIEWS)
+    flow/pins.tcl flow/pdn.tcl flow/scan.tcl flow/package.tcl flow/bus_registers.tcl $(LAYOUT_BLOCK_VIEWS)
 $(FLOORPLAN_DIR)/inputs.sha: SETTINGS = $(LEVEL) $(DONT_USE_CELLS) $(ASAP7_VTS)
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_NETLIST) $(LAYOUT_BLOCK_VIEWS)
 
@@ -65,8 +65,10 @@ floorplan: $(FLOORPLAN_DB)
 
 # PLACEMENT
 # Global placement, scan stitching by location, timing-driven placement, repair and legalization.
-$(PLACE_DIR)/inputs.sha: HASHED = $(FLOORPLAN_DB) $(SDC_FUNC) $(FLOW_SCRIPTS) flow/place.tcl flow/scan.tcl
-$(PLACE_DIR)/inputs.sha: SETTINGS = $(LEVEL) $(DONT_USE_CELLS)
+# The package's scan allocation decides how many of the top's flops follow the tile chains.
+$(PLACE_DIR)/inputs.sha: HASHED = $(FLOORPLAN_DB) $(SDC_FUNC) $(FLOW_SCRIPTS) flow/place.tcl flow/scan.tcl \
+    flow/package.tcl rtl/juneberry_pkg.sv
+$(PLACE_DIR)/inputs.sha: SETTINGS = $(LEVEL) $(DONT_USE_CELLS) $(RTL_DEFINES)
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DB)
 
 $(PLACED_DB): $(PLACE_DIR)/inputs.sha
@@ -192,8 +194,13 @@ route-check: $(FINAL_DB)
 # PICTURE
 # OpenROAD draws the final DEF, since the router's database is not readable there. The top's picture is the
 # one in the documents.
-PICTURE_FILE := $(if $(filter juneberry_ecc,$(LEVEL)),doc/layout.png,$(FINAL_DIR)/$(LEVEL).png)
+PICTURE_FILE := $(if $(filter juneberry_ecc,$(LEVEL)),doc/layout.png,$(if $(filter juneberry_ecc_x4,$(LEVEL)),doc/layout_x4.png,$(FINAL_DIR)/$(LEVEL).png))
 
 picture: $(FINAL_DB)
 	env $(layout_env) PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(PICTURE_FILE) QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit -no_init flow/picture.tcl
+
+# SESSION
+# A router session with the level's settings on one of its databases: make session SCRIPT=FILE DESIGN_DB=FILE
+session:
+	@env $(layout_env) LAYOUT_DIR=$(LEVEL_DIR)/session DESIGN_DB=$(DESIGN_DB) $(PIN) $(PNR_BATCH) $(SCRIPT)

@@ -91,15 +91,23 @@ if {$level eq "row_decoder"} {
   set input_width [expr {$input_columns * $sram_width + $input_columns / 2 * $pin_channel + ($input_columns / 2 - 1) * $back_gap}]
   set output_width [expr {[llength $output_srams] / 2 * $pair_width}]
   set gap [expr {($centre_right - $centre_left - $input_width - $output_width) / 3}]
+  if {[info exists input_buffer_edge] && $input_buffer_edge eq "south"} {
+    set gap [expr {($centre_right - $centre_left - max($input_width, $output_width)) / 2}]
+  }
   if {$gap < 0} {
     error "Floorplan: the buffer SRAMs need [expr {-3 * $gap}] um more between the tiles"
   }
 
-  # Input buffer: two rows under the channel, slot A above slot B.
+  # Input buffer: two rows under the channel, slot A above slot B, or at the south edge under the stream pins.
   set rows [list [lrange $input_srams 0 $input_columns-1] [lrange $input_srams $input_columns end]]
   set y [expr {$core_top - $channel_height - $sram_height}]
+  set input_x [expr {$centre_left + $gap}]
+  if {[info exists input_buffer_edge] && $input_buffer_edge eq "south"} {
+    set y [expr {$core_bottom + ([llength $rows] - 1) * ($sram_height + $back_gap)}]
+    set input_x [expr {($centre_left + $centre_right - $input_width) / 2}]
+  }
   foreach row $rows {
-    set x [expr {$centre_left + $gap}]
+    set x $input_x
     foreach {first second} $row {
       place_with_halo $first $x $y MY $macro_halo
       set x [expr {$x + $sram_width + $pin_channel}]
@@ -109,8 +117,11 @@ if {$level eq "row_decoder"} {
     set y [expr {$y - $sram_height - $back_gap}]
   }
 
-  # Output buffer: beside the input buffer at the channel, with the decoder logic below it.
+  # Output buffer: beside the input buffer at the channel, with the decoder logic below it, or alone there.
   set x [expr {$centre_left + 2 * $gap + $input_width}]
+  if {[info exists input_buffer_edge] && $input_buffer_edge eq "south"} {
+    set x [expr {($centre_left + $centre_right - $output_width) / 2}]
+  }
   set y [expr {$core_top - $channel_height - $sram_height}]
   foreach {first second} $output_srams {
     place_with_halo $first $x $y MY $macro_halo

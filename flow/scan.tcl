@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] package.tcl]
+
 # SDFH's QN is the inverse of D, or of SI in shift, as DFFHQN's is of D. The swap therefore keeps the
 # function, and each chain inverts at every flop.
 proc scan_twin {master_name} {
@@ -90,6 +92,21 @@ proc driving_flop {iterm} {
   return ""
 }
 
+# The tile pin that drives a scan output, directly or through a port buffer.
+proc tile_scan_output {bterm} {
+  set driver [net_driver [$bterm getNet]]
+  if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    set driver [net_driver [[pin_of [$driver getInst] A] getNet]]
+  }
+  if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} { return "" }
+  return $driver
+}
+
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 proc location {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -162,6 +179,38 @@ proc stitch_scan_chains {} {
     dict lappend ahead [$target getName] $inst
   }
 
+  # FLOPS BEHIND THE TILES
+  # Where the package gives FOLLOW_FLOPS, each tile chain takes that many of the top's flops nearest its scan
+  # output, stitched behind the tile, and the top's own chains share the rest.
+  set follow [dict get [package_constants] FOLLOW_FLOPS]
+  set followers {}
+  if {$follow > 0} {
+    foreach bterm [$block getBTerms] {
+      if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index] || $index in $chains} continue
+      set tile_pin [tile_scan_output $bterm]
+      if {$tile_pin eq ""} {
+        error "Scan: scan_out\[$index\] is driven neither by this level's chains nor by a tile"
+      }
+      lassign [pin_location $tile_pin] x y
+      set nearest {}
+      foreach inst $flops {
+        lassign [location $inst] flop_x flop_y
+        lappend nearest [list [expr {abs($flop_x - $x) + abs($flop_y - $y)}] $inst]
+      }
+      set taken [lrange [lsort -integer -index 0 $nearest] 0 $follow-1]
+      set segment {}
+      foreach item $taken {
+        set inst [lindex $item 1]
+        if {[dict exists $ahead [$inst getName]]} {
+          lappend segment {*}[dict get $ahead [$inst getName]]
+        }
+        lappend segment $inst
+        set flops [lsearch -all -inline -not -exact $flops $inst]
+      }
+      dict set followers $index [list $tile_pin $segment]
+    }
+  }
+
   # ORDER BY LOCATION
   # Each chain takes a strip of flops that runs away from the scan pins. It goes out along one half of the
   # strip and comes back along the other, so both of its ends lie near the pins.
@@ -218,6 +267,27 @@ proc stitch_scan_chains {} {
     }
     connect_scan_out [$block findBTerm "scan_out\[$index\]"] $previous
     puts "Scan: chain $index has [llength $ordered] flops"
+  }
+
+  dict for {index follower} $followers {
+    lassign $follower tile_pin segment
+    set bterm [$block findBTerm "scan_out\[$index\]"]
+    set previous [$tile_pin getNet]
+    if {$previous eq [$bterm getNet]} {
+      $tile_pin disconnect
+      set previous [odb::dbNet_create $block "scan_tile_out_$index"]
+      $tile_pin connect $previous
+    }
+    foreach inst $segment {
+      [pin_of $inst SI] connect $previous
+      set previous [[pin_of $inst QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_[$inst getName]"]
+        [pin_of $inst QN] connect $previous
+      }
+    }
+    connect_scan_out $bterm $previous
+    puts "Scan: chain $index follows its tile with [llength $segment] flops"
   }
   remove_idle_ties
   if {[info exists ::scan_gated_ports] && $::scan_gated_ports} {

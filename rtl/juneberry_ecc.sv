@@ -1,5 +1,11 @@
 // Soft-decision polar and Reed-Solomon decoder block.
-module juneberry_ecc
+
+// A derivative's design file names its own top here.
+`ifndef JUNEBERRY_TOP
+`define JUNEBERRY_TOP juneberry_ecc
+`endif
+
+module `JUNEBERRY_TOP
   import juneberry_pkg::*;
 (
   input  logic                   clk,

@@ -1,8 +1,21 @@
 // Sizing and shared constants of juneberry-ecc.
+
+// DERIVATIVES
+// A level's design file may set these; the defaults are those of juneberry_ecc.
+`ifndef JUNEBERRY_ROW_DECODERS
+`define JUNEBERRY_ROW_DECODERS 2
+`endif
+`ifndef JUNEBERRY_SCAN_CHAINS
+`define JUNEBERRY_SCAN_CHAINS 16
+`endif
+`ifndef JUNEBERRY_TOP_FLOPS
+`define JUNEBERRY_TOP_FLOPS 6750
+`endif
+
 package juneberry_pkg;
 
   // SIZING
-  localparam int ROW_DECODERS = 2;
+  localparam int ROW_DECODERS = `JUNEBERRY_ROW_DECODERS;
   localparam int SRAMS = 10 + 3 * ROW_DECODERS;
   localparam int FAIL_BITS = 25;
 
@@ -10,9 +23,9 @@ package juneberry_pkg;
   // The longest chain sets the shift cycles of every pattern, so the decoder's share of the chains is the one next
   // to the proportional share that gives the shorter longest chain. The flop counts are those of the placed
   // databases. The smaller share always leaves the top at least one chain of its own.
-  localparam int SCAN_CHAINS = 16;
+  localparam int SCAN_CHAINS = `JUNEBERRY_SCAN_CHAINS;
   localparam int DECODER_FLOPS = 10050;
-  localparam int TOP_FLOPS = 6750;
+  localparam int TOP_FLOPS = `JUNEBERRY_TOP_FLOPS;
   localparam int ALL_FLOPS = ROW_DECODERS * DECODER_FLOPS + TOP_FLOPS;
   localparam int FEWER_CHAINS = SCAN_CHAINS * DECODER_FLOPS / ALL_FLOPS;
   localparam int MORE_CHAINS = FEWER_CHAINS + 1;
@@ -26,6 +39,12 @@ package juneberry_pkg;
       (DECODER_FLOPS + MORE_CHAINS - 1) / MORE_CHAINS : (TOP_FLOPS + MORE_TOP_CHAINS - 1) / MORE_TOP_CHAINS;
   localparam int DECODER_CHAINS = MORE_LONGEST < FEWER_LONGEST ? MORE_CHAINS : FEWER_CHAINS;
   localparam int TOP_CHAINS = SCAN_CHAINS - DECODER_CHAINS * ROW_DECODERS;
+  // The top's own chains are filled to the mean. Where they would run more than 2% over it, the rest of the top's
+  // flops follow the decoder chains, an equal share behind each tile, as the layout stitches them.
+  localparam int MEAN_FLOPS = (ALL_FLOPS + SCAN_CHAINS - 1) / SCAN_CHAINS;
+  localparam int TOP_LONGEST = (TOP_FLOPS + TOP_CHAINS - 1) / TOP_CHAINS;
+  localparam int FOLLOW_FLOPS = 50 * TOP_LONGEST <= 51 * MEAN_FLOPS ? 0 :
+      (TOP_FLOPS - TOP_CHAINS * MEAN_FLOPS + ROW_DECODERS * DECODER_CHAINS - 1) / (ROW_DECODERS * DECODER_CHAINS);
 
   // PACKETS
   localparam logic [3:0] TYPE_CONFIGURATION = 4'd1;
@@ -48,7 +67,8 @@ package juneberry_pkg;
   localparam logic [1:0] LOAD_SYMBOL_MASK = 2'd3;
 
   // TAP
-  localparam logic [31:0] IDCODE_VALUE = 32'h1EC0_0001;
+  localparam logic [15:0] PART_NUMBER = ROW_DECODERS == 2 ? 16'hEC00 : 16'hEC00 + 16'(ROW_DECODERS);
+  localparam logic [31:0] IDCODE_VALUE = {4'h1, PART_NUMBER, 12'h001};
   localparam logic [2:0] BIST_RESULT_NONE = 3'd0;
   localparam logic [2:0] BIST_RESULT_PASS = 3'd1;
   localparam logic [2:0] BIST_RESULT_FAIL = 3'd2;

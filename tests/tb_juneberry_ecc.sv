@@ -1,9 +1,18 @@
 `timescale 1ns / 1ps
 
-// Self-checking top-level testbench of juneberry_ecc.
+// Self-checking top-level testbench of juneberry_ecc and its derivatives.
+`ifndef JUNEBERRY_TOP
+`define JUNEBERRY_TOP juneberry_ecc
+`endif
+
 module tb_juneberry_ecc;
 
   import juneberry_pkg::ROW_DECODERS;
+  import juneberry_pkg::SCAN_CHAINS;
+
+  // TOP UNDER TEST
+  localparam string TOP_NAME = `"`JUNEBERRY_TOP`";
+  localparam int TOP_ROW_DECODERS = TOP_NAME == "juneberry_ecc_x4" ? 4 : 2;
 
   // SIZES AND LIMITS
   localparam int STIMULUS_DEPTH = 8192;
@@ -28,7 +37,7 @@ module tb_juneberry_ecc;
   localparam logic [3:0] IR_MBIST_START = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE = 32'h1EC0_0001;
+  localparam logic [31:0] IDCODE = TOP_NAME == "juneberry_ecc_x4" ? 32'h1EC0_4001 : 32'h1EC0_0001;
   localparam logic [2:0] RESULT_NONE = 3'd0;
   localparam logic [2:0] RESULT_PASS = 3'd1;
   localparam logic [2:0] RESULT_REFUSED = 3'd3;
@@ -61,10 +70,10 @@ module tb_juneberry_ecc;
   logic        tdo_en;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
-  logic [15:0] scan_in = '0;
-  logic [15:0] scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
 
-  juneberry_ecc dut (
+  `JUNEBERRY_TOP dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (in_valid),
@@ -761,7 +770,10 @@ module tb_juneberry_ecc;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     case_folder = {case_root, "/", test_name};
-    $display("test %s, seed %0d, clk period %0.3f ns, %0d row decoders", test_name, seed, period_ns, ROW_DECODERS);
+    $display("test %s, seed %0d, clk period %0.3f ns, top %s, %0d row decoders, %0d scan chains", test_name, seed,
+             period_ns, TOP_NAME, ROW_DECODERS, SCAN_CHAINS);
+    if (ROW_DECODERS != TOP_ROW_DECODERS)
+      fail($sformatf("%s elaborated with %0d row decoders, expected %0d", TOP_NAME, ROW_DECODERS, TOP_ROW_DECODERS));
 
     // Both resets are asserted at the start. trst_n falls at 1 ns, so that the
     // asynchronous TAP reset sees an edge in a four-state simulator. Every run
