@@ -2,7 +2,7 @@
 # serves. Tile k of ROW_DECODERS stands at stage WEST - k on the west side (side 0) or k - WEST + 1 on the east
 # side (side 1), as the RTL numbers them.
 proc hold_bus_registers {} {
-  global block_master macro_halo bus_register_margin
+  global block_master macro_halo bus_register_margin bus_register_depth
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set core [$block getCoreArea]
@@ -97,9 +97,10 @@ proc hold_bus_registers {} {
       set left [expr {max([$tile_box xMin], $left)}]
       set right [expr {min([$tile_box xMax], $right)}]
       set bottom [expr {[$tile_box yMax] + round($macro_halo * $dbu)}]
+      set top [expr {min([$core yMax], $bottom + round($bus_register_depth * $dbu))}]
       set region_name "channel_${k}_$bus"
       set region [odb::dbRegion_create $block $region_name]
-      odb::dbBox_create $region $left $bottom $right [$core yMax]
+      odb::dbBox_create $region $left $bottom $right $top
       set group [odb::dbGroup_create $region $region_name]
       foreach inst $members {
         $group addInst $inst

@@ -307,6 +307,35 @@ if {[info exists rail_end_reach]} {
   }
 }
 
+# BUS REGISTERS
+# Each tile's stage of the bus pipelines stands in the channel over the tile pins that it serves, inside the boxes
+# that the floorplan gave it.
+if {$stage eq "place" && [info exists bus_register_regions] && $bus_register_regions} {
+  set held 0
+  set groups 0
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL" || ![string match channel_* [$group getName]]} continue
+    incr groups
+    set boxes [$region getBoundaries]
+    foreach inst [$group getInsts] {
+      set box [$inst getBBox]
+      set inside 0
+      foreach boundary $boxes {
+        if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax] &&
+            [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} { set inside 1 }
+      }
+      if {!$inside} { miss "bus register [$inst getName] lies outside [$group getName]" }
+      incr held
+    }
+  }
+  set tiles [llength [lsearch -all -inline [lmap inst $macros {[$inst getMaster] getName}] $block_master]]
+  if {$groups != 2 * $tiles} {
+    miss "$groups bus register groups, expected two for each of $tiles tiles"
+  }
+  puts "Bus registers: $held in $groups channel boxes"
+}
+
 # SCAN CHAINS
 # Chains are followed from each scan_in port through buffers, the scan port gates and SI pins to a scan_out port
 # or a tile.
@@ -392,6 +421,7 @@ if {$stage eq "place"} {
   set chains 0
   set chained 0
   set own_lengths {}
+  set follow_lengths {}
   set scan_flops 0
   foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
@@ -402,6 +432,7 @@ if {$stage eq "place"} {
     set length 0
     set last ""
     set end ""
+    set through ""
     for {set step 0} {$step < 100000} {incr step} {
       set loads [net_loads $net]
       if {[llength $loads] != 1} {
@@ -413,14 +444,21 @@ if {$stage eq "place"} {
         set end $object
         break
       }
+      # A tile chain goes on from the tile's scan output, through the top's flops that follow it.
       if {$kind eq "tile"} {
         lassign $object tile pin
+        if {$through ne "" || $length > 0} {
+          set end "[$tile getName] after $length flops"
+          break
+        }
         regexp {\[(\d+)\]} $pin -> tile_index
-        set out_net [[$tile findITerm "scan_out\[$tile_index\]"] getNet]
-        set out_loads [expr {$out_net eq "NULL" ? {} : [net_loads $out_net]}]
-        set end [expr {[llength $out_loads] == 1 ? [lindex $out_loads 0 1] : "nothing"}]
-        set length "tile [$tile getName]"
-        break
+        set through [$tile getName]
+        set net [[$tile findITerm "scan_out\[$tile_index\]"] getNet]
+        if {$net eq "NULL"} {
+          set end "an unconnected tile output"
+          break
+        }
+        continue
       }
       incr length
       set last $object
@@ -437,11 +475,14 @@ if {$stage eq "place"} {
     if {$last ne "" && [synchronizer_first_stage $last]} {
       miss "chain $index ends on the synchronizer first stage [$last getName]"
     }
-    if {[string is integer $length]} {
-      incr chained $length
+    incr chained $length
+    if {$through eq ""} {
       lappend own_lengths $index $length
+      puts "Scan: chain $index, $length"
+    } else {
+      lappend follow_lengths $index $length
+      puts "Scan: chain $index, tile $through and $length flops"
     }
-    puts "Scan: chain $index, $length"
     incr chains
   }
 
@@ -481,6 +522,12 @@ if {$stage eq "place"} {
   }
   if {$chained != $scan_flops} {
     miss "$chained flops are on chains, out of $scan_flops scan flops"
+  }
+  # A synchronizer's first stage goes along with its second, so a tile chain may take one more.
+  foreach {index length} $follow_lengths {
+    if {$length < $spec(FOLLOW_FLOPS) || $length > $spec(FOLLOW_FLOPS) + 1} {
+      miss "chain $index has $length of the top's flops behind its tile, the package gives $spec(FOLLOW_FLOPS)"
+    }
   }
   puts "Scan: $chains chains with $chained flops ($tiles tiles)"
 }

@@ -69,6 +69,24 @@ foreach bterm [$block getBTerms] {
   puts "ECO: port buffer on [$bterm getName]"
 }
 
+# A scan input under case analysis gets no buffer from buffer_ports either. Where no later repair gave it one, a
+# level with eco_scan_in_buffers buffers it here (scan_in[3] to [6] of the derivative's first pass met a gate or
+# a tile pin at the port).
+if {[info exists eco_scan_in_buffers] && $eco_scan_in_buffers} {
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+    set port_net [$bterm getNet]
+    set buffered 1
+    foreach iterm [$port_net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffered 0 }
+    }
+    if {$buffered} continue
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$port_net getName] -buffer_name scan_in_${index}_port \
+      -net_name scan_in_${index}_buffered
+    puts "ECO: port buffer on [$bterm getName]"
+  }
+}
+
 # REPAIR
 # Only endpoints that miss, or stand within the margins, are touched. Cells that repair adds or resizes are
 # legalized next to where they stand.

@@ -179,7 +179,7 @@ floorplan-check: $(PLACED_DB)
 	    env $(layout_env) CHECK_DEF=$(LEVEL_DIR)/$$stage/$(LEVEL).def CHECK_STAGE=$$stage \
 	        $(PNR_BATCH) flow/check_floorplan.tcl > $(LEVEL_DIR)/$$stage/check.txt 2>&1; \
 	    status=$$?; \
-	    grep -hE '^(Utilization|Pins|Rails|Scan|FLOORPLAN|Error)' $(LEVEL_DIR)/$$stage/check.txt; \
+	    grep -hE '^(Utilization|Pins|Rails|Bus registers|Scan|FLOORPLAN|Error)' $(LEVEL_DIR)/$$stage/check.txt; \
 	    test $$status -eq 0 || exit 1; \
 	done
 

@@ -9,7 +9,8 @@ set output_buffer_pattern *output_buffer*
 set core_utilization 0.62
 set die_aspect 4.0                      ;# width over height
 set core_margin 1.08
-set channel_height 10.0                 ;# north strip for the buses and each tile's pipeline registers
+set channel_height 10.0                 ;# least height of the bus channel north of the tiles
+set tile_edge south                     ;# the channel takes the rest of the height
 set macro_halo 1.5
 set pin_channel 6.0                     ;# between the pin edges of two facing SRAMs
 set tile_gap 3.5
@@ -20,7 +21,8 @@ set input_buffer_edge south             ;# under the stream input pins, the outp
 # Each tile's stage of the load, result and BIST pipelines is held in the channel over that tile. The tile
 # blocks M1 to M6, so a register anywhere else adds a long unbuffered wire to every tile net.
 set bus_register_regions 1
-set bus_register_margin 5.0           ;# past the tile pins of the bus, in um
+set bus_register_margin 5.0             ;# past the tile pins of the bus, in um
+set bus_register_depth 12.0             ;# above the tile's halo, in um
 
 # LAYERS
 set signal_layers M2-M7
@@ -52,3 +54,4 @@ set place_density 0.66
 set eco_setup_margin 5                 ;# ps kept on the extracted routed database
 set eco_hold_margin 8
 set eco_shift_hold 1                    ;# the paths from the scan ports into the tiles
+set eco_scan_in_buffers 1

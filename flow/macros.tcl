@@ -62,9 +62,13 @@ if {$level eq "row_decoder"} {
 
   # ROW DECODER TILES
   # Tiles hang from the bus channel, the first half on the west side (mirrored) and the rest on the east side.
+  # Standing on the south edge, they leave the channel all the height that the outline has beyond them.
   set tiles [instances_of $block_master]
   lassign [macro_size [lindex $tiles 0]] tile_width tile_height
   set tile_y [expr {$core_top - $channel_height - $tile_height}]
+  if {[info exists tile_edge] && $tile_edge eq "south"} {
+    set tile_y $core_bottom
+  }
   set west_count [expr {([llength $tiles] + 1) / 2}]
   set x $core_left
   foreach tile [lrange $tiles 0 $west_count-1] {
@@ -117,12 +121,14 @@ if {$level eq "row_decoder"} {
     set y [expr {$y - $sram_height - $back_gap}]
   }
 
-  # Output buffer: beside the input buffer at the channel, with the decoder logic below it, or alone there.
+  # Output buffer: beside the input buffer at the channel, with the decoder logic below it, or alone at the
+  # north edge under its pins.
   set x [expr {$centre_left + 2 * $gap + $input_width}]
+  set y [expr {$core_top - $channel_height - $sram_height}]
   if {[info exists input_buffer_edge] && $input_buffer_edge eq "south"} {
     set x [expr {($centre_left + $centre_right - $output_width) / 2}]
+    set y [expr {$core_top - $sram_height - $snap}]
   }
-  set y [expr {$core_top - $channel_height - $sram_height}]
   foreach {first second} $output_srams {
     place_with_halo $first $x $y MY $macro_halo
     set x [expr {$x + $sram_width + $pin_channel}]

@@ -97,14 +97,16 @@ proc draw {} {
   # The channel is the strip between the tiles and the north edge of the core, named above the east tile.
   if {[info exists channel_height]} {
     set tiles {}
+    set tile_top 0
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] eq $block_master} {
         set box [$inst getBBox]
         lappend tiles [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set tile_top [expr {max($tile_top, [$box yMax] / double($dbu))}]
       }
     }
     set core_top [expr {[[$block getCoreArea] yMax] / $dbu}]
-    add_label -position [list [tcl::mathfunc::max {*}$tiles] [expr {$core_top - $channel_height / 2}]] \
+    add_label -position [list [tcl::mathfunc::max {*}$tiles] [expr {($tile_top + $core_top) / 2}]] \
         -color white -size 10 "bus channel"
   }
 

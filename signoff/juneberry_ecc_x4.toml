@@ -1,4 +1,4 @@
-include = ["signoff/juneberry_ecc_x4.limits.toml"]
+include = ["signoff/juneberry_ecc_x4.limits.toml", "signoff/juneberry_ecc_x4_power.toml"]
 design = "designs/juneberry_ecc_x4.json"
 
 [files]
