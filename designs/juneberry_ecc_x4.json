@@ -87,6 +87,6 @@
     "JUNEBERRY_TOP": "juneberry_ecc_x4",
     "JUNEBERRY_ROW_DECODERS": "4",
     "JUNEBERRY_SCAN_CHAINS": "28",
-    "JUNEBERRY_TOP_FLOPS": "7106"
+    "JUNEBERRY_TOP_FLOPS": "7122"
   }
 }

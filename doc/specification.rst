@@ -194,6 +194,83 @@ decoders. The plan is corrected to about 147,000 cells and 16 SRAMs (10 in the
 buffers and 3 in each decoder). The decoder is neither padded nor cut to reach
 the first estimate.
 
+We budgeted the stage of the four-decoder derivative ``juneberry_ecc_x4`` from a
+trace of 1.0's workload run before changing its RTL. The trace came from a
+separate build with probes bound to the sequencer and to the ports of every row
+decoder, so the testbench itself was not changed. The workload holds two
+codewords, so ``stage_cycles`` rests on one codeword interval (the four stages
+and the repeat decoding of the second codeword), and each stage figure below on
+one stage of that codeword.
+
+The derivative has two bus register stages on each side of the centre where
+1.0 has one. Decoders 0 and 3 sit in the outer tiles, so their request, grant,
+result, load and start paths each take one more cycle. The budget takes 1.0's
+measured figures, adds those cycles and gives every decoder 16 rows. Decoder 3
+is an outer tile and is loaded last, so it ends every stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (cycles)
+     - 1.0, measured (workload run, ``juneberry_ecc``, RTL)
+     - x4, budget (1.0's figures and the added register stages)
+     - x4, measured (workload run, ``juneberry_ecc_x4``, RTL)
+   * - ``T_row`` in stages 1 to 4, ``ctl_start`` to ``res_request``
+     - 856, 852, 847, 836
+     - 856, 852, 847, 836 (same tile)
+     - 856, 852, 847, 836
+   * - result return, ``res_request`` to the last result beat at the sequencer
+     - 6 (10 in stage 4, with four data beats)
+     - outer tile 9 (13)
+     - outer tiles 9 (13), inner tiles 6 (10)
+   * - reload, last result beat at the sequencer to the next ``ctl_start``
+     - 28
+     - outer tile 29
+     - outer tiles 29
+   * - row period of one decoder in stage 1, ``ctl_start`` to ``ctl_start``
+     - 890
+     - outer tile 894
+     - 894 (the inner tiles 890 or 894, because results are taken in row order)
+   * - first round, first load beat of a stage to the last decoder's first ``ctl_start``
+     - 59
+     - 29 + 3 x 30 + 1 = 120
+     - 120
+   * - stage gap, last result beat of stages 1 to 3 to the first load beat of the next stage
+     - 125, 111, 101 (RS decoder 114, 100, 90 of them)
+     - 125, 111, 101
+     - 125, 111, 101
+   * - stage 4 tail, last result beat to the start of the repeat decoding
+     - 90 (RS decoder 86)
+     - 90
+     - 90
+   * - repeat decoding after stage 4, one round of one row
+     - 932
+     - 936 (decoder 0 is an outer tile)
+     - 936
+   * - codeword gap, end of the repeat decoding to the next codeword's first stage
+     - 8
+     - 8
+     - 8
+   * - ``stage_cycles``
+     - 28,622
+     - 14,623
+     - 14,623
+
+From the last result of one stage to the last result of the next, a stage takes
+the stage gap, the first round, 15 row periods of decoder 3 and its last row.
+For stage 2 of the derivative that is 125 + 120 + 15 x 890 + 852 + 9 = 14,456
+cycles, as measured, and the budget matches the trace to the cycle in every
+stage.
+
+Most of the 1,230 cycles of a 1.0 stage beyond row decoding are per row: 34
+cycles of result return and reload behind each of 32 rows. They halve with four
+decoders. The parts that do not shrink are the stage gap, most of it the RS
+decoder, the first round, in which four row loads take the one load bus in
+turn, and the repeat decoding of a row, 936 cycles a codeword or 234 a stage.
+The derivative comes out at 14,623 cycles, 0.5% under the goal. The largest
+part that the sequencer sets is the reload. An outer decoder is idle for 38
+cycles between rows, where the result handshake and the 20 load beats need 28.
+
 Row decoder ports
 ~~~~~~~~~~~~~~~~~
 

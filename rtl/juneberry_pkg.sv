@@ -46,6 +46,10 @@ package juneberry_pkg;
   localparam int FOLLOW_FLOPS = 50 * TOP_LONGEST <= 51 * MEAN_FLOPS ? 0 :
       (TOP_FLOPS - TOP_CHAINS * MEAN_FLOPS + ROW_DECODERS * DECODER_CHAINS - 1) / (ROW_DECODERS * DECODER_CHAINS);
 
+  // ROW SCHEDULE
+  // Derived from the decoder count, not a define, so every two-decoder elaboration keeps the released schedule.
+  localparam bit EARLY_RELOAD = ROW_DECODERS > 2;
+
   // PACKETS
   localparam logic [3:0] TYPE_CONFIGURATION = 4'd1;
   localparam logic [3:0] TYPE_CODEWORD = 4'd2;

@@ -453,6 +453,11 @@ module stage_sequencer
   logic [1:0]  load_beat;
   logic [3:0]  llr_count;
   logic [4:0]  build_step;
+  logic [4:0]  build_last;
+  logic        build_start;
+  logic        known_ready;
+  logic [6:0]  rows_claimed;
+  logic [5:0]  claimed_row;
   logic [5:0]  job_row;
   logic [DECODER_BITS-1:0] job_decoder;
   logic        job_mask;
@@ -461,6 +466,8 @@ module stage_sequencer
 
   logic        result_wait;
   logic [2:0]  result_beat;
+  logic [5:0]  result_row;
+  logic [2:0]  release_wait;
 
   logic        rows_left;
   logic        job_start;
@@ -497,26 +504,41 @@ module stage_sequencer
 
   assign match_ready = match_row == head_row;
 
-  // The store moves on by one row in the cycle after each job start, when the
-  // job has taken its symbols. The repeat decoding walks the store once from
-  // row 0, a row every third cycle, and starts a job at each row that the
-  // stage 4 corrections name.
-  assign store_advance_next = job_start || (repeat_scan && match_ready && !store_advance && !head_match);
+  // The store moves on by one row in the cycle after each job start, or with
+  // EARLY_RELOAD after each build start, when the row's known values take
+  // their symbols. The repeat decoding walks the store once from row 0, a row
+  // every third cycle, and starts a job at each row that the stage 4
+  // corrections name.
+  assign store_advance_next = (EARLY_RELOAD ? build_start : job_start)
+                            || (repeat_scan && match_ready && !store_advance && !head_match);
 
   // A decoder is loaded again as soon as its last result beat is in. That beat
   // left the decoder at least one pipeline stage earlier, so its ctl_busy is
   // already low when the first load beat reaches it.
+  //
+  // With EARLY_RELOAD a row is claimed and its known values built one row
+  // ahead of the jobs, and a decoder takes its next job two cycles after its
+  // result is taken, or six cycles for a full row. Grant and load beats pass
+  // the same number of registers to any tile, so the first load beat reaches
+  // the decoder in the first cycle in which its ctl_busy is low. One cycle
+  // earlier would overlap its last result beat.
   assign rows_left = repeat_phase ? repeat_scan && match_ready && head_match && !store_advance
                                   : !jobs_dispatched[6];
-  assign job_start = (cw_state == CW_ROWS || cw_state == CW_REPEAT) && rows_left && load_state == JOB_IDLE
-                     && !decoder_loaded[load_decoder];
+  assign build_start = EARLY_RELOAD && (cw_state == CW_ROWS || cw_state == CW_REPEAT) && build_step == '0
+                       && !known_ready && rows_claimed == jobs_dispatched && match_ready && !store_advance
+                       && (repeat_phase ? repeat_scan && head_match : !rows_claimed[6]);
+  assign job_start = (cw_state == CW_ROWS || cw_state == CW_REPEAT)
+                     && (EARLY_RELOAD ? rows_claimed != jobs_dispatched
+                                        && (known_ready || !decoder_masked[load_decoder])
+                                      : rows_left)
+                     && load_state == JOB_IDLE && !decoder_loaded[load_decoder];
   assign result_take = !result_wait && results_received != jobs_dispatched
                        && decoder_loaded[result_decoder] && result_request[result_decoder];
   assign result_symbol = result_wait && result_valid && result_beat == '0 && !repeat_phase;
   assign result_end = result_wait && result_valid && result_last;
   assign stage_done = cw_state == CW_ROWS && results_received[6];
   assign repeat_done = cw_state == CW_REPEAT && !repeat_scan && load_state == JOB_IDLE
-                       && results_received == jobs_dispatched;
+                       && results_received == jobs_dispatched && (!EARLY_RELOAD || rows_claimed == jobs_dispatched);
   assign full_rows = stage == 2'd3 || repeat_phase;
 
   always_ff @(posedge control_clk) begin
@@ -546,6 +568,11 @@ module stage_sequencer
       output_allocate <= 1'b0;
       output_complete <= 1'b0;
       output_prepare <= 1'b0;
+      if (EARLY_RELOAD) begin
+        known_ready <= 1'b0;
+        rows_claimed <= '0;
+        release_wait <= '0;
+      end
     end else begin
       load_valid <= '0;
       load_start <= '0;
@@ -592,6 +619,7 @@ module stage_sequencer
             decoder_masked <= '0;
             jobs_dispatched <= '0;
             results_received <= '0;
+            rows_claimed <= '0;
             next_row <= '0;
             head_row <= '0;
             load_decoder <= '0;
@@ -632,6 +660,7 @@ module stage_sequencer
             decoder_masked <= '0;
             jobs_dispatched <= '0;
             results_received <= '0;
+            rows_claimed <= '0;
             load_decoder <= '0;
             result_decoder <= '0;
             cw_state <= CW_REPEAT;
@@ -659,28 +688,41 @@ module stage_sequencer
         end
       endcase
 
+      // Row claim
+      if (build_start) begin
+        claimed_row <= repeat_phase ? head_row : rows_claimed[5:0];
+        rows_claimed <= rows_claimed + 7'd1;
+      end
+
       // Row dispatch
       if (job_start) begin
-        job_row <= repeat_phase ? head_row : next_row;
+        job_row <= EARLY_RELOAD ? claimed_row : repeat_phase ? head_row : next_row;
         job_decoder <= load_decoder;
         job_mask <= !decoder_masked[load_decoder];
         job_full <= full_rows;
         decoder_loaded[load_decoder] <= 1'b1;
         decoder_masked[load_decoder] <= 1'b1;
-        decoder_row[load_decoder] <= repeat_phase ? head_row : next_row;
+        decoder_row[load_decoder] <= EARLY_RELOAD ? claimed_row : repeat_phase ? head_row : next_row;
         jobs_dispatched <= jobs_dispatched + 7'd1;
         next_row <= next_row + 6'd1;
         load_decoder <= load_decoder == DECODER_BITS'(ROW_DECODERS - 1) ? '0 : load_decoder + 1'b1;
-        read_request <= 1'b1;
+        read_request <= !EARLY_RELOAD || decoder_masked[load_decoder];
       end
 
       // Load sequence of one row
       // The channel beats come four cycles after the read request, which
-      // leaves room for the frozen mask beats of a decoder's first row.
+      // leaves room for the frozen mask beats of a decoder's first row. With
+      // EARLY_RELOAD the order is masks, known values, channel beats, and the
+      // four known beats cover the read latency instead. A first row then
+      // holds its last symbol mask beat until the known values are built.
       case (load_state)
         JOB_IDLE: begin
           if (job_start) begin
-            load_state <= decoder_masked[load_decoder] ? JOB_CHANNEL : JOB_MASK;
+            if (EARLY_RELOAD) begin
+              load_state <= decoder_masked[load_decoder] ? JOB_KNOWN : JOB_MASK;
+            end else begin
+              load_state <= decoder_masked[load_decoder] ? JOB_CHANNEL : JOB_MASK;
+            end
             load_beat <= '0;
             llr_count <= '0;
           end
@@ -690,7 +732,7 @@ module stage_sequencer
           load_valid[job_decoder] <= 1'b1;
           load_beat <= load_beat + 2'd1;
           if (load_beat == 2'd3) begin
-            load_state <= JOB_CHANNEL;
+            load_state <= EARLY_RELOAD ? JOB_SYMBOL_MASK : JOB_CHANNEL;
           end
         end
 
@@ -699,16 +741,25 @@ module stage_sequencer
             load_valid[job_decoder] <= 1'b1;
             llr_count <= llr_count + 4'd1;
             if (llr_count == 4'd15) begin
-              load_state <= job_mask ? JOB_SYMBOL_MASK : JOB_KNOWN;
+              if (EARLY_RELOAD) begin
+                load_state <= JOB_START;
+              end else begin
+                load_state <= job_mask ? JOB_SYMBOL_MASK : JOB_KNOWN;
+              end
             end
           end
         end
 
         JOB_SYMBOL_MASK: begin
-          load_valid[job_decoder] <= 1'b1;
-          load_beat <= load_beat + 2'd1;
-          if (load_beat == 2'd3) begin
-            load_state <= JOB_KNOWN;
+          if (!EARLY_RELOAD || load_beat != 2'd3 || known_ready) begin
+            load_valid[job_decoder] <= 1'b1;
+            load_beat <= load_beat + 2'd1;
+            if (load_beat == 2'd3) begin
+              load_state <= JOB_KNOWN;
+              if (EARLY_RELOAD) begin
+                read_request <= 1'b1;
+              end
+            end
           end
         end
 
@@ -716,7 +767,10 @@ module stage_sequencer
           load_valid[job_decoder] <= 1'b1;
           load_beat <= load_beat + 2'd1;
           if (load_beat == 2'd3) begin
-            load_state <= JOB_START;
+            load_state <= EARLY_RELOAD ? JOB_CHANNEL : JOB_START;
+            if (EARLY_RELOAD) begin
+              known_ready <= 1'b0;
+            end
           end
         end
 
@@ -741,10 +795,15 @@ module stage_sequencer
         end
       end
 
-      if (job_start) begin
+      // With EARLY_RELOAD the build ends at its last scatter step. That scatter
+      // lands a cycle later, still ahead of the first known beat.
+      if (EARLY_RELOAD ? build_start : job_start) begin
         build_step <= 5'd1;
-      end else if (build_step == 5'd17) begin
+      end else if (build_step == (EARLY_RELOAD ? build_last : 5'd17)) begin
         build_step <= '0;
+        if (EARLY_RELOAD) begin
+          known_ready <= 1'b1;
+        end
       end else if (build_step != '0) begin
         build_step <= build_step + 5'd1;
       end
@@ -755,6 +814,16 @@ module stage_sequencer
         output_prepare <= full_rows;
         result_wait <= 1'b1;
         result_beat <= '0;
+        if (EARLY_RELOAD) begin
+          result_row <= decoder_row[result_decoder];
+          release_wait <= full_rows ? 3'd5 : 3'd1;
+        end
+      end
+      if (EARLY_RELOAD && release_wait != '0) begin
+        release_wait <= release_wait - 3'd1;
+        if (release_wait == 3'd1) begin
+          decoder_loaded[result_decoder] <= 1'b0;
+        end
       end
       if (result_wait && result_valid) begin
         result_beat <= result_beat + 3'd1;
@@ -765,7 +834,9 @@ module stage_sequencer
       end
       if (result_end) begin
         result_wait <= 1'b0;
-        decoder_loaded[result_decoder] <= 1'b0;
+        if (!EARLY_RELOAD) begin
+          decoder_loaded[result_decoder] <= 1'b0;
+        end
         results_received <= results_received + 7'd1;
         result_decoder <= result_decoder == DECODER_BITS'(ROW_DECODERS - 1) ? '0 : result_decoder + 1'b1;
       end
@@ -781,7 +852,7 @@ module stage_sequencer
 
   // Output rows from stage 4 and the repeat decoding
   assign output_write_valid = result_wait && result_valid && result_beat != '0 && full_rows;
-  assign output_write_address = {decoder_row[result_decoder], 2'(result_beat - 3'd1)};
+  assign output_write_address = {EARLY_RELOAD ? result_row : decoder_row[result_decoder], 2'(result_beat - 3'd1)};
   assign output_write_data = result_data;
 
   assign control_enable_next = slot_full[decode_slot] | cw_state != CW_IDLE;
@@ -852,6 +923,7 @@ module stage_sequencer
   assign build_entry = {4'(build_step - 5'd2), 1'b0};
   assign build_entries = repeat_phase ? 6'd32 : 6'({stage, 3'b000});
   assign building = build_step >= 5'd2 && 6'(build_entry) < build_entries;
+  assign build_last = 5'd1 + 5'(build_entries[5:1]);
   assign scatter_entry = building ? build_entry : {stage, vector_step, 1'b0};
   assign scatter_first = 256'(1) << first_position;
   assign scatter_second = 256'(1) << second_position;
@@ -895,7 +967,7 @@ module stage_sequencer
     end
   end
 
-  assign vector_enable_next = job_start || build_step != '0 || scatter_known
+  assign vector_enable_next = (EARLY_RELOAD ? build_start : job_start) || build_step != '0 || scatter_known
                             || (cw_state == CW_IDLE && slot_full[decode_slot])
                             || cw_state == CW_START || cw_state == CW_SYMBOLS
                             || (cw_state == CW_RS && rs_done) || cw_state == CW_MERGE;
