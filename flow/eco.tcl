@@ -81,10 +81,12 @@ if {[info exists eco_scan_in_buffers] && $eco_scan_in_buffers} {
       if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffered 0 }
     }
     if {$buffered} continue
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$port_net getName] -buffer_name scan_in_${index}_port \
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [$port_net getName] -buffer_name scan_in_${index}_port \
       -net_name scan_in_${index}_buffered
     puts "ECO: port buffer on [$bterm getName]"
   }
+  # The buffer stands at the port, and its wire to the scan port gate broke the slew limit (404 ps).
+  repair_design
 }
 
 # REPAIR

@@ -5,7 +5,9 @@ set input_buffer_pattern *input_buffer*
 set output_buffer_pattern *output_buffer*
 
 # FLOORPLAN
-# Four tiles stand in one row along the bus channel, so the 4:1 strip is derived from 62% utilization.
+# Four tiles stand in one row along the bus channel in a 4:1 strip, which 62% utilization gave in the first full
+# pass. The outline stands since then.
+set core_size {746.280 184.950}
 set core_utilization 0.62
 set die_aspect 4.0                      ;# width over height
 set core_margin 1.08
