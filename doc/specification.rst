@@ -146,8 +146,10 @@ Units
      - ``mbist_controller``
      - flops
 
-``ROW_DECODERS`` is set in ``juneberry_pkg``. Row ``r`` of a stage goes to decoder
-``r mod ROW_DECODERS``.
+``ROW_DECODERS`` is set in ``juneberry_pkg`` from the define
+``JUNEBERRY_ROW_DECODERS``, 2 by default for ``juneberry_ecc`` and 4 in the
+design file of the derivative ``juneberry_ecc_x4``. Row ``r`` of a stage goes to
+decoder ``r mod ROW_DECODERS``.
 
 Schedule and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,6 +272,41 @@ turn, and the repeat decoding of a row, 936 cycles a codeword or 234 a stage.
 The derivative comes out at 14,623 cycles, 0.5% under the goal. The largest
 part that the sequencer sets is the reload. An outer decoder is idle for 38
 cycles between rows, where the result handshake and the 20 load beats need 28.
+
+With more than two decoders the sequencer therefore reloads early
+(``EARLY_RELOAD`` in the design package). It claims each row and builds its
+known values one row ahead of the job, and it loads a decoder again two cycles
+after taking its result, or six cycles for a full row. The load order becomes
+frozen mask, known values, channel LLRs, so that the four known beats cover the
+input buffer's read latency. Grant and load beats pass the same number of
+registers to any tile, so the first load beat reaches a decoder in the first
+cycle in which its ``ctl_busy`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (cycles), workload run, ``juneberry_ecc_x4``, RTL
+     - reload on the last result beat
+     - early reload
+   * - row period of an outer decoder, stage 1
+     - 894
+     - 884
+   * - first round
+     - 120
+     - 121 to 126
+   * - repeat decoding of one row
+     - 936
+     - 946
+   * - ``stage_cycles`` (one codeword interval)
+     - 14,623
+     - 14,478
+
+The remaining 780 or so cycles a stage beyond 16 rows of 856 are the RS
+decoder's tail (86 to 114 cycles), the first round on the shared load bus, and the repeat
+decoding, about 237 a stage for this codeword and up to about 120 more for
+codewords with five to eight repeated rows. Two-decoder builds keep the
+released schedule. Their elaboration is unchanged, and 1.0's synthesized
+netlist and bench logs are the same as before.
 
 Row decoder ports
 ~~~~~~~~~~~~~~~~~
@@ -539,6 +576,72 @@ and scan pins are on the west edge. Signals use M1 to M7 (M2 to M6 inside the
 row decoder), and M8 and M9 carry the grid from the bumps. The floorplan note
 derives these sizes from the synthesized netlists.
 
+Derivative with four row decoders
+---------------------------------
+
+``juneberry_ecc_x4`` is a second top level of the same RTL, elaborated with the
+defines of ``designs/juneberry_ecc_x4.json``. It places four copies of the
+``row_decoder`` tile as signed off for 1.0, not hardened again, and holds 22
+SRAMs (8 and 2 in the buffers, 3 in each tile). Its ports, clocks, modes and
+port budgets are those of ``juneberry_ecc``, and it is timed by the same
+constraints. Its throughput goal is the bare ``stage_cycles`` of the workload
+run, at most 14,700 cycles, with no normalization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - define
+     - ``juneberry_ecc``
+     - ``juneberry_ecc_x4``
+   * - ``JUNEBERRY_TOP`` (top module name)
+     - ``juneberry_ecc``
+     - ``juneberry_ecc_x4``
+   * - ``JUNEBERRY_ROW_DECODERS``
+     - 2
+     - 4
+   * - ``JUNEBERRY_SCAN_CHAINS``
+     - 16
+     - 28
+   * - ``JUNEBERRY_TOP_FLOPS`` (the top's scan flops, placed)
+     - 6,750
+     - 7,122
+
+The IDCODE's part number follows the decoder count: ``1EC00001`` for the two
+decoders of 1.0 and ``1EC04001`` for the derivative, so that a tester can tell
+the two apart. With more than two decoders the sequencer reloads early
+(``EARLY_RELOAD``, above).
+
+Scan chains
+~~~~~~~~~~~
+
+Each tile keeps its six chains of 1,675 or 1,676 flops, which gives 24 tile
+chains and four of the top's own. Four own chains hold 1.0's top within 1% of
+the mean, but the derivative's 7,122 flops would make them 1,781 long, 5.3% over
+the mean of 1,691. The design package therefore fills the top's own chains to
+the mean and gives each tile chain an equal share of the rest,
+``FOLLOW_FLOPS`` (15), which the layout stitches behind the tile. Every chain
+then holds 1,690 or 1,691 flops. With two decoders ``FOLLOW_FLOPS`` is 0.
+
+Memory BIST
+~~~~~~~~~~~
+
+The BIST controller drains ``2 x 8 + 4 + 2`` cycles after the last operation,
+enough for eight register stages each way. The farthest tile of the derivative
+is three stages away in each direction (two bus stages and the tile's boundary
+register) and its collar takes four, so its last compare is in the fail flags
+ten cycles after the operation, within the drain.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 748.4 x 187.1 um (140,041 um2), a 4:1 strip at 62% starting
+utilization (61.7% at the floorplan). The four tiles stand in one row on the
+south edge, the west pair mirrored, and leave a bus channel of 62 um along the
+north edge. The input buffer stands at the south edge between the inner tiles,
+under the stream input pins, and the output buffer at the north edge under the
+stream output pins. Each tile's stage of the load, result and BIST pipelines is
+held in two boxes in the channel over the tile pins that it serves, 12 um deep.
+
 RTL freeze
 ----------
 
@@ -575,3 +678,9 @@ The top's utilization sits 0.5 points under 62% because the tile's height
 sets the core's height (see the floorplan note). From the freeze on, an RTL
 change needs a reason from a report, a review finding or a failing test, and
 the commit names it.
+
+The derivative changed shared RTL twice, each time so that the two-decoder
+elaboration stays as released. The design package takes its sizes and the
+top's name from defines whose defaults are 1.0's (commit 4d9a997), and the
+sequencer's early reload is derived from the decoder count (commit f765971).
+1.0's synthesized netlists and GDS files are the same before and after both.
