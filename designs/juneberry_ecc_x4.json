@@ -84,7 +84,7 @@
     ]
   },
   "defines": {
-    "JUNEBERRY_TOP": "juneberry_ecc_x4",
+    "JUNEBERRY_X4": "1",
     "JUNEBERRY_ROW_DECODERS": "4",
     "JUNEBERRY_SCAN_CHAINS": "28",
     "JUNEBERRY_TOP_FLOPS": "7122"

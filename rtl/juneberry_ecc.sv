@@ -1,11 +1,12 @@
 // Soft-decision polar and Reed-Solomon decoder block.
 
-// A derivative's design file names its own top here.
-`ifndef JUNEBERRY_TOP
-`define JUNEBERRY_TOP juneberry_ecc
+// The derivative's design file defines JUNEBERRY_X4. Each top keeps its name as plain text, because tools that
+// replace the top module find it by its header.
+`ifndef JUNEBERRY_X4
+module juneberry_ecc
+`else
+module juneberry_ecc_x4
 `endif
-
-module `JUNEBERRY_TOP
   import juneberry_pkg::*;
 (
   input  logic                   clk,

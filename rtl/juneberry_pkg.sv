@@ -11,6 +11,12 @@
 `ifndef JUNEBERRY_TOP_FLOPS
 `define JUNEBERRY_TOP_FLOPS 6750
 `endif
+// The top's module name, for the testbenches
+`ifndef JUNEBERRY_X4
+`define JUNEBERRY_TOP juneberry_ecc
+`else
+`define JUNEBERRY_TOP juneberry_ecc_x4
+`endif
 
 package juneberry_pkg;
 
