@@ -568,10 +568,14 @@ module stage_sequencer
       output_allocate <= 1'b0;
       output_complete <= 1'b0;
       output_prepare <= 1'b0;
+      // A row build may start in the first cycle of a stage, so the store's head and its match must be known
+      // from reset: an unknown match held store_advance unknown through its own loop in the four-state run.
       if (EARLY_RELOAD) begin
         known_ready <= 1'b0;
         rows_claimed <= '0;
         release_wait <= '0;
+        head_row <= '0;
+        match_row <= '0;
       end
     end else begin
       load_valid <= '0;
