@@ -264,6 +264,9 @@ power-sources-check: $(BUILD)/$(LEVEL)/floorplan/$(LEVEL).odb
 
 OWN_CHECKS ?= floorplan-check-row_decoder floorplan-check-juneberry_ecc reset-x reset-x-netlist sram-idle \
     sram-idle-netlist clock-gating vt-mix scan-shift flat-timing power ir-map mbist-netlist
+# The derivative's, which the checks take with CHECK_LEVEL=juneberry_ecc_x4
+OWN_CHECKS_X4 ?= floorplan-check-row_decoder floorplan-check-juneberry_ecc_x4 reset-x reset-x-netlist sram-idle \
+    sram-idle-netlist clock-gating vt-mix scan-shift flat-timing power ir-map mbist-netlist mbist-fault
 
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command, and SIGNOFF_JOBS its parallel checks.
 SIGNOFF_FLAGS ?=
@@ -272,33 +275,47 @@ SIGNOFF_JOBS ?= $(THREADS)
 signoff-level: handoff
 	$(PIN) signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-own-checks: $(OWN_CHECKS)
+own-checks: $(if $(filter juneberry_ecc_x4,$(CHECK_LEVEL)),$(OWN_CHECKS_X4),$(OWN_CHECKS))
+
+.PHONY: own-checks-x4
+own-checks-x4:
+	$(MAKE) CHECK_LEVEL=juneberry_ecc_x4 own-checks
 
 signoff:
 	$(MAKE) LEVEL=row_decoder signoff-level
 	$(MAKE) LEVEL=juneberry_ecc signoff-level
+	$(MAKE) LEVEL=juneberry_ecc_x4 signoff-level
 	$(MAKE) -k own-checks
+	$(MAKE) -k own-checks-x4
 
 # RELEASE
 # From an empty build folder, as in a fresh clone: every level to GDS and its hand-off views, the sign-off
-# command's release run at each level, the row decoder first, then the project's own checks.
+# command's release run at each level, the row decoder first, then the project's own checks of both tops.
 release:
 	@test -z "$$(ls -A $(BUILD)/ 2>/dev/null)" || { echo "release: $(BUILD)/ is not empty"; exit 1; }
 	$(MAKE) LEVEL=row_decoder handoff
 	$(MAKE) LEVEL=row_decoder signoff-level SIGNOFF_FLAGS=--release
 	$(MAKE) LEVEL=juneberry_ecc handoff
 	$(MAKE) LEVEL=juneberry_ecc signoff-level SIGNOFF_FLAGS=--release
+	$(MAKE) LEVEL=juneberry_ecc_x4 handoff
+	$(MAKE) LEVEL=juneberry_ecc_x4 signoff-level SIGNOFF_FLAGS=--release
 	$(MAKE) -k own-checks
+	$(MAKE) -k own-checks-x4
 
 # CONTINUOUS INTEGRATION
-# Two groups run side by side on their own cores: the tests, and the flow of both levels in order. Each step runs even
-# when an earlier one failed, and the closing line counts them. The flow goes through detailed routing and fill at both
-# levels, and the top is laid out against the views of the routed row decoder.
+# Three groups run side by side on their own cores: the tests of the row decoder and 1.0's top, the derivative's
+# bench, and the flow of every level in order. Each step runs even when an earlier one failed, and the closing line
+# counts them. The flow goes through detailed routing and fill at every level, and the tops are laid out against the
+# views of the routed row decoder.
 CI_TESTS := model-tests unit-tests bench-row_decoder bench-juneberry_ecc
+CI_TESTS_X4 := bench-juneberry_ecc_x4
 CI_FLOW := synth-row_decoder final-row_decoder route-check-row_decoder handoff-views-row_decoder \
     equiv-row_decoder early-row_decoder floorplan-check-row_decoder \
     synth-juneberry_ecc final-juneberry_ecc route-check-juneberry_ecc equiv-juneberry_ecc early-juneberry_ecc \
-    floorplan-check-juneberry_ecc scan-chains power-sources-check
+    floorplan-check-juneberry_ecc scan-chains power-sources-check \
+    synth-juneberry_ecc_x4 final-juneberry_ecc_x4 route-check-juneberry_ecc_x4 equiv-juneberry_ecc_x4 \
+    early-juneberry_ecc_x4 floorplan-check-juneberry_ecc_x4 scan-chains-juneberry_ecc_x4 \
+    power-sources-check-juneberry_ecc_x4
 CI_DIR := $(BUILD)/ci
 
 ci-group:
@@ -311,16 +328,18 @@ ci-group:
 
 ci:
 	@mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory ci-group CI_GROUP=tests CI_STEPS="$(CI_TESTS)" CPUS=0-6 > $(CI_DIR)/tests.log 2>&1 & \
+	@$(MAKE) --no-print-directory ci-group CI_GROUP=tests CI_STEPS="$(CI_TESTS)" CPUS=0-3 > $(CI_DIR)/tests.log 2>&1 & \
+	$(MAKE) --no-print-directory ci-group CI_GROUP=tests_x4 CI_STEPS="$(CI_TESTS_X4)" CPUS=4-6 THREADS=3 \
+	    > $(CI_DIR)/tests_x4.log 2>&1 & \
 	$(MAKE) --no-print-directory ci-group CI_GROUP=flow CI_STEPS="$(CI_FLOW)" CPUS=7-14 THREADS=6 \
 	    > $(CI_DIR)/flow.log 2>&1; \
 	wait; \
-	cat $(CI_DIR)/tests.log $(CI_DIR)/flow.log; \
-	echo "==== steps"; cat $(CI_DIR)/tests.status $(CI_DIR)/flow.status; \
-	passed=$$(grep -c '^passed' $(CI_DIR)/tests.status $(CI_DIR)/flow.status | awk -F: '{n += $$2} END {print n}'); \
-	failed=$$(grep -c '^FAILED' $(CI_DIR)/tests.status $(CI_DIR)/flow.status | awk -F: '{n += $$2} END {print n}'); \
+	cat $(CI_DIR)/tests.log $(CI_DIR)/tests_x4.log $(CI_DIR)/flow.log; \
+	echo "==== steps"; cat $(CI_DIR)/tests.status $(CI_DIR)/tests_x4.status $(CI_DIR)/flow.status; \
+	passed=$$(cat $(CI_DIR)/*.status | grep -c '^passed'); \
+	failed=$$(cat $(CI_DIR)/*.status | grep -c '^FAILED'); \
 	echo "$$passed passed, $$failed failed"; \
-	test "$$failed" -eq 0 && test "$$passed" -eq $(words $(CI_TESTS) $(CI_FLOW))
+	test "$$failed" -eq 0 && test "$$passed" -eq $(words $(CI_TESTS) $(CI_TESTS_X4) $(CI_FLOW))
 
 # LEVEL SHORTHANDS
 %-row_decoder: FORCE

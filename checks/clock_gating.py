@@ -68,7 +68,8 @@ def count_level(module, directions):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--top", required=True, help="netlist of juneberry_ecc")
+    parser.add_argument("--top", required=True, help="netlist of the top")
+    parser.add_argument("--top-name", required=True, help="module name of the top")
     parser.add_argument("--decoder", required=True, help="netlist of row_decoder")
     parser.add_argument("--row-decoders", type=int, required=True, help="ROW_DECODERS of the design package")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the cells and macros")
@@ -77,8 +78,8 @@ def main():
     directions = netlist.read_lef_directions(arguments.lef)
     decoder_modules = netlist.read_verilog(arguments.decoder)
     top_modules = netlist.read_verilog(arguments.top)
-    if "row_decoder" not in decoder_modules or "juneberry_ecc" not in top_modules:
-        raise netlist.NetlistError("the netlists do not hold row_decoder and juneberry_ecc")
+    if "row_decoder" not in decoder_modules or arguments.top_name not in top_modules:
+        raise netlist.NetlistError(f"the netlists do not hold row_decoder and {arguments.top_name}")
     directions.update(netlist.module_directions(decoder_modules))
 
     # ROW DECODER
@@ -88,7 +89,7 @@ def main():
         raise netlist.NetlistError(f"row_decoder flops are clocked from {sorted(decoder_clocks)}")
 
     # TOP
-    top = top_modules["juneberry_ecc"]
+    top = top_modules[arguments.top_name]
     top_counts, tracer = count_level(top, directions)
     decoders = [instance for instance in top.instances if instance.master == "row_decoder"]
     if len(decoders) != arguments.row_decoders:
@@ -106,7 +107,7 @@ def main():
         total += decoder_total
 
     for root, (level_gated, level_total) in sorted(top_counts.items()):
-        print(f"clock_gating: juneberry_ecc {root}: {level_gated} of {level_total} flops gated")
+        print(f"clock_gating: {arguments.top_name} {root}: {level_gated} of {level_total} flops gated")
     print(f"clock_gating: row_decoder clk: {decoder_gated} of {decoder_total} flops gated, "
           f"{len(decoders)} instances")
     if total == 0:

@@ -77,13 +77,40 @@ def worst(rows):
     return max(rows, key=lambda row: row[3])
 
 
-def measure(arguments):
+# The centre is the stretch of the die's width around its middle that no row decoder covers, over the whole height.
+# The top's own logic and the buffer SRAMs sit there between the tiles.
+def centre_span(results, top_name, tiles):
+    dies = {fields[0]: [float(value) for value in fields[1:]] for fields in results["die"]}
+    if top_name not in dies:
+        raise CheckError(f"the top session recorded no die of {top_name}")
+    die = dies[top_name]
+    middle = (die[0] + die[2]) / 2
+    low, high = die[0], die[2]
+    for tile in tiles:
+        x_min, _, x_max, _ = tile["box"]
+        if x_min < middle < x_max:
+            raise CheckError(f"{tile['name']} covers the middle of the die, so there is no centre to read")
+        if x_max <= middle:
+            low = max(low, x_max)
+        else:
+            high = min(high, x_min)
+    return low, high
+
+
+def measure(arguments, results):
     tiles = read_tiles(arguments.dir)
+    centre = centre_span(results, arguments.top, tiles)
+    tile_names = {tile["name"] for tile in tiles}
     rails = {}
     for rail in RAILS:
-        top = read_voltages(os.path.join(arguments.dir, f"juneberry_ecc_{rail.lower()}.csv"), rail, arguments.supply)
+        top = read_voltages(os.path.join(arguments.dir, f"{arguments.top}_{rail.lower()}.csv"), rail, arguments.supply)
         pins = {row[0]: row for row in top}
-        measured = {"top": top, "top_worst": worst(top), "tiles": []}
+        in_centre = [row for row in top if centre[0] <= row[1] <= centre[1] and row[0] not in tile_names]
+        if not in_centre:
+            raise CheckError(f"no instance of {arguments.top} lies in the centre, x {centre[0]:.1f} to "
+                             f"{centre[1]:.1f} um")
+        measured = {"top": top, "top_worst": worst(top), "centre": centre, "centre_worst": worst(in_centre),
+                    "tiles": []}
         for tile in tiles:
             if tile["name"] not in pins:
                 raise CheckError(f"the top's voltage file of {rail} has no entry for {tile['name']}")
@@ -107,26 +134,30 @@ def report(arguments, results, rails):
         lines.append(f"ir_map: power {level} {name} {1e3 * float(watts):.2f} mW")
     for part, rail, count in results["sources"]:
         lines.append(f"ir_map: {count} {rail} source points for {part}")
-    lines.append(f"{'rail':5} {'part':58} {'drop (mV)':>10} {'supply (%)':>11}  worst at")
+    lines.append(f"{'rail':5} {'part':64} {'drop (mV)':>10} {'supply (%)':>11}  worst at")
     for rail, measured in rails.items():
         row = measured["top_worst"]
-        lines.append(f"{rail:5} {'juneberry_ecc':58} {1e3 * row[3]:10.2f} {share(row[3]):11.2f}  {place(row)}")
+        lines.append(f"{rail:5} {arguments.top:64} {1e3 * row[3]:10.2f} {share(row[3]):11.2f}  {place(row)}")
+        row = measured["centre_worst"]
+        span = f"{arguments.top} in the centre, x {measured['centre'][0]:.1f} to {measured['centre'][1]:.1f} um"
+        lines.append(f"{rail:5} {span:64} {1e3 * row[3]:10.2f} {share(row[3]):11.2f}  {place(row)}")
         for part in measured["tiles"]:
             name = part["tile"]["name"]
-            lines.append(f"{rail:5} {'juneberry_ecc at the pins of ' + name:58} {1e3 * part['pins']:10.2f} "
+            lines.append(f"{rail:5} {arguments.top + ' at the pins of ' + name:64} {1e3 * part['pins']:10.2f} "
                          f"{share(part['pins']):11.2f}")
         for part in measured["tiles"]:
             row = part["own_worst"]
-            lines.append(f"{rail:5} {'row_decoder in ' + part['tile']['name']:58} {1e3 * row[3]:10.2f} "
+            lines.append(f"{rail:5} {'row_decoder in ' + part['tile']['name']:64} {1e3 * row[3]:10.2f} "
                          f"{share(row[3]):11.2f}  {place(row)}")
-        lines.append(f"{rail:5} {'sum of the worst of both levels':58} {1e3 * measured['sum']:10.2f} "
+        lines.append(f"{rail:5} {'sum of the worst of both levels':64} {1e3 * measured['sum']:10.2f} "
                      f"{share(measured['sum']):11.2f}  limit {1e3 * limit:.2f} mV")
     failed = [rail for rail, measured in rails.items() if measured["sum"] > limit]
     figures = ", ".join(f"{rail} {1e3 * measured['sum']:.2f} mV ({share(measured['sum']):.2f}%)"
                         for rail, measured in rails.items())
+    centre = ", ".join(f"{rail} {1e3 * measured['centre_worst'][3]:.2f} mV" for rail, measured in rails.items())
     verdict = "FAIL" if failed else "PASS"
     lines.append(f"ir_map {verdict}: {figures} of {arguments.supply} V, top plus row decoder at "
-                 f"{arguments.scale} x full load, against {arguments.limit_pct:g}%")
+                 f"{arguments.scale} x full load, against {arguments.limit_pct:g}%; centre of the die {centre}")
     return lines, not failed
 
 
@@ -258,7 +289,7 @@ def draw(arguments, results, tiles, rails):
     macros = {}
     for level, name, *box in results["macro"]:
         macros.setdefault(level, {})[name] = tuple(float(value) for value in box)
-    top_die, decoder_die = dies["juneberry_ecc"], dies["row_decoder"]
+    top_die, decoder_die = dies[arguments.top], dies["row_decoder"]
     top_size = (top_die[2] - top_die[0], top_die[3] - top_die[1])
     decoder_size = (decoder_die[2] - decoder_die[0], decoder_die[3] - decoder_die[1])
     limit = arguments.supply * arguments.limit_pct / 100
@@ -272,9 +303,9 @@ def draw(arguments, results, tiles, rails):
         y -= top_size[1] + gap
         drops = {row[0]: row[3] for row in measured["top"]}
         points = [(row[1] - top_die[0], row[2] - top_die[1], row[3]) for row in measured["top"]
-                  if row[0] not in macros["juneberry_ecc"]]
+                  if row[0] not in macros[arguments.top]]
         areas = [((box[0] - top_die[0], box[1] - top_die[1], box[2] - top_die[0], box[3] - top_die[1]), drops[name])
-                 for name, box in macros["juneberry_ecc"].items() if name not in tile_names]
+                 for name, box in macros[arguments.top].items() if name not in tile_names]
         for part in measured["tiles"]:
             for name, x, y_own, drop in part["own"]:
                 x_top, y_top = to_top(part["tile"], x, y_own, decoder_die)
@@ -288,15 +319,15 @@ def draw(arguments, results, tiles, rails):
                               drop))
         heat_map(canvas, points, areas, top_size, (0.0, y), limit)
         canvas.box(canvas.lines, 0.0, y, top_size[0], y + top_size[1])
-        for name, box in macros["juneberry_ecc"].items():
+        for name, box in macros[arguments.top].items():
             canvas.box(canvas.lines, box[0] - top_die[0], y + box[1] - top_die[1], box[2] - top_die[0],
                        y + box[3] - top_die[1])
-        with open(os.path.join(arguments.dir, f"juneberry_ecc_{rail.lower()}.vsrc")) as vsrc:
+        with open(os.path.join(arguments.dir, f"{arguments.top}_{rail.lower()}.vsrc")) as vsrc:
             for line in vsrc:
                 x, y_source, size, _ = (float(field) for field in line.split(","))
                 canvas.box(canvas.sources, x - top_die[0] - size / 2, y + y_source - top_die[1] - size / 2,
                            x - top_die[0] + size / 2, y + y_source - top_die[1] + size / 2)
-        canvas.text(f"{rail}: juneberry_ecc with the row decoders, worst {1e3 * measured['sum']:.2f} mV "
+        canvas.text(f"{rail}: {arguments.top} with the row decoders, worst {1e3 * measured['sum']:.2f} mV "
                     f"(top {1e3 * measured['top_worst'][3]:.2f} + row decoder "
                     f"{1e3 * (measured['sum'] - measured['top_worst'][3]):.2f}), sources in red",
                     0.0, y + top_size[1] + 4)
@@ -323,8 +354,11 @@ def draw(arguments, results, tiles, rails):
         canvas.text(f"in {part['tile']['name']}", x, y - 8)
         x += decoder_size[0] + gap
     colour_bar(canvas, x, y, decoder_size[1], decoder_top, "mV")
+    centre = rails[RAILS[0]]["centre"]
     caption = [f"Static drop at {arguments.scale:g} x full load, supply {arguments.supply:g} V",
                f"Limit {1e3 * limit:.1f} mV ({arguments.limit_pct:g}%) for both levels together",
+               f"Centre, x {centre[0] - top_die[0]:.1f} to {centre[1] - top_die[0]:.1f} um: worst "
+               + ", ".join(f"{rail} {1e3 * rails[rail]['centre_worst'][3]:.2f} mV" for rail in RAILS),
                "White: no cell"]
     for line, string in enumerate(caption):
         canvas.text(string, x + 40, y + decoder_size[1] - 10 - 10 * line)
@@ -337,6 +371,7 @@ def draw(arguments, results, tiles, rails):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True)
+    parser.add_argument("--top", required=True, help="module name of the top")
     parser.add_argument("--supply", type=float, required=True)
     parser.add_argument("--limit-pct", type=float, required=True)
     parser.add_argument("--scale", type=float, required=True)
@@ -347,7 +382,7 @@ def main():
     arguments = parser.parse_args()
     try:
         results = read_results(arguments.dir)
-        tiles, rails = measure(arguments)
+        tiles, rails = measure(arguments, results)
         lines, passed = report(arguments, results, rails)
         if arguments.picture:
             draw(arguments, results, tiles, rails)

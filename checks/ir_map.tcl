@@ -1,4 +1,5 @@
 set step $::env(IR_STEP)                ;# srams, top or decoder
+set top $::env(IR_TOP)
 set out $::env(IR_OUT)
 set scale $::env(IR_SCALE)
 set supply $::env(IR_SUPPLY)
@@ -231,10 +232,10 @@ if {$step eq "top"} {
       error "$name of the power file is not in [$block getName]; the power file belongs to another netlist"
     }
   }
-  record power juneberry_ecc total $total
-  record_outline juneberry_ecc
+  record power $top total $total
+  record_outline $top
   dict for {name watts} $decoder_watts {
-    record power juneberry_ecc $name [expr {$watts * $scale}]
+    record power $top $name [expr {$watts * $scale}]
   }
 
   # Bump sources, as the floorplan wrote them over each pad.
@@ -254,8 +255,8 @@ if {$step eq "top"} {
     if {[llength [dict get $sources $net]] == 0} {
       error "$::env(IR_BUMPS) gives no source point for $net"
     }
-    record sources juneberry_ecc $net [llength [dict get $sources $net]]
-    analyze $net [dict get $sources $net] juneberry_ecc_[string tolower $net]
+    record sources $top $net [llength [dict get $sources $net]]
+    analyze $net [dict get $sources $net] ${top}_[string tolower $net]
   }
 
   # Feed points of each row decoder: the vias from the top's straps onto the tile's pins, in the tile's own

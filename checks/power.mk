@@ -1,15 +1,16 @@
-.PHONY: power power-inputs mbist-netlist
+.PHONY: power power-inputs mbist-netlist mbist-fault
 
 # POWER AT THREE LOADS
 # Each load is the testbench's own run, first on the RTL to find its window and then on the final netlists of both
 # levels with the activity recorded. One router session for each load reads the activity with the parasitics.
 POWER_DIR := $(CHECK_DIR)/power
-POWER_TOP_NETLIST ?= $(BUILD)/juneberry_ecc/final/juneberry_ecc.v
+POWER_TOP_NETLIST ?= $(BUILD)/$(CHECK_LEVEL)/final/$(CHECK_LEVEL).v
 POWER_DECODER_NETLIST ?= $(BUILD)/row_decoder/final/row_decoder.v
-POWER_TOP_SPEF ?= $(BUILD)/juneberry_ecc/final/juneberry_ecc.spef
+POWER_TOP_SPEF ?= $(BUILD)/$(CHECK_LEVEL)/final/$(CHECK_LEVEL).spef
 POWER_DECODER_SPEF ?= $(BUILD)/row_decoder/final/row_decoder.spef
+# Both tops are timed by the constraints of juneberry_ecc.
 POWER_SDC := constraints/juneberry_ecc_func.sdc
-POWER_SRAMS := $(MACROS_row_decoder) $(MACROS_juneberry_ecc)
+POWER_SRAMS := $(MACROS_row_decoder) $(MACROS_$(CHECK_LEVEL))
 POWER_LIBS := $(call kit_libs,TT) $(foreach macro,$(POWER_SRAMS),$(LIB_DIR)/$(macro).lib)
 POWER_LOADS := workload quarter idle
 POWER_IDLE_LIMIT_PCT := 15
@@ -17,11 +18,12 @@ POWER_QUARTER_LIMIT_PCT := 40
 POWER_MIN_ANNOTATED_PCT := 95
 POWER_JOBS ?= 2
 
-POWER_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-POWER_GATE_SOURCES = rtl/juneberry_pkg.sv $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(POWER_DECODER_NETLIST) \
-    $(POWER_TOP_NETLIST)
-# bench_run,TEST: the plusargs of the one run of design.json with +test=TEST, and the clock period that sign-off adds
-bench_run = $(shell python3 -c 'import json; design = json.load(open("design.json")); \
+POWER_BENCH := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
+    $(CHECK_DESIGN) 2>/dev/null)
+POWER_GATE_SOURCES = $(CHECK_DEFINES) rtl/juneberry_pkg.sv $(CHECK_CELLS) $(CHECK_MACRO_MODELS) \
+    $(POWER_DECODER_NETLIST) $(POWER_TOP_NETLIST)
+# bench_run,TEST: the plusargs of the design file's one run with +test=TEST, and the clock period that sign-off adds
+bench_run = $(shell python3 -c 'import json; design = json.load(open("$(CHECK_DESIGN)")); \
     runs = [run for run in design["bench"]["plusargs"] if "+test=$(1)" in run.split()]; \
     print(runs[0] + " +period_ns=" + str(design["clocks"][0]["period_ns"]) if len(runs) == 1 else "")')
 power_fail = { echo "power FAIL: cannot run: $(1), see $(2)"; exit 1; }
@@ -31,18 +33,19 @@ $(POWER_DIR)/%/window.args $(POWER_DIR)/%/activity.saif $(POWER_DIR)/%/session.l
 
 .PRECIOUS: $(POWER_DIR)/%/window.args $(POWER_DIR)/%/activity.saif
 
-power-inputs: $(CHECK_CELLS)
+power-inputs: $(CHECK_DEFINES) $(CHECK_CELLS)
+	$(call require_level,power)
 	@$(foreach load,$(POWER_LOADS),test -n "$(call bench_run,$(load))" || \
-	    { echo "power FAIL: cannot run: design.json has no single +test=$(load) run"; exit 1; };)
+	    { echo "power FAIL: cannot run: $(CHECK_DESIGN) has no single +test=$(load) run"; exit 1; };)
 	$(call require_files,$(POWER_TOP_NETLIST) $(POWER_DECODER_NETLIST) $(POWER_TOP_SPEF) $(POWER_DECODER_SPEF) \
 	    $(POWER_LIBS) $(POWER_SDC),power)
 
 # RTL run and its window
-$(POWER_DIR)/%/window.args:
+$(POWER_DIR)/%/window.args: $(CHECK_DEFINES)
 	@mkdir -p $(@D)
 	@$(PIN) $(SIM) $(SIM_THREADS) $(CHECK_RTL_SOURCES) $(POWER_BENCH) $(SIM_TOP) tb_juneberry_ecc \
 	    $(call bench_run,$*) > $(@D)/rtl.log 2>&1 || $(call power_fail,the RTL run of $*,$(@D)/rtl.log)
-	@python3 checks/power.py window --design design.json --load $* --log $(@D)/rtl.log --out $(@D)/window.json \
+	@python3 checks/power.py window --design $(CHECK_DESIGN) --load $* --log $(@D)/rtl.log --out $(@D)/window.json \
 	    > $@.new && mv -f $@.new $@ || { cat $@.new; exit 1; }
 
 # Netlist run with the activity of the design
@@ -54,14 +57,14 @@ $(POWER_DIR)/%/activity.saif: $(POWER_DIR)/%/window.args $(CHECK_CELLS)
 	    || $(call power_fail,the netlist run of $*,$(@D)/netlist.log)
 	@python3 checks/power.py netlist-run --load $* --log $(@D)/netlist.log --window $(@D)/window.json
 	@$(PIN) python3 checks/power_activity.py --activity $(@D)/nets.saif --scope tb_juneberry_ecc/dut \
-	    --top $(POWER_TOP_NETLIST) --decoder $(POWER_DECODER_NETLIST) --out $@.new > $(@D)/activity.log 2>&1 \
-	    || $(call power_fail,the pin activity of $*,$(@D)/activity.log)
+	    --top $(POWER_TOP_NETLIST) --top-name $(CHECK_LEVEL) --decoder $(POWER_DECODER_NETLIST) --out $@.new \
+	    > $(@D)/activity.log 2>&1 || $(call power_fail,the pin activity of $*,$(@D)/activity.log)
 	@mv -f $@.new $@
 
 # Router session
 $(POWER_DIR)/%/session.log: $(POWER_DIR)/%/activity.saif
 	@env POWER_OUT=$(@D) POWER_LIBS="$(POWER_LIBS)" POWER_NETLISTS="$(POWER_DECODER_NETLIST) $(POWER_TOP_NETLIST)" \
-	    POWER_TOP=juneberry_ecc POWER_DECODER=row_decoder POWER_TOP_SPEF=$(POWER_TOP_SPEF) \
+	    POWER_TOP=$(CHECK_LEVEL) POWER_DECODER=row_decoder POWER_TOP_SPEF=$(POWER_TOP_SPEF) \
 	    POWER_DECODER_SPEF=$(POWER_DECODER_SPEF) POWER_SDC=$(POWER_SDC) POWER_SCOPE=tb_juneberry_ecc/dut \
 	    POWER_ACTIVITY=$< POWER_SRAMS="$(POWER_SRAMS)" POWER_PHYSICAL_CELLS='TAPCELL_*' \
 	    POWER_INSTANCES=$(if $(filter workload,$*),1,0) \
@@ -73,7 +76,8 @@ power: power-inputs
 	@$(MAKE) --no-print-directory -j $(POWER_JOBS) \
 	    $(foreach load,$(POWER_LOADS),$(POWER_DIR)/$(load)/session.log)
 	@$(PIN) python3 checks/power.py summary --dir $(POWER_DIR) --idle-limit-pct $(POWER_IDLE_LIMIT_PCT) \
-	    --quarter-limit-pct $(POWER_QUARTER_LIMIT_PCT) --min-annotated-pct $(POWER_MIN_ANNOTATED_PCT)
+	    --quarter-limit-pct $(POWER_QUARTER_LIMIT_PCT) --min-annotated-pct $(POWER_MIN_ANNOTATED_PCT) \
+	    --row-decoders $(CHECK_ROW_DECODERS)
 
 # MBIST THROUGH THE TAP ON THE FINAL NETLISTS
 # The testbench's mbist run on both final netlists together, where sign-off's own netlist runs take one level at a
@@ -82,13 +86,14 @@ MBIST_NETLIST_DIR := $(CHECK_DIR)/mbist_netlist
 MBIST_TOP_NETLIST ?= $(POWER_TOP_NETLIST)
 MBIST_DECODER_NETLIST ?= $(POWER_DECODER_NETLIST)
 MBIST_RUN := $(call bench_run,mbist)
-MBIST_NETLIST = $(PIN) $(SIM) $(SIM_THREADS) $(SIM_GATE_OPTIONS) rtl/juneberry_pkg.sv $(CHECK_CELLS) \
+MBIST_NETLIST = $(PIN) $(SIM) $(SIM_THREADS) $(SIM_GATE_OPTIONS) $(CHECK_DEFINES) rtl/juneberry_pkg.sv $(CHECK_CELLS) \
     $(CHECK_MACRO_MODELS) $(MBIST_DECODER_NETLIST) $(MBIST_TOP_NETLIST) $(POWER_BENCH) \
     $(SIM_TOP) tb_juneberry_ecc $(MBIST_RUN)
 
-mbist-netlist: $(CHECK_CELLS)
+mbist-netlist: $(CHECK_DEFINES) $(CHECK_CELLS)
+	$(call require_level,mbist_netlist)
 	@test -n "$(MBIST_RUN)" || \
-	    { echo "mbist_netlist FAIL: cannot run: design.json has no single +test=mbist run"; exit 1; }
+	    { echo "mbist_netlist FAIL: cannot run: $(CHECK_DESIGN) has no single +test=mbist run"; exit 1; }
 	$(call require_files,$(MBIST_TOP_NETLIST) $(MBIST_DECODER_NETLIST),mbist_netlist)
 	@mkdir -p $(MBIST_NETLIST_DIR)
 	@$(MBIST_NETLIST) > $(MBIST_NETLIST_DIR)/netlist.log 2>&1; status=$$?; \
@@ -103,3 +108,24 @@ mbist-netlist: $(CHECK_CELLS)
 	    tail -20 $(MBIST_NETLIST_DIR)/netlist.log; \
 	    echo "mbist_netlist FAIL: cannot run (exit $$status), see $(MBIST_NETLIST_DIR)/netlist.log"; exit 1; \
 	fi
+
+# PLANTED FAULT
+# The same run with one bit of the tree memory of an outer row decoder held at 1 by the SRAM model, which takes
+# +sram_stuck and the instance path. It passes only when the testbench fails on the BIST's FAIL result and the status
+# word flags that SRAM alone. The tiles' flags follow the ten buffer SRAMs, three a tile, the tree memory first.
+MBIST_FAULT_DIR := $(CHECK_DIR)/mbist_fault
+MBIST_FAULT_TILE ?= $(shell expr $(CHECK_ROW_DECODERS) - 1 2>/dev/null)
+MBIST_FAULT_SRAM := g_row_decoder[$(MBIST_FAULT_TILE)].u_row_decoder.u_tree_memory.u_macro
+MBIST_FAULT_FLAG = $(shell expr 10 + 3 \* $(MBIST_FAULT_TILE) 2>/dev/null)
+MBIST_FAULT := '+sram_stuck=$(MBIST_FAULT_SRAM)' +sram_stuck_word=37 +sram_stuck_bit=141 +sram_stuck_value=1
+
+mbist-fault: $(CHECK_DEFINES) $(CHECK_CELLS)
+	$(call require_level,mbist_fault)
+	@test -n "$(MBIST_RUN)" || \
+	    { echo "mbist_fault FAIL: cannot run: $(CHECK_DESIGN) has no single +test=mbist run"; exit 1; }
+	@test -n "$(MBIST_FAULT_FLAG)" || { echo "mbist_fault FAIL: cannot run: no tile $(MBIST_FAULT_TILE)"; exit 1; }
+	$(call require_files,$(MBIST_TOP_NETLIST) $(MBIST_DECODER_NETLIST),mbist_fault)
+	@mkdir -p $(MBIST_FAULT_DIR)
+	@$(MBIST_NETLIST) $(MBIST_FAULT) > $(MBIST_FAULT_DIR)/netlist.log 2>&1; status=$$?; \
+	python3 checks/mbist_fault.py --log $(MBIST_FAULT_DIR)/netlist.log --status $$status --sram '$(MBIST_FAULT_SRAM)' \
+	    --flag $(MBIST_FAULT_FLAG)

@@ -167,6 +167,9 @@ def write_instances(directory):
 
 def summary(arguments):
     powers = {load: load_power(arguments.dir, load, arguments.min_annotated_pct) for load in LOADS}
+    for load, power in powers.items():
+        if power["decoders"] != arguments.row_decoders:
+            raise PowerError(f"{load}: {power['decoders']} row decoders linked, {arguments.row_decoders} expected")
     full = powers["workload"]["cells"]
     if full <= 0.0:
         raise PowerError("the full-load standard-cell power is not positive")
@@ -211,6 +214,7 @@ def main():
     summary_of.add_argument("--idle-limit-pct", type=float, required=True)
     summary_of.add_argument("--quarter-limit-pct", type=float, required=True)
     summary_of.add_argument("--min-annotated-pct", type=float, required=True)
+    summary_of.add_argument("--row-decoders", type=int, required=True)
     arguments = parser.parse_args()
 
     try:

@@ -171,7 +171,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--activity", required=True, help="net activity written by the simulator")
     parser.add_argument("--scope", required=True, help="path of the design instance in the activity, with /")
-    parser.add_argument("--top", required=True, help="netlist of juneberry_ecc")
+    parser.add_argument("--top", required=True, help="netlist of the top")
+    parser.add_argument("--top-name", required=True, help="module name of the top")
     parser.add_argument("--decoder", required=True, help="netlist of row_decoder")
     parser.add_argument("--out", required=True, help="pin activity to write")
     arguments = parser.parse_args()
@@ -180,14 +181,14 @@ def main():
         duration, scope = read_activity(arguments.activity, arguments.scope)
         modules = dict(netlist.read_verilog(arguments.decoder))
         modules.update(netlist.read_verilog(arguments.top))
-        if "juneberry_ecc" not in modules or "row_decoder" not in modules:
-            raise ActivityError("the netlists do not define juneberry_ecc and row_decoder")
+        if arguments.top_name not in modules or "row_decoder" not in modules:
+            raise ActivityError(f"the netlists do not define {arguments.top_name} and row_decoder")
         with open(arguments.out, "w") as handle:
-            handle.write('(SAIFILE\n(SAIFVERSION "2.0")\n(DIRECTION "backward")\n(DESIGN "juneberry_ecc")\n')
+            handle.write(f'(SAIFILE\n(SAIFVERSION "2.0")\n(DIRECTION "backward")\n(DESIGN "{arguments.top_name}")\n')
             handle.write(f"(DIVIDER / )\n(TIMESCALE 1 ps)\n(DURATION {duration})\n")
             handle.write("".join(f"(INSTANCE {saif_name(name)}\n" for name in arguments.scope.split("/")))
             writer = Writer(handle, duration)
-            writer.level(modules["juneberry_ecc"], scope, modules, "")
+            writer.level(modules[arguments.top_name], scope, modules, "")
             handle.write(")\n" * len(arguments.scope.split("/")))
             handle.write(")\n")
     except (ActivityError, netlist.NetlistError, OSError) as error:

@@ -1,7 +1,9 @@
 `timescale 1ns / 1ps
 
-// Four-state reset simulation of juneberry_ecc from an unknown power-up state.
+// Four-state reset simulation of the top from an unknown power-up state.
 module reset_x_tb;
+
+  import juneberry_pkg::SCAN_CHAINS;
 
   localparam real CLK_PERIOD = 0.952;
   localparam real TCK_PERIOD = 20.0;
@@ -32,10 +34,10 @@ module reset_x_tb;
   logic        tdo_en;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
-  logic [15:0] scan_in = '0;
-  logic [15:0] scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
 
-  juneberry_ecc dut (
+  `JUNEBERRY_TOP dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (in_valid),

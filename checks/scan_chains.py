@@ -13,15 +13,6 @@ MAX_BUFFERS = 32
 BALANCE = 0.05           # every chain within 5% of the mean, since the longest sets the shift cycles
 
 
-def package_chain_count(path):
-    """The number of scan chains that the design package gives."""
-    with open(path) as handle:
-        found = re.search(r"localparam int SCAN_CHAINS = (\d+);", handle.read())
-    if not found:
-        raise netlist.NetlistError(f"SCAN_CHAINS not found in {path}")
-    return int(found.group(1))
-
-
 class Level:
     def __init__(self, module, directions):
         self.module = module
@@ -66,7 +57,7 @@ class ChainTracer:
     def __init__(self, top, decoder):
         self.top = top
         self.decoder = decoder
-        self.visited = {"juneberry_ecc": set()}
+        self.visited = {top.module.name: set()}
 
     def terminals(self, level, bit):
         """Chain ends reachable from a net through buffers and inverters, each with its own inversion count."""
@@ -137,7 +128,7 @@ class ChainTracer:
     def chain(self, index):
         walk = Walk()
         start = f"scan_in[{index}]"
-        end = self.follow(self.top, start, walk, "juneberry_ecc")
+        end = self.follow(self.top, start, walk, self.top.module.name)
         if end != f"scan_out[{index}]":
             raise netlist.NetlistError(f"chain from {start} ends at {end}")
         if walk.flops == 0:
@@ -149,27 +140,30 @@ class ChainTracer:
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--top", required=True, help="placed netlist of juneberry_ecc with scan stitched")
+    parser.add_argument("--top", required=True, help="placed netlist of the top with scan stitched")
+    parser.add_argument("--top-name", required=True, help="module name of the top")
     parser.add_argument("--decoder", required=True, help="placed netlist of row_decoder with scan stitched")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the cells and macros")
     parser.add_argument("--arguments", required=True, help="file of plusargs for the shift testbench")
-    parser.add_argument("--package", default="rtl/juneberry_pkg.sv", help="design package with the chain counts")
+    parser.add_argument("--chains", type=int, required=True, help="scan chains of the top")
     arguments = parser.parse_args()
 
     directions = netlist.read_lef_directions(arguments.lef)
     decoder_modules = netlist.read_verilog(arguments.decoder)
     top_modules = netlist.read_verilog(arguments.top)
-    if "row_decoder" not in decoder_modules or "juneberry_ecc" not in top_modules:
-        raise netlist.NetlistError("the netlists do not hold row_decoder and juneberry_ecc")
+    if "row_decoder" not in decoder_modules or arguments.top_name not in top_modules:
+        raise netlist.NetlistError(f"the netlists do not hold row_decoder and {arguments.top_name}")
     directions.update(netlist.module_directions(decoder_modules))
-    top = Level(top_modules["juneberry_ecc"], directions)
+    top = Level(top_modules[arguments.top_name], directions)
     decoder = Level(decoder_modules["row_decoder"], directions)
 
-    chain_count = package_chain_count(arguments.package)
+    ports = len(top.module.bits_of("scan_in")) if "scan_in" in top.module.ports else 0
+    if ports != arguments.chains:
+        raise netlist.NetlistError(f"{arguments.top_name} has {ports} scan_in ports for {arguments.chains} chains")
     tracer = ChainTracer(top, decoder)
     lines = []
     lengths = []
-    for index in range(chain_count):
+    for index in range(arguments.chains):
         flops, latency, inverted = tracer.chain(index)
         lengths.append(flops)
         print(f"scan_chains: chain {index}: {flops} flops, {latency} cycles, "
@@ -177,7 +171,7 @@ def main():
         lines.append(f"+chain{index}_latency={latency} +chain{index}_inverted={inverted}")
 
     for scope, visited in tracer.visited.items():
-        level = top if scope == "juneberry_ecc" else decoder
+        level = top if scope == top.module.name else decoder
         missed = level.scan_flops - visited
         if missed:
             raise netlist.NetlistError(f"{scope}: {len(missed)} scan flops on no chain, such as {sorted(missed)[0]}")

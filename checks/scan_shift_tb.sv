@@ -1,9 +1,9 @@
 `timescale 1ns / 1ps
 
-// Scan shift simulation of the stitched juneberry_ecc netlist through all 16 chains.
+// Scan shift simulation of the stitched netlist of the top through every chain.
 module scan_shift_tb;
 
-  localparam int CHAINS = 16;
+  localparam int CHAINS = juneberry_pkg::SCAN_CHAINS;
   localparam real PERIOD = 10.0;                // scan shift clock, 100 MHz
   localparam int PATTERN_BITS = 256;            // compared on every chain
   localparam int MAX_CYCLES = 20000;
@@ -30,10 +30,10 @@ module scan_shift_tb;
   logic        tdo_en;
   logic        test_mode = 1'b1;
   logic        scan_en = 1'b1;
-  logic [15:0] scan_in = '0;
-  logic [15:0] scan_out;
+  logic [CHAINS-1:0] scan_in = '0;
+  logic [CHAINS-1:0] scan_out;
 
-  juneberry_ecc dut (
+  `JUNEBERRY_TOP dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (in_valid),

@@ -44,6 +44,7 @@ bind fakeregfile_64x64 sram_idle_probe u_idle_probe (.clocks({wclk, rclk}), .ena
 module sram_idle_tb;
 
   import juneberry_pkg::SRAMS;
+  import juneberry_pkg::SCAN_CHAINS;
 
   localparam real CLK_PERIOD = 0.952;
   localparam real TCK_PERIOD = 20.0;
@@ -76,10 +77,10 @@ module sram_idle_tb;
   logic        tdo_en;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
-  logic [15:0] scan_in = '0;
-  logic [15:0] scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
 
-  juneberry_ecc dut (
+  `JUNEBERRY_TOP dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (in_valid),

@@ -34,18 +34,19 @@ def count_flavours(counts, level):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--top", required=True, help="netlist or DEF of juneberry_ecc")
+    parser.add_argument("--top", required=True, help="netlist or DEF of the top")
+    parser.add_argument("--top-name", required=True, help="module name of the top")
     parser.add_argument("--decoder", required=True, help="netlist or DEF of row_decoder")
     parser.add_argument("--row-decoders", type=int, required=True, help="ROW_DECODERS of the design package")
     arguments = parser.parse_args()
 
-    top_counts = masters(arguments.top, "juneberry_ecc")
+    top_counts = masters(arguments.top, arguments.top_name)
     decoder_counts = masters(arguments.decoder, "row_decoder")
     instances = top_counts.get("row_decoder", 0)
     if instances != arguments.row_decoders:
         raise netlist.NetlistError(f"{instances} row_decoder instances, ROW_DECODERS is {arguments.row_decoders}")
 
-    top = count_flavours(top_counts, "juneberry_ecc")
+    top = count_flavours(top_counts, arguments.top_name)
     decoder = count_flavours(decoder_counts, "row_decoder")
     slvt = top["SL"] + instances * decoder["SL"]
     total = sum(top.values()) + instances * sum(decoder.values())
