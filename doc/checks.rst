@@ -3,7 +3,8 @@ Project checks
 
 The sign-off command does not measure every target of the specification. We
 cover the rest with short checks in ``checks/``. Each one is a make
-target (``checks/checks.mk``), reads both levels whatever ``LEVEL`` is, prints
+target (``checks/checks.mk``), reads one top and the row decoder beneath it
+(``CHECK_LEVEL``, below), prints
 one line that starts with its name and ``PASS`` or ``FAIL`` with its figure, and
 exits non-zero when it fails or cannot run. A missing netlist, a line of a
 netlist that cannot be read, a simulation that does not compile or ends
@@ -300,7 +301,7 @@ estimates. Slack is in ps.
    * - func, mbist
      - SS
      - +11.27
-     - +24.47
+     - +26.10
      - +93.40, +50.91
      - inside row decoder 0, tree memory read to a depth 3 value
    * - func, mbist
@@ -312,7 +313,7 @@ estimates. Slack is in ps.
    * - shift
      - SS
      - +762.77
-     - +24.47
+     - +26.10
      - +3,370.37, +50.91
      - ``u_jtag_tap.mbist_request`` to the request synchronizer
    * - shift
@@ -740,3 +741,69 @@ Running
 
 Logs go to ``build/checks/<check>/``. ``CPUS`` pins a run as for the other
 targets.
+
+Checks of the derivative
+------------------------
+
+Every check reads one top and the row decoder beneath it. ``CHECK_LEVEL``
+selects the top, ``juneberry_ecc`` by default or the level given by ``LEVEL``
+when that is a top, and each top keeps its results in
+``build/checks/TOP/``. The level's design file gives the defines, which go to
+every simulation as a source file ahead of the RTL, and the counts of row
+decoders and scan chains. ``make own-checks-x4`` runs the derivative's list,
+which adds ``mbist-fault``:
+
+.. code-block:: sh
+
+   make own-checks-x4 CPUS=6-14 THREADS=3 POWER_JOBS=3
+   make ir-map-picture CHECK_LEVEL=juneberry_ecc_x4
+
+``mbist-fault`` runs the testbench's ``mbist`` run on the final netlists with
+a stuck bit planted in the tree memory of the last tile, an outer one
+(``MBIST_FAULT_TILE``). The SRAM models take ``+sram_stuck=PATH`` with the word,
+bit and value, and hold that bit in every instance whose path ends in PATH.
+The check passes only when the BIST reports FAIL with that tile's flag alone.
+The IR map also gives the top's worst drop in the stretch of the die between
+the inner tiles, where the top's logic stands.
+
+On the final netlists of D3 (``runs/derivative.rst``) the checks printed:
+
+.. code-block:: text
+
+   FLOORPLAN CHECK PASSED (juneberry_ecc_x4, place)
+   reset_x PASS: rst_n: 0 unknown values on 405 sampled edges
+   reset_x PASS: trst_n: 0 unknown values on 53 sampled edges
+   sram_idle PASS: 0 clock edges and 0 enabled samples on 22 SRAMs over 5000 idle cycles
+   clock_gating PASS: 97.53% of 47416 flops behind a clock gate (at least 95%)
+   vt_mix PASS: 0.00% SLVT of 358514 standard cells, 4 row decoders counted (at most 32%)
+   scan_chains PASS: 28 chains within 5% of the mean
+   scan_shift PASS: 256 bits through each of 28 chains, longest 1691 cycles
+   flat_timing PASS: worst setup +11.27 ps (setup/func/slow), worst hold +8.34 ps (hold/func/fast) in 6 runs
+   power PASS: standard cells at idle 6.3% and at quarter load 29.7% of full load (49.75 mW), limits 15% and 40%
+   ir_map PASS: VDD 9.00 mV (1.43%), VSS 8.32 mV (1.32%) of 0.63 V, top plus row decoder at 1.25 x full load, against 3%; centre of the die VDD 6.34 mV, VSS 5.45 mV
+   mbist_netlist PASS: +test=mbist +seed=10 +period_ns=0.952 on build/row_decoder/final/row_decoder.v and build/juneberry_ecc_x4/final/juneberry_ecc_x4.v, 15868 cycles
+   mbist_fault PASS: MBIST_STATUS 20080000, result FAIL with flag 19 alone, for the stuck bit in g_row_decoder[3].u_row_decoder.u_tree_memory.u_macro
+
+The same plusargs on the plain ``mbist-netlist`` check make it fail, as they
+should:
+
+.. code-block:: text
+
+   mbist_netlist FAIL: BENCH FAIL: BIST result 2, expected 1 (test mbist, cycle 4947, 4710.0 ns)
+
+A fault in the other outer tile gave flag 10 alone, and the fault check itself
+failed on a fault in another memory of the tile (flag 20 where 19 was
+expected), on a path that matched no instance, and on a bit outside the word.
+The IR map ran while the quarter-load power run was still going, from the
+full-load instance powers that the power check writes from the workload run
+alone. The power check then rewrote the same file.
+
+The flat timing of the derivative reads +4.56 ps of hold at FF in shift from
+``scan_in[6]`` into tile 0, against +69.98 ps for the top alone, on an earlier
+layout of the derivative; the port rule judges ports by the top alone. This
+margin is thin and is listed as a weakness. The activity of the power runs
+covered 100% of the pins on D3; an earlier layout left 91 pins on scan input
+hold buffers without a simulated net, which passed under the 95% rule.
+
+On 1.0's final netlists every check gave the figures of the release record,
+and ``mbist-fault`` gave ``MBIST_STATUS 20002000``, flag 13 alone (tile 1).

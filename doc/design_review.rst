@@ -400,6 +400,101 @@ only, where ``scan_in`` is held at 0, so hold in shift from the scan ports to
 the tiles was judged by sign-off alone (+39 ps at ``scan_in[11]`` on R20).
 The first layout with the new split missed there (DR29).
 
+Review of the four-decoder derivative
+-------------------------------------
+
+The plan for ``juneberry_ecc_x4`` was reviewed from the requirements and the
+plan before its RTL changed. DR30 and DR31 were faults in the plan, the rest
+cases taken into it. The numbers below are the derivative's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 20 14
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - DR30
+     - high
+     - 1.0 takes 28,622 cycles a stage, 27,392 of them row decoding. If the
+       other 1,230 were per stage, four decoders would take
+       16 x 856 + 1,230 = 14,926 cycles, over the goal of 14,700, before the
+       outer tiles' added register stages.
+     - The stage is budgeted from 1.0's bench trace before the RTL changes
+       (specification, schedule and throughput): most of the 1,230 cycles are
+       per row and halve, and the first x4 run gave 14,623. The reload, the
+       largest part that the sequencer sets, is then shortened with four
+       decoders (``EARLY_RELOAD``).
+     - budget table in the specification; the derivative's workload run and
+       its goal ``bench_stage_cycles`` at most 14,700
+     - met: 14,478 cycles a stage in the derivative's workload run (RTL, and
+       ``bench_stage_cycles`` in sign-off of D3), 1.5% under the goal; the
+       budget matched the trace to the cycle
+   * - DR31
+     - medium
+     - Bus registers in a strip south of tiles whose pins face north would put
+       about 600 tile nets 121 um down and back over a tile that blocks M1 to
+       M6.
+     - Each tile's bus registers stand in the channel next to its pins: the
+       floorplan holds each tile's inbound and outbound stage in a box over
+       the pins it serves. With the tiles on the south edge the channel takes
+       the 62 um that the 4:1 outline leaves.
+     - the floorplan check (every bus register inside its box, seen to fail on
+       a moved register); placed and routed timing of the derivative at SS
+     - met: 696 bus registers inside their eight boxes (floorplan check of D3);
+       setup +116.6 ps at placement where the full-width boxes of D1 gave
+       -150 ps; sign-off of D3 +47.1 ps at SS and +8.9 ps of hold at FF
+   * - DR32
+     - medium
+     - Four top chains balance within 5% only while the top holds at most about
+       7,090 flops, and no count of top chains balances between about 7,100
+       and 7,870. The derivative's top holds 7,122.
+     - The package fills the top's own chains to the mean and gives each tile
+       chain ``FOLLOW_FLOPS`` of the top's flops, stitched behind the tile.
+     - the floorplan check (chain count, flops behind each tile, seen to fail
+       on a changed flop count); ``make scan-chains`` and scan shift through
+       every chain on the derivative's final netlist
+     - met: 28 chains of 1,690 or 1,691 flops (mean 1,690.5), 15 of the
+       top's flops behind each tile chain, 256 bits shifted through each on
+       the final netlists of D3
+   * - DR33
+     - medium
+     - The BIST bus gains a register stage to the outer tiles. A wait timed
+       for 1.0's depth could end before the farthest tile's last compare.
+     - The controller's drain allows eight register stages each way. The
+       farthest tile is three stages away each way and its collar takes four,
+       so its last compare lands ten cycles after the last operation, within
+       the 22-cycle drain.
+     - MBIST through the TAP on the derivative's final netlist, with a stuck
+       bit planted in an outer tile's SRAM model and seen as a failure
+     - met: the BIST reads ``20080000``, FAIL with the flag of tile 3's tree
+       memory alone, for a stuck bit in that SRAM's model; the plain MBIST
+       check fails on the same run; without the fault it passes in 15,868
+       cycles. Each tile memory holds 64 words, and the sweep over 256
+       addresses leaves 192 operations after its last compare, so no planted
+       fault can land inside the drain itself
+   * - DR34
+     - medium
+     - Both tops would elaborate a module named ``juneberry_ecc`` with the same
+       IDCODE and different ports, so hand-off views clash in one chip and a
+       tester cannot tell the two apart.
+     - ``JUNEBERRY_TOP`` names the derivative's top ``juneberry_ecc_x4``, and
+       the part number follows the decoder count (``1EC04001``).
+     - the hand-off views' cell names; the testbench's IDCODE check of the
+       top it runs
+     - met: GDS top cell, LEF macro, Liberty cell and library, netlist module
+       and DEF design are all ``juneberry_ecc_x4``; the bench reads
+       ``1EC04001`` from the derivative and ``1EC00001`` from 1.0 in the
+       resets and mbist runs
+
+Two cases were noted without a fault. The idle share rises with four tiles, and
+the top's logic works twice as hard in a centre half as wide, so the drop map is
+read at the centre as well. The power and IR map checks of the derivative
+(``doc/checks.rst``) give both.
+
 Findings while writing the specification
 ----------------------------------------
 

@@ -637,7 +637,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of one level into ``build/LEVEL/handoff/``,
-for ``LEVEL=row_decoder`` and for ``LEVEL=juneberry_ecc`` (the default). The
+for ``LEVEL=row_decoder``, ``LEVEL=juneberry_ecc`` (the default) and
+``LEVEL=juneberry_ecc_x4``. The
 top's target builds the row decoder's layout and views first, because the top
 reads them. The router repeats the layouts of record only at six threads, so
 the hand-off is built with ``THREADS=6``. ``make release`` builds both levels from an empty
@@ -679,10 +680,101 @@ Note that the mode constraints source the sign-off command's ``sdc.tcl`` for
 loaded layout. A tool without that file must replace it by a reference to a
 port register, or the budgets will count from the clock pin.
 
+The four-decoder derivative
+---------------------------
+
+``juneberry_ecc_x4`` is placed like ``juneberry_ecc`` but holds four row
+decoder tiles and 22 SRAMs. Its ports, clocks, resets, modes and port budgets
+are those above, with 28 scan chains in place of 16. Its hand-off views come
+from ``make handoff LEVEL=juneberry_ecc_x4`` under the cell name
+``juneberry_ecc_x4`` in every file, and its IDCODE reads ``0x1EC04001``. The
+figures here come from layout D3 (``runs/derivative.rst``) and its checks.
+
+.. image:: layout_x4.png
+   :width: 100%
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 748.440 x 187.110 um (140,041 um2), origin at the south-west corner
+   * - row decoder tiles
+     - four in one row on the south edge, decoders 0 and 1 west (MY), 2 and 3
+       east (R0), the outer tiles 0 and 3
+   * - south pins
+     - ``clk``, ``rst_n`` and the input stream, middle 14% of the edge
+       (x = 321.8 to 426.6 um), M5
+   * - north pins
+     - the output and status streams, middle 14% of the edge, M5
+   * - west pins
+     - the TAP pins, ``test_mode``, ``scan_en``, ``scan_in[27:0]`` and
+       ``scan_out[27:0]``, whole edge, M4 (64 pins)
+   * - supply
+     - bumps at a 50 um pitch on M9 as for 1.0, 180 feed points a rail
+
+Scan chains 0 to 3 hold the top's own flops (1,690 or 1,691 each). Tile k takes
+``scan_in[4 + 6k +: 6]``, and each of its chains leaves the tile through 15 of
+the top's flops to ``scan_out[4 + 6k +: 6]``, 1,690 or 1,691 flops in all.
+Chains 2 and 3 and every odd-numbered tile chain invert from ``scan_in`` to
+``scan_out``. The longest chain takes 1,691 shift cycles.
+
+Memory BIST covers the 22 SRAMs through the same TAP registers. The fail flags
+are bits 7:0 (input buffer), 9:8 (output buffer) and 10 + 3k to 12 + 3k (row
+decoder k) of ``MBIST_STATUS``. The testbench's ``mbist`` run took 15,868
+cycles on the final netlists, as 1.0's did, because every SRAM is tested in
+parallel and the drain covers the farthest tile.
+
+Power comes from the derivative's own workload, quarter and idle runs on its
+final netlists at the typical corner (``make power CHECK_LEVEL=juneberry_ecc_x4``).
+SRAM figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - standard cells (mW)
+     - SRAMs (mW, estimate)
+     - total (mW)
+   * - full (workload)
+     - 49.75
+     - 56.73
+     - 106.48
+   * - quarter
+     - 14.75 (29.7%)
+     - 15.92
+     - 30.68
+   * - idle
+     - 3.16 (6.3%)
+     - 2.84
+     - 5.99
+
+The static drop at 1.25 x full load with the specification's SRAM powers is
+9.00 mV on VDD (1.43% of 0.63 V) and 8.32 mV on VSS (1.32%) for the top and a
+row decoder together, against 3%. At the centre of the die, between the inner
+tiles where the top's logic stands, the top's own drop is 6.34 mV on VDD and
+5.45 mV on VSS. That leaves the chip about 9.9 mV on VDD and 10.6 mV on VSS of
+the 3% at that load (``doc/ir_map_x4.png``).
+
+In sign-off of D3 the derivative has +47.1 ps of setup at SS and +8.9 ps of
+hold at FF, with the tiles timed by their views, and flat with the four tiles
++11.27 ps and +8.34 ps. Its timing views are written like 1.0's. The
+derivative's sign-off is not complete: the mutant draw of its testbench is
+open (see the README), which concerns the testbench and not the hand-off
+views.
+
 Misses and estimates
 --------------------
 
 These stand against the hand-off layouts:
+
+- The derivative's testbench caught 24 of the 30 mutants drawn in its sign-off
+  (80%, against 85%), so the derivative is not signed off. The survivors are
+  listed in ``signoff/pending`` and ``runs/derivative.rst``.
+- The derivative's worst hold in sign-off is +8.9 ps at FF, and flat with the
+  tiles +8.34 ps. An earlier layout read +4.56 ps flat from ``scan_in[6]``
+  into tile 0 in shift.
 
 - The testbench's seven runs take 48 s together in sign-off, against the
   40 s that sign-off advises. This is the one row of ``signoff/pending``. It

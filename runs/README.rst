@@ -342,4 +342,35 @@ the count of gcell edges over capacity after global routing and repair.
      - 13,214, 49,593
      - ``release.rst``
 
+   * - D1
+     - juneberry_ecc_x4, tiles under a 10 um channel
+     - global route
+     - -125 (global route)
+     - -660
+     - 
+     - 1,207
+     - 
+     - 
+     - ``derivative.rst``
+   * - D2
+     - juneberry_ecc_x4, tiles on the south edge
+     - final, GDS, sign-off timing
+     - +22.7
+     - 0
+     - +6.2
+     - 6
+     - 0
+     - 86,558
+     - ``derivative.rst``
+   * - D3
+     - juneberry_ecc_x4, early reload
+     - final, GDS, sign-off
+     - +47.1
+     - 0
+     - +8.9
+     - 5
+     - 0
+     - 86,558
+     - ``derivative.rst``
+
 Areas are the design area that the layout reports, macros included at the top.

@@ -7,6 +7,7 @@ paths, and ties the rows together with four Reed-Solomon codes over GF(2^8),
 one for each of four decoding stages. The block is written in SystemVerilog
 and laid out on the ASAP7 kit for 1.05 GHz, in two levels: the top
 (`juneberry_ecc`) and the hardened row decoder (`row_decoder`), placed twice.
+A derivative top, `juneberry_ecc_x4`, places the same row decoder four times.
 
 ![Routed top level](doc/layout.png)
 
@@ -15,6 +16,53 @@ drawn by `make picture`: the two row decoder tiles in green at the ends, the
 input buffer SRAMs in yellow, the output buffer SRAMs in teal, the standard
 cells in blue, the bus channel along the north edge and the pin edges with
 their buses.*
+
+## Release 1.1 (in preparation)
+
+Release 1.1 adds the derivative `juneberry_ecc_x4`, a second top level of the
+same RTL with four copies of the 1.0 row decoder tile (R21, reused as signed
+off) and the 22 SRAMs of the first plan (`doc/specification.rst`, section on the
+derivative; `runs/derivative.rst`). 1.0's two levels are unchanged: the RTL
+changes for the derivative keep the two-decoder elaboration as released, and
+both 1.0 levels rebuilt to their recorded GDS digests.
+
+Status of the derivative, from the work tree at the commit that adds this
+section (layout D3): the sign-off run of D3 passed every check but the mutant draw, and its DRC, levels, goals and record checks had not ended when this was written. The derivative is therefore not yet signed
+off. Its one failed item, the mutant draw (80% against 85%), stands in
+`signoff/pending`; the testbench needs runs that reach the survivors, which
+sit in the outer tiles and in the BIST handshake. Every own check of the
+derivative passes on the final netlists of D3. The release run of 1.1 from a
+fresh clone (`make release THREADS=6`, three levels) has not been made, and
+the tag `v1.1` is not set. The derivative's frozen die, 748.440 x 187.110 um
+(140,041 um2), is not yet a goal of its limits.
+
+![Routed derivative](doc/layout_x4.png)
+
+*The routed derivative (748.4 x 187.1 um) of run D3 (`runs/derivative.rst`),
+drawn by `make picture-juneberry_ecc_x4`: the four row decoder tiles in green
+on the south edge, the bus channel along the north edge with each tile's bus
+registers over its pins, the input buffer SRAMs in yellow and the output buffer
+SRAMs in teal between the inner tiles.*
+
+| target | specification | `juneberry_ecc_x4`, D3 | `juneberry_ecc` 1.0, R23 |
+|---|---|---|---|
+| core clock, setup at SS with OCV | 0.952 ns, 30 ps uncertainty | +47.1 ps (sign-off); flat with the four tiles +11.27 ps | +103.8 ps; flat +11.27 ps |
+| hold at SS and FF | 8 ps uncertainty | +8.9 ps (sign-off, FF); flat +8.34 ps | +12.1 ps; flat +8.53 ps |
+| throughput | `stage_cycles` at most 14,700 (x4, bare); `stage_cycles x row_decoders / 4` (1.0) | 14,478 (workload run) | 14,311 (28,622 with two decoders) |
+| SRAMs | 22 (x4), 16 (1.0) | 22 | 16 |
+| outline | 4:1, 62% starting utilization | 748.4 x 187.1 um (140,041 um2), 61.7% at the floorplan, frozen | 564.7 x 141.2 um (79,746 um2), frozen |
+| size | top at most 60,000 cells (x4), 1.0 as its limits | 27,722 at the top's synthesis, the tiles' cells aside | 145,368 in all levels |
+| static IR drop at full load (sign-off) | 2.1% at the top, 0.3% in the row decoder | VDD 1.67%, VSS 1.74% at the top, fed at its 180 bump points a rail; row decoder 0.230% (R21) | 1.63%, row decoder 0.230% |
+| static IR drop at 1.25 x full load, own map | 3% for both levels | VDD 1.43%, VSS 1.32%; centre 6.34 and 5.45 mV (`doc/ir_map_x4.png`) | 1.61%, 1.51% |
+| flops behind clock gates | at least 95% | 97.53% of 47,416 | 97.55% of 26,941 |
+| SLVT cells | at most 32% | 0% | 0% |
+| SRAMs while idle | none enabled, clocks stopped | 0 edges, 0 enables on 22 SRAMs | on 16 SRAMs |
+| control outputs after reset | never unknown | 0 unknown (RTL and final netlists) | 0 unknown |
+| scan | every chain within 5% of the mean | 28 chains, longest 1,691, mean 1,690.5; shift through each | 16 chains, longest 1,689, mean 1,678.7 |
+| memory BIST through the TAP | passes, and a stuck bit in an outer tile is seen | 15,868 cycles; stuck bit in tile 3 read as its flag alone | 15,868 cycles |
+| standard-cell power idle, quarter load | 15%, 40% of full load | 6.3%, 29.7% of 49.75 mW (SRAMs 56.7 mW, estimate) | 7.6%, 30.9% of 25.92 mW |
+| mutants | 85% of 30, 70% of 20 | 80% (24 of 30, one of them by a hang) and 75% (15 of 20): the first open, in `signoff/pending` | 86.7%, 90% |
+| testbench run time | under 40 s (sign-off's advice) | 43 s | 48 s (record), 50 s (release); open, in `signoff/pending` |
 
 ## Release 1.0
 
@@ -87,8 +135,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's tests, the unit testbenches, the sign-off command's
-design, bench, coverage and mutant checks at both levels, and the flow of
-both levels through detailed routing, the ECO stage and fill, with the route
+design, bench, coverage and mutant checks at every level, and the flow of
+every level through detailed routing, the ECO stage and fill, with the route
 check, equivalence of the routed netlists, the early sign-off check and the
 floorplan check. Other targets:
 
@@ -98,7 +146,9 @@ floorplan check. Other targets:
 | `make handoff-row_decoder` | the hand-off views of a level: GDS, DEF, LEF, Liberty at three corners, netlist, SPEF under each sign-off corner, SDC of each mode and the final database |
 | `make bench-juneberry_ecc` | the testbench through the sign-off command |
 | `make cases` | regenerates the testbench cases from the reference model |
-| `make own-checks` | the project's own checks (reset, gating, Vt mix, SRAM idle, scan shift, flat timing, power, IR map, MBIST on the final netlists) |
+| `make own-checks` | the project's own checks of 1.0 (reset, gating, Vt mix, SRAM idle, scan shift, flat timing, power, IR map, MBIST on the final netlists) |
+| `make own-checks-x4` | the same checks of the derivative, and MBIST with a stuck bit planted in an outer tile |
+| `make final-juneberry_ecc_x4`, `make handoff-juneberry_ecc_x4` | the derivative's layout and hand-off views, against the row decoder's |
 | `make signoff THREADS=6` | every level to GDS and sign-off, then the own checks; the router repeats the layouts of record only at six threads (`SIGNOFF_FLAGS=--record` renews the record) |
 | `make release THREADS=6` | from an empty build folder: every level to GDS, the sign-off command's release run at each level, then the own checks |
 
