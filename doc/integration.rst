@@ -761,8 +761,8 @@ In sign-off of D3 the derivative has +47.1 ps of setup at SS and +8.9 ps of
 hold at FF, with the tiles timed by their views, and flat with the four tiles
 +11.27 ps and +8.34 ps. Its timing views are written like 1.0's. The
 derivative's sign-off is not complete: the mutant draw of its testbench is
-open (see the README), which concerns the testbench and not the hand-off
-views.
+open, and the row decoder's sign-off must be run again on the current package
+before the derivative's levels check passes (see the README).
 
 Misses and estimates
 --------------------

@@ -146,6 +146,18 @@ lock and record included, with the R21 GDS):
    PASS  ir           2 of 2 items passed, 2314 s
    FAIL  mutants      1 of 2 items passed, 4338 s
            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 6183 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail row_decoder: build/signoff/row_decoder/report.json says PASS, but changed since: rtl/juneberry_pkg.sv
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL juneberry_ecc_x4 (not signed off): 27 passed; failed: mutants, levels
+
+``levels`` failed because the row decoder's run was made before the package
+gained ``EARLY_RELOAD`` and the plain-text top selection. The row decoder's
+synthesized netlist and GDS are the same before and after, but its sign-off
+must be run again on the current package before the derivative's levels check
+can pass.
 
 The mutants' ``all`` draw caught 24 of 30 (80%) against 85%. This run is the
 first in which the derivative's mutants were seen at all, and the item stands

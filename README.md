@@ -27,7 +27,7 @@ changes for the derivative keep the two-decoder elaboration as released, and
 both 1.0 levels rebuilt to their recorded GDS digests.
 
 Status of the derivative, from the work tree at the commit that adds this
-section (layout D3): the sign-off run of D3 passed every check but the mutant draw, and its DRC, levels, goals and record checks had not ended when this was written. The derivative is therefore not yet signed
+section (layout D3): the sign-off run of D3 (`--record`) says `SIGNOFF FAIL juneberry_ecc_x4: 27 passed; failed: mutants, levels`, with DRC and the throughput goal passed. `levels` failed because the row decoder's own sign-off run of this session (`SIGNOFF PASS row_decoder: 28 passed`) was made before the last change to `rtl/juneberry_pkg.sv`, which the row decoder reads; its netlist and GDS are unchanged, and its run has to be made again before the derivative's. The derivative is therefore not yet signed
 off. Its one failed item, the mutant draw (80% against 85%), stands in
 `signoff/pending`; the testbench needs runs that reach the survivors, which
 sit in the outer tiles and in the BIST handshake. Every own check of the
