@@ -40,6 +40,7 @@ module tb_juneberry_ecc;
   localparam logic [31:0] IDCODE = TOP_NAME == "juneberry_ecc_x4" ? 32'h1EC0_4001 : 32'h1EC0_0001;
   localparam logic [2:0] RESULT_NONE = 3'd0;
   localparam logic [2:0] RESULT_PASS = 3'd1;
+  localparam logic [2:0] RESULT_FAIL = 3'd2;
   localparam logic [2:0] RESULT_REFUSED = 3'd3;
   localparam logic [2:0] RESULT_ABORTED = 3'd4;
 
@@ -496,6 +497,9 @@ module tb_juneberry_ecc;
     tap.scan_dr(32, 32'd0, status);
   endtask
 
+  // SRAM fail flags that a run expects where they are known: none, unless the SRAM models hold a planted fault
+  logic [24:0] expected_flags = '0;
+
   // Polls until the request is answered with a result other than the last one.
   task automatic bist_expect(input logic [2:0] previous, input logic [2:0] result, input bit flags_known);
     logic [31:0] status;
@@ -513,8 +517,8 @@ module tb_juneberry_ecc;
       fail($sformatf("BIST result %0d, expected %0d", status[30:28], result));
     if (status[27:25] !== 3'd0)
       fail($sformatf("MBIST_STATUS bits 27:25 are %b", status[27:25]));
-    if (flags_known && status[24:0] !== 25'd0)
-      fail($sformatf("SRAM fail flags %h", status[24:0]));
+    if (flags_known && status[24:0] !== expected_flags)
+      fail($sformatf("SRAM fail flags %h, expected %h", status[24:0], expected_flags));
   endtask
 
   task automatic wait_grant(output longint granted);
@@ -763,6 +767,30 @@ module tb_juneberry_ecc;
     finish_phase();
   endtask
 
+  // The SRAM models hold a stuck bit (+sram_stuck, +sram_stuck_word, +sram_stuck_bit, +sram_stuck_value) in every
+  // SRAM whose instance path ends in the given path, and +bist_flags gives the fail flags that this must raise. A
+  // BIST run from idle must end FAIL with exactly those flags, so that every SRAM's write and compare data, through
+  // every stage of the bus pipeline, are seen to reach the cell array.
+  task automatic run_mbist_fault();
+    longint granted;
+    string planted;
+    if (!$value$plusargs("sram_stuck=%s", planted) || !$value$plusargs("bist_flags=%h", expected_flags))
+      fail("the mbist_fault run needs +sram_stuck and +bist_flags");
+    if (expected_flags == '0)
+      fail("the mbist_fault run needs at least one expected fail flag");
+    $display("planted fault in %s, expected fail flags %h", planted, expected_flags);
+    tap.leave_reset();
+    @(posedge clk);
+    if (in_ready !== 1'b1)
+      fail("in_ready low with no packet in flight");
+    bist_request();
+    wait_grant(granted);
+    fork
+      bist_expect(RESULT_NONE, RESULT_FAIL, 1'b1);
+      wait_bist_end(granted);
+    join
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -822,6 +850,9 @@ module tb_juneberry_ecc;
         out_mode = READY_RANDOM;
         sts_mode = READY_RANDOM;
         run_mbist();
+      end
+      "mbist_fault": begin
+        run_mbist_fault();
       end
       default: fail({"unknown test ", test_name});
     endcase
