@@ -290,17 +290,28 @@ signoff:
 
 # RELEASE
 # From an empty build folder, as in a fresh clone: every level to GDS and its hand-off views, the sign-off
-# command's release run at each level, the row decoder first, then the project's own checks of both tops.
+# command's release run at each level, and the project's own checks of both tops (flow/release.sh). The row decoder
+# goes first on all cores; then the two tops run side by side on cores of their own, each with its release run and
+# its own checks at the same time. Logs and the list of steps are in build/release.
+RELEASE_JOBS ?= 12
+RELEASE_TOP_JOBS ?= 4
+RELEASE_X4_JOBS ?= 5
+RELEASE_CHECK_JOBS ?= 2
+RELEASE_CHECK_THREADS ?= 2
+RELEASE_CPUS_TOP ?= 0-5
+RELEASE_CPUS_X4 ?= 6-14
+RELEASE_ROW_DECODER_VIEWS := $(ROW_DECODER_LEF) $(ROW_DECODER_GDS) $(ROW_DECODER_LIB_SLOW) $(ROW_DECODER_LIB_FAST) \
+    $(ROW_DECODER_LIB_TYPICAL)
+
 release:
 	@test -z "$$(ls -A $(BUILD)/ 2>/dev/null)" || { echo "release: $(BUILD)/ is not empty"; exit 1; }
-	$(MAKE) LEVEL=row_decoder handoff
-	$(MAKE) LEVEL=row_decoder signoff-level SIGNOFF_FLAGS=--release
-	$(MAKE) LEVEL=juneberry_ecc handoff
-	$(MAKE) LEVEL=juneberry_ecc signoff-level SIGNOFF_FLAGS=--release
-	$(MAKE) LEVEL=juneberry_ecc_x4 handoff
-	$(MAKE) LEVEL=juneberry_ecc_x4 signoff-level SIGNOFF_FLAGS=--release
-	$(MAKE) -k own-checks
-	$(MAKE) -k own-checks-x4
+	MAKE="$(MAKE)" BUILD="$(BUILD)" THREADS="$(THREADS)" RELEASE_JOBS="$(RELEASE_JOBS)" \
+	    RELEASE_TOP_JOBS="$(RELEASE_TOP_JOBS)" RELEASE_CHECK_JOBS="$(RELEASE_CHECK_JOBS)" \
+	    RELEASE_X4_JOBS="$(RELEASE_X4_JOBS)" RELEASE_CHECK_THREADS="$(RELEASE_CHECK_THREADS)" \
+	    RELEASE_CPUS_TOP="$(RELEASE_CPUS_TOP)" RELEASE_CPUS_X4="$(RELEASE_CPUS_X4)" \
+	    ROW_DECODER_VIEWS="$(RELEASE_ROW_DECODER_VIEWS)" CHECK_CELLS="$(CHECK_CELLS)" \
+	    OWN_CHECKS_TOP="$(filter-out floorplan-check-%,$(OWN_CHECKS))" \
+	    OWN_CHECKS_X4="$(filter-out floorplan-check-%,$(OWN_CHECKS_X4))" sh flow/release.sh
 
 # CONTINUOUS INTEGRATION
 # Three groups run side by side on their own cores: the tests of the row decoder and 1.0's top, the derivative's
