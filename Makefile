@@ -275,7 +275,16 @@ SIGNOFF_JOBS ?= $(THREADS)
 signoff-level: handoff
 	$(PIN) signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-own-checks: $(if $(filter juneberry_ecc_x4,$(CHECK_LEVEL)),$(OWN_CHECKS_X4),$(OWN_CHECKS))
+OWN_CHECK_LIST = $(if $(filter juneberry_ecc_x4,$(CHECK_LEVEL)),$(OWN_CHECKS_X4),$(OWN_CHECKS))
+own-checks: $(OWN_CHECK_LIST)
+
+# The IR map reads the instance powers of the power check's full-load run, so when both run in one make (make -j
+# own-checks), the map waits for the power check. Alone, ir-map reads the last power check's results.
+ifneq ($(filter own-checks,$(MAKECMDGOALS)),)
+ifneq ($(filter power,$(OWN_CHECK_LIST)),)
+ir-map: power
+endif
+endif
 
 .PHONY: own-checks-x4
 own-checks-x4:
@@ -290,16 +299,16 @@ signoff:
 
 # RELEASE
 # From an empty build folder, as in a fresh clone: every level to GDS and its hand-off views, the sign-off
-# command's release run at each level, and the project's own checks of both tops (flow/release.sh). The row decoder
-# goes first on all cores; then the two tops run side by side on cores of their own, each with its release run and
-# its own checks at the same time. Logs and the list of steps are in build/release.
-RELEASE_JOBS ?= 12
-RELEASE_TOP_JOBS ?= 4
-RELEASE_X4_JOBS ?= 5
+# command's release run at each level, and the project's own checks of both tops (flow/release.sh). The layouts
+# come first, the row decoder's and then both tops' side by side; then the three release runs one after the other,
+# the row decoder's first, beside the own checks of both tops. Logs and the list of steps are in build/release.
+RELEASE_JOBS ?= 9
+RELEASE_TOP_JOBS ?= 8
+RELEASE_X4_JOBS ?= 8
 RELEASE_CHECK_JOBS ?= 2
 RELEASE_CHECK_THREADS ?= 2
-RELEASE_CPUS_TOP ?= 0-5
-RELEASE_CPUS_X4 ?= 6-14
+RELEASE_CPUS_SIGNOFF ?= 0-8
+RELEASE_CPUS_CHECKS ?= 9-14
 RELEASE_ROW_DECODER_VIEWS := $(ROW_DECODER_LEF) $(ROW_DECODER_GDS) $(ROW_DECODER_LIB_SLOW) $(ROW_DECODER_LIB_FAST) \
     $(ROW_DECODER_LIB_TYPICAL)
 
@@ -308,7 +317,7 @@ release:
 	MAKE="$(MAKE)" BUILD="$(BUILD)" THREADS="$(THREADS)" RELEASE_JOBS="$(RELEASE_JOBS)" \
 	    RELEASE_TOP_JOBS="$(RELEASE_TOP_JOBS)" RELEASE_CHECK_JOBS="$(RELEASE_CHECK_JOBS)" \
 	    RELEASE_X4_JOBS="$(RELEASE_X4_JOBS)" RELEASE_CHECK_THREADS="$(RELEASE_CHECK_THREADS)" \
-	    RELEASE_CPUS_TOP="$(RELEASE_CPUS_TOP)" RELEASE_CPUS_X4="$(RELEASE_CPUS_X4)" \
+	    RELEASE_CPUS_SIGNOFF="$(RELEASE_CPUS_SIGNOFF)" RELEASE_CPUS_CHECKS="$(RELEASE_CPUS_CHECKS)" \
 	    ROW_DECODER_VIEWS="$(RELEASE_ROW_DECODER_VIEWS)" CHECK_CELLS="$(CHECK_CELLS)" \
 	    OWN_CHECKS_TOP="$(filter-out floorplan-check-%,$(OWN_CHECKS))" \
 	    OWN_CHECKS_X4="$(filter-out floorplan-check-%,$(OWN_CHECKS_X4))" sh flow/release.sh
