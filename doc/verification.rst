@@ -481,11 +481,109 @@ Open items
   decoded codeword has a stage without symbol errors either, because every
   one of them is at the noise edge or holds contradictory rows.
 - A BIST run that finds a fault (result 2 and its fail flags) is not
-  exercised at the top level, because the ports cannot make an SRAM fail. The
-  row decoder testbench checks the flags of its own memories.
+  exercised by the runs of ``juneberry_ecc``, because the ports cannot make an
+  SRAM fail. The derivative's ``mbist_fault`` run plants one with the SRAM
+  models' fault plug (below), and the row decoder testbench checks the flags
+  of its own memories.
 - Earlier versions of the ``mbist``, ``core_reset`` and ``idle`` runs passed in
   the four-state simulator. The present runs were not tried there. Gate
   simulation was not run.
+
+Derivative juneberry_ecc_x4
+---------------------------
+
+The derivative's design file (``designs/juneberry_ecc_x4.json``) runs the
+same seven runs from the same case folders, with four row decoders, and an
+eighth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus and checks
+   * - ``mbist_fault``
+     - The SRAM models hold bit 141 of word 37 at 1 in every SRAM whose
+       instance path ends in ``u_row_decoder.u_tree_memory.u_macro``, that is
+       the tree memory of each of the four tiles (``+sram_stuck`` and its
+       word, bit and value). A BIST run from idle must hold ``in_ready`` low
+       for at least 2,560 cycles and end with result 2 (FAIL) and exactly the
+       fail flags given by ``+bist_flags``: ``0092400``, flags 10, 13, 16 and
+       19, the tree memories of tiles 0 to 3. The run takes 4,611 cycles and
+       under a second, and fails at once without ``+sram_stuck`` or
+       ``+bist_flags``.
+
+March C- writes and compares each tile's data with the polarity that the bus
+pipeline carries to it, so a stage that holds that bit constant still passes
+a clean memory. With a cell stuck at 1 in every tile, a pattern bit held at 1
+on the way to a tile drops that tile's flag. Run against the derivative's
+mutant draw of D3 (the sign-off command's mutant build, with this bench), the
+pattern bit of one bus stage stuck at 1 (mutant 9) gave ``0090000`` and
+``BENCH FAIL: SRAM fail flags 0090000, expected 0092400``; with no mutant the
+run passes. 1.0's bench runs are unchanged.
+
+Mutants of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The full sign-off run of D3 caught 24 of the 30 mutants drawn over all modules
+(the bar is 26) and 15 of the 20 in control logic (bar 14). Each survivor was
+run again on the sign-off command's mutant build of that draw, and three of
+them were examined with a probe (a module bound into every row decoder that
+counts the states in question) and with the same change made in all four
+tiles of a scratch copy of the RTL. The probe and the scratch copies are not
+part of the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - status
+   * - 4
+     - the test enable of tile 3's tree clock gate inverted, so that the tree
+       clock runs whenever the tile's entry clock runs
+     - survives; the registers on the tree clock with no gate of their own
+       recompute their values from held inputs, so only power changes. The
+       sign-off command sets such a mutant aside when its analysis finishes,
+       which it did not on this design.
+   * - 9
+     - the BIST pattern bit of one bus stage stuck at 1
+     - caught by ``mbist_fault``
+   * - 12
+     - the value that ``acknowledge`` keeps when a request starts a run in
+       the idle state forced to 0
+     - survives; ``acknowledge`` is cleared on every way into the idle state,
+       so it is 0 there already. Analysis, not a proof.
+   * - 16
+     - bit 4 of the encoded second term of list path 6 in tile 3 forced to 0
+     - survives; with the same change in every path of every tile each run
+       failed in its first or second codeword (a stage failure in the status
+       word), but with path 6 of one tile alone no run showed it, nor a run
+       of six more codewords at the noise edge (sigma about 0.45, from the
+       model) tried against it: the path that holds the error is seldom the
+       one that survives
+   * - 25
+     - in the wake state the entry depth taken from the last depth plus one
+       instead of 1, for a row whose root is not all-frozen
+     - survives; the probe read depth 7 at every wake after a finished row
+       (entry depth 0, which the bench's rows decode the same), and 2 to 4 only
+       at the four wakes that core resets start in ``resets`` and
+       ``backpressure``. With the change in all four tiles both runs still
+       passed.
+   * - 29
+     - ``full`` taken from ``ctl_full`` in every cycle, not only at the start
+     - survives; the probe found no cycle in any run where a busy tile's
+       ``ctl_full`` differed from its ``full``: ``ctl_full`` does not change
+       while a decoder is busy, as for the same survivor of 1.0's draw above.
+       Analysis of the runs, not a proof.
+   * - 90, 99, 100, 101, 109
+     - control draw
+     - survive; 15 of 20 pass the bar of 14
+
+With ``mbist_fault`` the draw over all modules is expected at 25 of 30, still
+one short of the bar, and the item stays in ``signoff/pending``. Three
+attempts were made: the bench of D3 (24 of 30), ``mbist_fault`` (mutant 9),
+and a run of six more noise-edge codewords, which caught none of mutants 4,
+16, 25 and 29 on the mutant build and added 57 s, and so was not kept.
 
 Running
 -------
