@@ -579,8 +579,10 @@ part of the repository.
      - control draw
      - survive; 15 of 20 pass the bar of 14
 
-With ``mbist_fault`` the draw over all modules is expected at 25 of 30, still
-one short of the bar, and the item stays in ``signoff/pending``. Three
+With ``mbist_fault`` the draw over all modules caught 25 of 30 (83.3%) in the
+release run of 1.1 (``runs/release.rst``), with the five survivors above and
+the control draw at 15 of 20: one short of the bar, and the item stays in
+``signoff/pending``. Three
 attempts were made: the bench of D3 (24 of 30), ``mbist_fault`` (mutant 9),
 and a run of six more noise-edge codewords, which caught none of mutants 4,
 16, 25 and 29 on the mutant build and added 57 s, and so was not kept.

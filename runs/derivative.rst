@@ -178,8 +178,10 @@ on the final netlists (15,868 cycles) and the planted fault seen in tile 3.
 Not run or not checked
 ----------------------
 
-- The release run of 1.1 (``make release`` from a fresh clone) has not been
-  made. The figures here come from work-tree runs.
+- The figures here come from work-tree runs. The release run of 1.1, made
+  later from a fresh clone of commit 0a9bb63 (``release.rst``), rebuilt D3 to
+  the same GDS and gave the same figures, with the mutant draw at 25 of 30
+  after the testbench's ``mbist_fault`` run was added (``doc/verification.rst``).
 - DRC ran on the windows that sign-off draws, not on the whole die.
 - The flat hold from ``scan_in[6]`` into tile 0 in shift at FF read +4.56 ps
   on D2, against +69.98 ps for the top alone. D3 was not read there apart

@@ -1,3 +1,166 @@
+Release 1.1
+===========
+
+The release run of 1.1 was made once, from a fresh clone of commit 0a9bb63
+(tag ``v1.1``) beside the folder that holds the specification's locked limits,
+with an empty build folder:
+
+.. code-block:: sh
+
+   make release THREADS=6
+
+``flow/release.sh`` built the row decoder to GDS and its hand-off views, then
+both tops side by side against the row decoder's views, and then ran the
+sign-off command's release runs one after the other (row decoder, derivative,
+1.0's top) beside the own checks of both tops. It started at 01:00 and ended
+at 04:02 (3 h 2 min). Each step's result and time is in ``build/release/steps``:
+
+.. code-block:: text
+
+   passed row_decoder hand-off (619 s, build/release/row_decoder_handoff.log)
+   passed row_decoder floorplan check (4 s, build/release/row_decoder_floorplan_check.log)
+   passed cell models of the own checks (2 s, build/release/check_cells.log)
+   passed juneberry_ecc_x4 hand-off (204 s, build/release/juneberry_ecc_x4_handoff.log)
+   passed juneberry_ecc_x4 floorplan check (4 s, build/release/juneberry_ecc_x4_floorplan_check.log)
+   passed juneberry_ecc hand-off (217 s, build/release/juneberry_ecc_handoff.log)
+   passed juneberry_ecc floorplan check (3 s, build/release/juneberry_ecc_floorplan_check.log)
+   passed row_decoder release run (2469 s, build/release/row_decoder_signoff.log)
+   passed juneberry_ecc_x4 own checks (3749 s, build/release/juneberry_ecc_x4_own_checks.log)
+   FAILED juneberry_ecc_x4 release run (4234 s, build/release/juneberry_ecc_x4_signoff.log)
+   passed juneberry_ecc own checks (3893 s, build/release/juneberry_ecc_own_checks.log)
+   passed juneberry_ecc release run (3184 s, build/release/juneberry_ecc_signoff.log)
+
+The rebuilt layouts are the layouts of record. Both 1.0 levels came out with
+their recorded GDS digests (sha256 ``9647f11383d3`` for the row decoder and
+``df613b1b46ec`` for the top), so 1.0's levels are released unchanged and
+were not signed off anew for a change; their release runs here are the
+releases' own. The derivative's GDS is that of D3 (``7d13cf942595``), and every
+figure of the three runs lies within 2% of ``runs/signoff.csv`` (``record``).
+The lock check was applicable in this run and passed at each level.
+
+Row decoder
+-----------
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 1242 s
+   PASS  drc          3 of 3 items passed, 1529 s
+   PASS  mutants      2 of 2 items passed, 1702 s
+   PASS  sdc          29 of 29 items passed, 2433 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS row_decoder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Derivative juneberry_ecc_x4
+---------------------------
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        12 of 12 items passed, 794 s
+           note: the runs took 48 s in all; over 40 s makes gatesim and mutants slow
+   PASS  slack        72 of 72 items passed, 843 s
+   PASS  gatesim      16 of 16 items passed, 1158 s
+   PASS  ir           2 of 2 items passed, 1679 s
+   FAIL  mutants      1 of 2 items passed, 2628 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+           note: survivors were not tried for differences that no output uses: the design is too large
+   PASS  drc          3 of 3 items passed, 4214 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF FAIL juneberry_ecc_x4 (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+Setup slack +47.1 ps at SS and hold slack +8.9 ps at FF, IR drop 1.74% at
+full load, the bench's stage 14,478 cycles (goal at most 14,700), coverage
+98.8% of lines and 98.4% of branches, and 75% of the control draw. The one
+failed item is the draw of mutants over all modules, 25 of 30 against 26:
+``mbist_fault`` caught mutant 9, and the five survivors are those that
+``doc/verification.rst`` examines (4, 12, 16, 25, 29). It stays in
+``signoff/pending``, and the derivative is not signed off.
+
+1.0 top juneberry_ecc
+---------------------
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        72 of 72 items passed, 402 s
+   PASS  bench        11 of 11 items passed, 812 s
+           note: the runs took 43 s in all; over 40 s makes gatesim and mutants slow
+   PASS  gatesim      14 of 14 items passed, 1384 s
+   PASS  mutants      2 of 2 items passed, 2854 s
+   PASS  drc          3 of 3 items passed, 3165 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS juneberry_ecc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Own checks
+----------
+
+Derivative (62 minutes beside the release runs):
+
+.. code-block:: text
+
+   FLOORPLAN CHECK PASSED (row_decoder, place)
+   FLOORPLAN CHECK PASSED (juneberry_ecc_x4, place)
+   vt_mix PASS: 0.00% SLVT of 358514 standard cells, 4 row decoders counted (at most 32%)
+   clock_gating PASS: 97.53% of 47416 flops behind a clock gate (at least 95%)
+   scan_chains PASS: 28 chains within 5% of the mean
+   mbist_fault PASS: MBIST_STATUS 20080000, result FAIL with flag 19 alone, for the stuck bit in g_row_decoder[3].u_row_decoder.u_tree_memory.u_macro
+   reset_x PASS: rst_n: 0 unknown values on 405 sampled edges
+   reset_x PASS: trst_n: 0 unknown values on 53 sampled edges
+   mbist_netlist PASS: +test=mbist +seed=10 +period_ns=0.952 on build/row_decoder/final/row_decoder.v and build/juneberry_ecc_x4/final/juneberry_ecc_x4.v, 15868 cycles
+   reset_x PASS: rst_n: 0 unknown values on 405 sampled edges
+   sram_idle PASS: 0 clock edges and 0 enabled samples on 22 SRAMs over 5000 idle cycles
+   reset_x PASS: trst_n: 0 unknown values on 53 sampled edges
+   sram_idle PASS: 0 clock edges and 0 enabled samples on 22 SRAMs over 5000 idle cycles
+   scan_shift PASS: 256 bits through each of 28 chains, longest 1691 cycles
+   flat_timing PASS: worst setup +11.27 ps (setup/func/slow), worst hold +8.34 ps (hold/func/fast) in 6 runs
+   power PASS: standard cells at idle 6.3% and at quarter load 29.7% of full load (49.75 mW), limits 15% and 40%
+   ir_map PASS: VDD 9.00 mV (1.43%), VSS 8.32 mV (1.32%) of 0.63 V, top plus row decoder at 1.25 x full load, against 3%; centre of the die VDD 6.34 mV, VSS 5.45 mV
+
+1.0's top (65 minutes):
+
+.. code-block:: text
+
+   FLOORPLAN CHECK PASSED (row_decoder, place)
+   FLOORPLAN CHECK PASSED (juneberry_ecc, place)
+   vt_mix PASS: 0.00% SLVT of 199695 standard cells, 2 row decoders counted (at most 32%)
+   clock_gating PASS: 97.55% of 26941 flops behind a clock gate (at least 95%)
+   scan_chains PASS: 16 chains within 5% of the mean
+   reset_x PASS: rst_n: 0 unknown values on 405 sampled edges
+   reset_x PASS: trst_n: 0 unknown values on 53 sampled edges
+   reset_x PASS: rst_n: 0 unknown values on 405 sampled edges
+   reset_x PASS: trst_n: 0 unknown values on 53 sampled edges
+   sram_idle PASS: 0 clock edges and 0 enabled samples on 16 SRAMs over 5000 idle cycles
+   sram_idle PASS: 0 clock edges and 0 enabled samples on 16 SRAMs over 5000 idle cycles
+   mbist_netlist PASS: +test=mbist +seed=10 +period_ns=0.952 on build/row_decoder/final/row_decoder.v and build/juneberry_ecc/final/juneberry_ecc.v, 15868 cycles
+   scan_shift PASS: 256 bits through each of 16 chains, longest 1689 cycles
+   flat_timing PASS: worst setup +11.27 ps (setup/func/slow), worst hold +8.53 ps (hold/func/fast) in 6 runs
+   power PASS: standard cells at idle 7.6% and at quarter load 30.9% of full load (25.92 mW), limits 15% and 40%
+   ir_map PASS: VDD 10.14 mV (1.61%), VSS 9.50 mV (1.51%) of 0.63 V, top plus row decoder at 1.25 x full load, against 3%; centre of the die VDD 7.55 mV, VSS 6.66 mV
+
+Not run or not checked
+----------------------
+
+- ``git checkout v1.0 && make release`` was not run again here; commit
+  f3d44fa and its release target are unchanged since its release run below.
+- A first attempt of this release run, from a fresh clone of commit 218a84c,
+  ran the two tops' sign-off runs side by side. The kernel killed the
+  derivative's run for want of memory after 18 minutes (two runs at once need
+  more than the machine's 47 GB), and with ``make -j`` the IR map ran before
+  the power check that it reads. That attempt was stopped; commit 0a9bb63
+  runs the release runs one after the other and orders the two checks, and
+  the run above started again from a new clone and an empty build folder.
+- DRC ran on the windows that sign-off draws (42 of 208 in the row decoder,
+  285 of 1,425 in the derivative, 171 of 855 at 1.0's top), not on the whole
+  die; the SRAMs are black boxes there, taken as their LEF pins.
+- The derivative's testbench runs took 48 s together and 1.0's 43 s,
+  above the 40 s that sign-off advises (``bench_time`` in ``signoff/pending``).
+- Figures that rest on the SRAMs' typical-only views (power, IR drop with the
+  SRAM powers of the specification) are estimates.
+
 Release 1.0
 ===========
 

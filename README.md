@@ -17,24 +17,38 @@ input buffer SRAMs in yellow, the output buffer SRAMs in teal, the standard
 cells in blue, the bus channel along the north edge and the pin edges with
 their buses.*
 
-## Release 1.1 (in preparation)
+## Release 1.1
 
-Release 1.1 adds the derivative `juneberry_ecc_x4`, a second top level of the
-same RTL with four copies of the 1.0 row decoder tile (R21, reused as signed
-off) and the 22 SRAMs of the first plan (`doc/specification.rst`, section on the
-derivative; `runs/derivative.rst`). 1.0's two levels are unchanged: the RTL
-changes for the derivative keep the two-decoder elaboration as released, and
-both 1.0 levels rebuilt to their recorded GDS digests.
+Release 1.1 is commit 0a9bb63, tagged `v1.1`. It adds the derivative
+`juneberry_ecc_x4`, a second top level of the same RTL with four copies of the
+1.0 row decoder tile (R21, reused as signed off) and the 22 SRAMs of the first
+plan (`doc/specification.rst`, section on the derivative;
+`runs/derivative.rst`). One `make release THREADS=6` from a fresh clone of it,
+with an empty build folder, rebuilt all three levels to GDS, ran the sign-off
+command's release run at each level and the own checks of both tops
+(`runs/release.rst`):
 
-Status of the derivative, from the work tree at the commit that adds this
-section (layout D3): the sign-off run of D3 (`--record`) says `SIGNOFF FAIL juneberry_ecc_x4: 27 passed; failed: mutants, levels`, with DRC and the throughput goal passed. `levels` failed because the row decoder's own sign-off run of this session (`SIGNOFF PASS row_decoder: 28 passed`) was made before the last change to `rtl/juneberry_pkg.sv`, which the row decoder reads; its netlist and GDS are unchanged, and its run has to be made again before the derivative's. The derivative is therefore not yet signed
-off. Its one failed item, the mutant draw (80% against 85%), stands in
-`signoff/pending`; the testbench needs runs that reach the survivors, which
-sit in the outer tiles and in the BIST handshake. Every own check of the
-derivative passes on the final netlists of D3. The release run of 1.1 from a
-fresh clone (`make release THREADS=6`, three levels) has not been made, and
-the tag `v1.1` is not set. The derivative's frozen die, 748.440 x 187.110 um
-(140,041 um2), is not yet a goal of its limits.
+| level | layout | release run |
+|---|---|---|
+| `row_decoder` | R21, GDS `9647f11383d3` as recorded | `SIGNOFF PASS row_decoder: 28 passed` |
+| `juneberry_ecc` | R23, GDS `df613b1b46ec` as recorded | `SIGNOFF PASS juneberry_ecc: 30 passed` (lock, `levels`, goals and record included) |
+| `juneberry_ecc_x4` | D3, GDS `7d13cf942595` | `SIGNOFF FAIL juneberry_ecc_x4 (not signed off): 29 passed; failed: mutants` |
+
+**The derivative is not signed off.** Every check of its release run passes
+but one: its mutant draw over all modules catches 25 of 30 against the 26
+that sign-off asks (83.3% against 85%). The testbench's new `mbist_fault` run
+caught one more than in D3; three attempts have not reached the other five
+survivors, which `doc/verification.rst` examines one by one (a clock gate's
+test pin, which only costs power; two conditions that the runs never reach
+because the design never makes them differ; `ctl_full` sampled in every
+cycle; one bit of one list path's partial sums in one tile). The item stays
+open in `signoff/pending`. Timing, DRC, LVS, IR drop, the throughput goal
+(14,478 cycles a stage against 14,700), `levels` against the row decoder's
+release run, the lock and the record all pass, and every own check of the
+derivative passes on its final netlists. The 1.0 levels are unchanged: the
+RTL changes for the derivative keep the two-decoder elaboration, and both
+rebuilt to their recorded GDS digests. The derivative's frozen die is
+748.440 x 187.110 um (140,041 um2); it is not yet a goal of its limits.
 
 ![Routed derivative](doc/layout_x4.png)
 
@@ -44,7 +58,7 @@ on the south edge, the bus channel along the north edge with each tile's bus
 registers over its pins, the input buffer SRAMs in yellow and the output buffer
 SRAMs in teal between the inner tiles.*
 
-| target | specification | `juneberry_ecc_x4`, D3 | `juneberry_ecc` 1.0, R23 |
+| target | specification | `juneberry_ecc_x4`, D3 (release run of 1.1 and its own checks) | `juneberry_ecc` 1.0, R23 |
 |---|---|---|---|
 | core clock, setup at SS with OCV | 0.952 ns, 30 ps uncertainty | +47.1 ps (sign-off); flat with the four tiles +11.27 ps | +103.8 ps; flat +11.27 ps |
 | hold at SS and FF | 8 ps uncertainty | +8.9 ps (sign-off, FF); flat +8.34 ps | +12.1 ps; flat +8.53 ps |
@@ -61,8 +75,9 @@ SRAMs in teal between the inner tiles.*
 | scan | every chain within 5% of the mean | 28 chains, longest 1,691, mean 1,690.5; shift through each | 16 chains, longest 1,689, mean 1,678.7 |
 | memory BIST through the TAP | passes, and a stuck bit in an outer tile is seen | 15,868 cycles; stuck bit in tile 3 read as its flag alone | 15,868 cycles |
 | standard-cell power idle, quarter load | 15%, 40% of full load | 6.3%, 29.7% of 49.75 mW (SRAMs 56.7 mW, estimate) | 7.6%, 30.9% of 25.92 mW |
-| mutants | 85% of 30, 70% of 20 | 80% (24 of 30, one of them by a hang) and 75% (15 of 20): the first open, in `signoff/pending` | 86.7%, 90% |
-| testbench run time | under 40 s (sign-off's advice) | 43 s | 48 s (record), 50 s (release); open, in `signoff/pending` |
+| mutants | 85% of 30, 70% of 20 | 83.3% (25 of 30) and 75% (15 of 20): the first **not met**, open in `signoff/pending` | 86.7%, 90% |
+| coverage | 90% of lines and branches | 98.8% and 98.4% | 98.8% and 98.3% |
+| testbench run time | under 40 s (sign-off's advice) | 48 s for eight runs (release run) | 48 s (record), 50 s (1.0's release); open, in `signoff/pending` |
 
 ## Release 1.0
 
@@ -150,7 +165,7 @@ floorplan check. Other targets:
 | `make own-checks-x4` | the same checks of the derivative, and MBIST with a stuck bit planted in an outer tile |
 | `make final-juneberry_ecc_x4`, `make handoff-juneberry_ecc_x4` | the derivative's layout and hand-off views, against the row decoder's |
 | `make signoff THREADS=6` | every level to GDS and sign-off, then the own checks; the router repeats the layouts of record only at six threads (`SIGNOFF_FLAGS=--record` renews the record) |
-| `make release THREADS=6` | from an empty build folder: every level to GDS, the sign-off command's release run at each level, then the own checks |
+| `make release THREADS=6` | from an empty build folder (`flow/release.sh`): every level to GDS and its hand-off views, then the sign-off command's release run at each level, one after the other, beside the own checks of both tops; `build/release/steps` lists each step's result |
 
 The project needs:
 
