@@ -71,3 +71,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_stage_cycles"
 max = 14700
+
+# Outline frozen at the derivative's first full pass: a 4:1 die of 748.440 x 187.110 um, sized for 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 140050
