@@ -95,12 +95,14 @@ class RowDecoder:
         left = [[f_node(llrs[k][j], llrs[k][j + half]) for j in range(half)]
                 for k in range(LIST_SIZE)]
         beta_left, origin_left = self._node(left, first, half)
+        operand = self._g_operand(beta_left, first, half)
         right = []
         for k in range(LIST_SIZE):
             parent = llrs[origin_left[k]]
-            right.append([g_node(parent[j], parent[j + half], beta_left[k][j])
+            right.append([g_node(parent[j], parent[j + half], operand[k][j])
                           for j in range(half)])
         beta_right, origin_right = self._node(right, first + half, half)
+        self._right_done(first, half, origin_right)
         beta = []
         origin = []
         for k in range(LIST_SIZE):
@@ -109,6 +111,13 @@ class RowDecoder:
                         + list(beta_right[k]))
             origin.append(origin_left[origin_right[k]])
         return beta, origin
+
+    def _g_operand(self, beta_left, first, half):
+        """The left sibling's code bits as the g-function of each slot takes them."""
+        return beta_left
+
+    def _right_done(self, first, half, origin_right):
+        pass
 
     def _data_leaf(self, llrs, position):
         candidates = []

@@ -6,7 +6,10 @@ import pytest
 
 import channel
 import gen_cases
+import gen_path_rows
 import juneberry_model as model
+import path_faults
+import polar
 
 LIGHT = model.Configuration.from_order(150, (16, 12, 8, 8))
 REFERENCE = model.Configuration.from_order(24, (16, 12, 8, 8))
@@ -366,3 +369,29 @@ def test_case_files(tmp_path):
 
     with pytest.raises(AssertionError):
         assert (tmp_path / "phase0_status.hex").read_text().splitlines()[1] == "20000022"
+
+
+# PATH FAULTS
+
+def test_memory_terms_complete_each_chunk():
+    for last in (3, 7, 15):
+        for chunk in range(last + 1):
+            terms = path_faults.memory_terms(last, chunk)
+            containing = {c for c in range(last) if c & chunk == chunk}
+            assert set(terms) <= containing and len(terms) == len(set(terms))
+    assert path_faults.memory_terms(3, 0) == [1]
+    assert path_faults.memory_terms(7, 0) == [1, 3, 5]
+    with pytest.raises(AssertionError):
+        assert path_faults.memory_terms(7, 1) == [3, 5]
+
+
+def test_kept_path_rows_show_their_faults():
+    rows = gen_path_rows.read_rows()
+    seed, u, llrs, faults = rows[0]
+    for stage in range(1, model.STAGES + 1):
+        assert not gen_path_rows.row_shows(u, polar.decode_row(llrs, *gen_path_rows.stage_inputs(u, stage)), stage)
+    assert gen_path_rows.faults_shown(u, llrs, faults[:8]) == faults[:8]
+    unshown = [i for i in range(len(path_faults.ALL_FAULTS)) if i not in faults][:4]
+    assert gen_path_rows.faults_shown(u, llrs, unshown) == []
+    with pytest.raises(AssertionError):
+        assert gen_path_rows.faults_shown(u, llrs, unshown) == unshown
