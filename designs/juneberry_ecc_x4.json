@@ -59,7 +59,8 @@
       "+test=malformed +seed=7",
       "+test=backpressure +seed=9",
       "+test=mbist +seed=10",
-      "+test=mbist_fault +seed=11 +sram_stuck=u_row_decoder.u_tree_memory.u_macro +sram_stuck_word=37 +sram_stuck_bit=141 +sram_stuck_value=1 +bist_flags=92400"
+      "+test=mbist_fault +seed=11 +sram_stuck=u_row_decoder.u_tree_memory.u_macro +sram_stuck_word=37 +sram_stuck_bit=141 +sram_stuck_value=1 +bist_flags=92400",
+      "+test=paths +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -585,6 +585,13 @@ module tb_juneberry_ecc;
     $display("FIGURE quarter_end_ns %0.1f", $realtime);
   endtask
 
+  task automatic run_paths();
+    load_counts(1);
+    load_phase(0);
+    start_source(1'b0);
+    finish_phase();
+  endtask
+
   task automatic run_idle();
     realtime start_time;
     load_counts(1);
@@ -853,6 +860,10 @@ module tb_juneberry_ecc;
       end
       "mbist_fault": begin
         run_mbist_fault();
+      end
+      "paths": begin
+        tap_enable = 1'b0;
+        run_paths();
       end
       default: fail({"unknown test ", test_name});
     endcase
