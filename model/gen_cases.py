@@ -282,13 +282,20 @@ def run_resets(context):
     # cleared the configuration, so the next codeword is not configured.
     after = interrupted[501:]
     after += codeword(unused_codeword(LIGHT, rng), tags())
-    # The reset leaves each decoder's walk depth where it fell. The rows after it have data bits
-    # among the first 32 leaves in stage 1, so a row that woke at a stale depth would decide them
-    # wrongly.
     for _ in range(4):
-        after += configuration(REFERENCE, tags())
-    after += codeword(plain_codeword(context, REFERENCE, RESETS_SIGMA, random.Random(2525), "resets"), tags())
-    return [Phase(before, kept_packets=1), Phase(after, reset_before=True)]
+        after += configuration(BLOCKED, tags())
+    after += codeword(stressed_codeword(context, BLOCKED, rng, "resets"), tags())
+
+    # A core reset in the middle of a row leaves each decoder's walk depth where it fell. The rows
+    # after it have data bits among the first 32 leaves in stage 1, so a row that woke at that
+    # depth would decide them wrongly.
+    wake = random.Random(2525)
+    cut = configuration(REFERENCE, tags())
+    cut += codeword(unused_codeword(REFERENCE, wake), tags())
+    woken = configuration(REFERENCE, tags())
+    woken += codeword(plain_codeword(context, REFERENCE, RESETS_SIGMA, wake, "resets wake"), tags())
+    return [Phase(before, kept_packets=1), Phase(after, reset_before=True),
+            Phase(cut, kept_packets=1), Phase(woken, reset_before=True)]
 
 
 def run_paths(context):
@@ -475,6 +482,7 @@ def check_run(run, results, context):
         assert kinds[0] == [model.KIND_ACCEPTED], kinds
         assert kinds[1] == ([model.KIND_PACKET_ERROR, model.KIND_NOT_CONFIGURED] + [model.KIND_ACCEPTED] * 4
                             + [model.KIND_DECODED]), kinds
+        assert kinds[2:] == [[model.KIND_ACCEPTED], [model.KIND_ACCEPTED, model.KIND_DECODED]], kinds
     if run == "paths":
         for label, errors, corrected, failed, repeats, wrong_rows in context.summary:
             if label.startswith("paths"):

@@ -25,6 +25,7 @@ module tb_juneberry_ecc;
   localparam longint RUN_CYCLES = 3000000;
   localparam int IDLE_CYCLES = 20000;
   localparam int RELEASE_CYCLES = 100;          // first beat after a core reset
+  localparam int WAKE_RESET_CYCLES = 500;       // from the last beat of a codeword to the core reset in its rows
   localparam int GRANT_CYCLES = 2000;
   localparam int BIST_MIN_CYCLES = 2560;        // March C- makes ten passes over a 256-word SRAM
   localparam int BIST_POLLS = 100;
@@ -610,7 +611,7 @@ module tb_juneberry_ecc;
     int decoded_before;
     longint granted;
     tap.leave_reset();
-    load_counts(2);
+    load_counts(4);
     load_phase(0);
     start_source(1'b0);
     wait_source();
@@ -669,6 +670,18 @@ module tb_juneberry_ecc;
     if (data_index != 0)
       fail("an output beat was taken while out_ready was held low");
     out_stop_at = DATA_DEPTH;
+    finish_phase();
+
+    // core reset in the middle of stage 1 rows, then a codeword whose rows must not start at the
+    // depth that the reset left
+    load_phase(2);
+    start_source(1'b0);
+    wait_source();
+    wait_outputs();
+    clock_cycles(WAKE_RESET_CYCLES);
+    assert_core_reset();
+    clock_cycles(10);
+    release_core_reset(3);
     finish_phase();
   endtask
 
