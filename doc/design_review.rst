@@ -490,6 +490,39 @@ cases taken into it. The numbers below are the derivative's own.
        ``1EC04001`` from the derivative and ``1EC00001`` from 1.0 in the
        resets and mbist runs
 
+   * - DR35
+     - medium
+     - A stuck bit in one list path's encoded partial-sum term of one tile
+       passed every run: bit 4 of the path-memory term of slot 6 in tile 3,
+       held at 0 (mutant 16 of the derivative's draw). The path that is
+       decided at the end sits in slot 0 at nearly every build, so a fault in
+       another slot changes no decision.
+     - The model follows the partial-sum build per slot and injects each of
+       the 128 stuck bits of the encoded path-memory terms (8 slots, 8 bits,
+       2 values). ``model/gen_path_rows.py`` draws rows on an erasure channel
+       whose tied leaves put the decided path in a chosen slot at a build,
+       and the run ``paths`` carries 23 of them to every decoder in two
+       codewords that correct nothing.
+     - run ``paths`` in the derivative's bench; the model's fault counts in
+       the model note; the mutant build of the derivative's draw
+     - the rows show 102 of the 128 faults in the model, none of slot 7;
+       mutant 16 fails ``paths`` (status word 2 is ``10010b03``, expected
+       ``10000b03``), which passes with no mutant
+   * - DR36
+     - medium
+     - A core reset leaves a row decoder's ``depth`` where it fell, and the
+       first row after it must still start from the root. Entering that row
+       at the old depth plus one (mutant 25 of the derivative's draw) passed,
+       because the rows after the reset in ``resets`` have data bits only at
+       positions 62 and 63 below leaf 64 in stage 1.
+     - ``resets`` gains a core reset 500 cycles after the last beat of a
+       reference codeword, in the middle of its stage 1 rows, and a reference
+       codeword after it, whose stage 1 has data bits among the first 32
+       leaves.
+     - phases 2 and 3 of ``resets``; the mutant build of the derivative's draw
+     - mutant 25 fails ``resets`` (phase 3: status word 1 is ``1001040d``,
+       expected ``1000040d``), which passes with no mutant
+
 Two cases were noted without a fault. The idle share rises with four tiles, and
 the top's logic works twice as hard in a centre half as wide, so the drop map is
 read at the centre as well. The power and IR map checks of the derivative

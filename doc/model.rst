@@ -23,6 +23,10 @@ field. It is written in Python and lives in ``model/``.
      - BPSK/AWGN channel, 4-bit LLR quantization and the noise-edge search
    * - ``gen_cases.py``
      - the testbench cases in ``tests/cases/``
+   * - ``path_faults.py``
+     - the row decoder's partial-sum build per slot, with one stuck bit
+   * - ``gen_path_rows.py``
+     - the rows of the ``paths`` run, in ``tests/cases/paths/rows.txt``
    * - ``test_model.py``
      - self-tests of the model
 
@@ -146,6 +150,173 @@ confidence) does not give separate counts a stage. In a trial at the reference
 configuration with four such rows carrying a different ``S_1`` symbol, the
 counts were (4, 4, 4, 3), (4, 4, 4, 4) and (4, 4, 3, 3), because the
 corrected known values then disagree with the channel in the later stages.
+
+List paths and their partial sums
+---------------------------------
+
+The model keeps the row decoder's path slots. At a data leaf the 16
+candidates (two a slot) are ranked by metric, the lower candidate index
+(2 x slot + bit) first on a tie, and slot j takes the candidate of rank j. A
+frozen leaf or an all-frozen node leaves every path in its slot. The g-function
+of slot k takes the code bits of the left sibling of the path that slot k holds
+when the right node is entered, so a slot of the model is a slot of the RTL at
+every build.
+
+For a right node of 32, 64 or 128 leaves the row decoder builds the left
+sibling's code bits from memory, eight at a time. Chunk c of the sibling is the
+XOR of the encoded segments of every chunk c' that contains c as a bit mask.
+The last segment is still in flops, and the build takes the others in rising
+order, two a cycle: the first from the partial-sum memory, already encoded, and
+the second from the path memory, encoded on arrival. The second terms are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sibling
+     - chunk: segments taken from the path memory
+   * - 32 leaves (4 chunks)
+     - 0: 1
+   * - 64 leaves (8 chunks)
+     - 0: 1, 3, 5. 1: 3. 2: 3. 4: 5
+   * - 128 leaves
+     - chunks 8 to 15 as a sibling of 8 chunks; chunk c below 8 is the first
+       quarter's chunk c, kept from the build for the right node at 64, XOR
+       the built chunk c + 8
+
+``model/path_faults.py`` follows this schedule, and ``FaultyDecoder`` holds
+one bit of one slot's encoded path-memory term at a fixed value (8 slots, 8
+bits and 2 values, 128 faults). Where a second term of chunk c has that bit at
+the other value, the bit of chunk c in that slot's g operand is flipped, and a
+flip made in the build at 64 goes on with the path that descends from that slot
+into the right node of 128. The g operand passes through ``_g_operand`` in
+``polar.RowDecoder``, which returns it unchanged, so the decoder without a
+fault decides as before and every case file regenerates unchanged.
+
+Rows for each path slot
+-----------------------
+
+In a row from the channel the path that is finally decided nearly always sits
+in slot 0 at every build, so a fault in another slot changes nothing. In 84
+noise rows of a first trial (reference and light configurations, sigma 0.45 to
+1.0) the faults shown were almost all in slot 0, a few in slots 1 to 3 and none
+in slots 4 to 7.
+
+``model/gen_path_rows.py`` draws rows on an erasure channel instead. A random
+set of channel positions gets LLR 0 and the rest get 2 to 7 with the sign of
+the code bit. A leaf is then erased when either position below an f node is
+erased, or both below a g node. An erased data leaf gives every path the same
+metric, so the list takes the extensions in candidate order, and after three
+such leaves slot j holds the path whose three bits spell j. The generator sets
+the row's bits at the erased leaves of one stage to 0, except three in a row,
+which spell a random slot. A draw is used when the model decides it right in
+all four stages of ``REFERENCE`` (the stage symbol, and in stage 4 the whole
+row). Every fault of a slot that holds the row's own path at some build is
+then tried in the four stages, and a fault is shown when a stage symbol or the
+stage 4 row changes. A greedy cover of the 40,000 draws (seeds 1 to 40,000)
+keeps 23 rows, written to ``tests/cases/paths/rows.txt`` with their seeds and
+the faults each one shows. The run took 31 minutes on 14 processes, and
+``--report`` counts the faults of the committed rows in a second. After two
+variants of the draw were tried and undone, the 23 kept seeds were drawn again
+with the committed generator and gave the same rows and faults. The whole run
+of 40,000 draws was not repeated.
+
+The 23 rows show 102 of the 128 faults in the model. The rows that show each
+fault, for bits 0 to 7 stuck at 0 and at 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - 0
+     - 23/23
+     - 23/23
+     - 23/22
+     - 22/23
+     - 23/23
+     - 23/23
+     - 23/22
+     - 23/22
+   * - 1
+     - 6/8
+     - 2/6
+     - 6/4
+     - 5/5
+     - 6/6
+     - 5/6
+     - 7/3
+     - 2/5
+   * - 2
+     - 3/1
+     - 3/5
+     - 3/2
+     - 4/4
+     - 1/2
+     - 1/2
+     - 2/5
+     - 2/2
+   * - 3
+     - 2/2
+     - 1/3
+     - 2/1
+     - 2/3
+     - 2/2
+     - 2/1
+     - 1/1
+     - 2/2
+   * - 4
+     - 2/1
+     - 1/1
+     - 1/1
+     - 0/1
+     - 2/1
+     - 1/1
+     - 1/1
+     - 2/1
+   * - 5
+     - 0/2
+     - 0/1
+     - 0/0
+     - 1/1
+     - 2/1
+     - 1/0
+     - 1/2
+     - 0/1
+   * - 6
+     - 1/1
+     - 1/3
+     - 1/1
+     - 2/3
+     - 1/0
+     - 0/0
+     - 1/2
+     - 1/1
+   * - 7
+     - 0/0
+     - 0/0
+     - 0/0
+     - 0/0
+     - 0/0
+     - 0/0
+     - 0/0
+     - 0/0
+
+The 26 faults that no row shows are bit 3 stuck at 0 in slot 4, bits 0, 1, 2
+and 7 stuck at 0 and bits 2 and 5 stuck at 1 in slot 5, bit 4 stuck at 1 and
+bit 5 at both values in slot 6, and all 16 of slot 7. A path in slot 7 is the
+last of eight tied paths, so the next erased data leaf drops it, and it stays
+in the list only when the frozen leaves remove the other seven first, which
+these draws seldom gave. That is our reading of the draws, not a measurement.
+A variant of the draw that favoured the higher slots, and in half the draws
+spelled the slot with the last three erased leaves, showed 5 faults of slot 7
+in 30,000 draws but 69 of the 128 in all, and was not kept.
 
 Cases
 -----

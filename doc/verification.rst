@@ -94,7 +94,13 @@ core reset starts with its first beat already offered in the cycle in which
        must decode with the configuration from before the BIST run. IDCODE is
        read right after the release. ``out_ready`` is held low from the
        codeword on, and once its status word has been taken and its output
-       beats wait, a BIST request must be refused (result 3).
+       beats wait, a BIST request must be refused (result 3). Phase 2
+       configures ``REFERENCE`` and sends a codeword, and ``rst_n`` falls
+       500 cycles after its last beat, while the row decoders are in the
+       middle of stage 1 rows. Phase 3 configures ``REFERENCE`` again and
+       sends a codeword at sigma 0.40, which must decode. Its stage 1 has data
+       bits among the first 32 leaves, so a row decoder that starts a row at
+       the walk depth that the reset left would decide them wrongly.
      -
      - DR3, DR5, DR6, each reset in mid-traffic and an access right after it
    * - ``malformed``
@@ -493,8 +499,8 @@ Derivative juneberry_ecc_x4
 ---------------------------
 
 The derivative's design file (``designs/juneberry_ecc_x4.json``) runs the
-same seven runs from the same case folders, with four row decoders, and an
-eighth:
+same seven runs from the same case folders, with four row decoders, and two
+more:
 
 .. list-table::
    :header-rows: 1
@@ -511,6 +517,17 @@ eighth:
        19, the tree memories of tiles 0 to 3. The run takes 4,611 cycles and
        under a second, and fails at once without ``+sram_stuck`` or
        ``+bist_flags``.
+   * - ``paths``
+     - Two ``REFERENCE`` codewords carry the 23 rows of
+       ``tests/cases/paths/rows.txt`` (12 and 11), each on four consecutive
+       rows from row 0, and every other row noiseless. The sequencer gives
+       row r of every stage to decoder r mod 4, because the dispatch starts
+       at decoder 0 at each stage and goes round, so every decoder decodes
+       one copy of each designed row in each stage. In the model every stage
+       corrects nothing and every row is decided right. A changed stage
+       symbol therefore shows as a correction (or a stage failure) in the
+       status word, and a changed stage 4 decision in the output beats, so no
+       change in any stage can be corrected away unseen.
 
 March C- writes and compares each tile's data with the polarity that the bus
 pipeline carries to it, so a stage that holds that bit constant still passes
@@ -519,7 +536,22 @@ on the way to a tile drops that tile's flag. Run against the derivative's
 mutant draw of D3 (the sign-off command's mutant build, with this bench), the
 pattern bit of one bus stage stuck at 1 (mutant 9) gave ``0090000`` and
 ``BENCH FAIL: SRAM fail flags 0090000, expected 0092400``; with no mutant the
-run passes. 1.0's bench runs are unchanged.
+run passes. 1.0's bench runs were not changed for it.
+
+The rows of ``paths`` come from ``model/gen_path_rows.py``, and the model note
+describes how they are drawn and how the faults are injected. In the model the
+23 rows show 102 of the 128 stuck bits of a slot's encoded path-memory term (8
+slots, 8 bits, stuck at 0 and at 1): every fault of slots 0 to 3, 15 of slot 4,
+10 of slot 5, 13 of slot 6 and none of slot 7. Those not shown are bit 3 stuck
+at 0 in slot 4, bits 0, 1, 2 and 7 stuck at 0 and bits 2 and 5 stuck at 1 in
+slot 5, bit 4 stuck at 1 and bit 5 at both values in slot 6, and all 16 of
+slot 7.
+Each row was kept for the faults that it shows in the model, and no row was
+chosen for a mutant. Run against the derivative's mutant build of D3, the run
+fails for mutant 16, the stuck bit 4 of slot 6 in tile 3 (``BENCH FAIL: phase
+0: status word 2 is 10010b03, expected 10000b03``), which the model shows in
+one row, and passes with no mutant. The run takes 110 us of simulated time
+(two codewords).
 
 Mutants of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -555,20 +587,27 @@ part of the repository.
        so it is 0 there already. Analysis, not a proof.
    * - 16
      - bit 4 of the encoded second term of list path 6 in tile 3 forced to 0
-     - survives; with the same change in every path of every tile each run
-       failed in its first or second codeword (a stage failure in the status
-       word), but with path 6 of one tile alone no run showed it, nor a run
-       of six more codewords at the noise edge (sigma about 0.45, from the
-       model) tried against it: the path that holds the error is seldom the
-       one that survives
+     - caught by ``paths`` (status word 2 is ``10010b03``, expected
+       ``10000b03``). Before that run it survived: with the same change in
+       every path of every tile each run failed in its first or second
+       codeword, but with path 6 of one tile alone no run showed it, nor a run
+       of six more codewords at the noise edge (sigma about 0.45) tried
+       against it, because the path that is decided at the end sits in slot 0
+       at nearly every build
    * - 25
      - in the wake state the entry depth taken from the last depth plus one
        instead of 1, for a row whose root is not all-frozen
-     - survives; the probe read depth 7 at every wake after a finished row
-       (entry depth 0, which the bench's rows decode the same), and 2 to 4 only
-       at the four wakes that core resets start in ``resets`` and
-       ``backpressure``. With the change in all four tiles both runs still
-       passed.
+     - caught by ``resets`` in its phase 3 (status word 1 is ``1001040d``,
+       expected ``1000040d``). A core reset does not pass through the wake
+       state and does not reset ``depth`` (``row_decoder.sv`` lines 1083 to
+       1094 and 1165 to 1189), so the first row after it wakes at the depth
+       where the reset fell. The earlier phases wake after their reset into
+       rows of ``BLOCKED``, whose stage 1 has no data bit below leaf 62, and
+       they passed with the change in all four tiles. A finished row mostly
+       leaves depth 7, which wraps to entry depth 0, but a row that ends in an
+       all-frozen node of two or more leaves leaves that node's depth (depth 2
+       after a repeat row of ``BLOCKED_HALF`` in ``backpressure``), so the
+       change is also reachable without a reset
    * - 29
      - ``full`` taken from ``ctl_full`` in every cycle, not only at the start
      - survives; the probe found no cycle in any run where a busy tile's
