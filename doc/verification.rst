@@ -616,15 +616,17 @@ part of the repository.
        Analysis of the runs, not a proof.
    * - 90, 99, 100, 101, 109
      - control draw
-     - survive; 15 of 20 pass the bar of 14
+     - 90, 99, 100 and 109 survive; 101 (the RS decoder's failure flag held
+       in its decide state) is caught by the new phases of ``resets``
 
-With ``mbist_fault`` the draw over all modules caught 25 of 30 (83.3%) in the
-release run of 1.1 (``runs/release.rst``), with the five survivors above and
-the control draw at 15 of 20: one short of the bar, and the item stays in
-``signoff/pending``. Three
-attempts were made: the bench of D3 (24 of 30), ``mbist_fault`` (mutant 9),
-and a run of six more noise-edge codewords, which caught none of mutants 4,
-16, 25 and 29 on the mutant build and added 57 s, and so was not kept.
+In the derivative's sign-off run with ``paths`` and the new phases of
+``resets`` (``runs/derivative.rst``), the draw over all modules caught 27 of
+30 (90%, bar 85%), with 16 caught by ``paths`` and 25 by ``resets``, and the
+control draw 16 of 20 (80%, bar 70%). The survivors are 4, 12 and 29, each
+explained above. This was the fourth attempt at the draw: the bench of D3 (24
+of 30), ``mbist_fault`` (25, mutant 9), a run of six more noise-edge
+codewords (25, not kept), and the rows for each list slot with the reset in
+the middle of rows (27).
 
 Running
 -------

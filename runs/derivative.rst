@@ -175,6 +175,58 @@ with the floorplan, reset, SRAM idle (22 SRAMs), clock gating 97.53%, Vt mix
 map at 1.25 x full load (VDD 1.43%, VSS 1.32%, centre 6.34 and 5.45 mV), MBIST
 on the final netlists (15,868 cycles) and the planted fault seen in tile 3.
 
+D3 with the list-path bench
+---------------------------
+
+The layout stays D3, and only the testbench changed: the run ``paths`` (rows
+that put the decided path in each list slot at a partial-sum build, carried
+to every decoder) and two more phases of ``resets`` (a core reset in the
+middle of stage 1 rows, then a reference codeword). ``doc/verification.rst``
+and ``doc/model.rst`` give both. A work-tree sign-off run with ``--record`` on
+12 threads was stopped after 1,900 s, once the mutant check had reported,
+because its only failure could not be cleared in that run:
+
+.. code-block:: text
+
+   PASS  bench        13 of 13 items passed, 784 s
+           note: the runs took 55 s in all; over 40 s makes gatesim and mutants slow
+   PASS  gatesim      18 of 18 items passed, 903 s
+   PASS  lvs          7 of 7 items passed, 1885 s
+   FAIL  mutants      2 of 3 items passed, 1888 s
+           fail pending/all: nothing fails under the pending row juneberry_ecc_x4:mutants:all: remove the row
+   PASS  ir           2 of 2 items passed, 1900 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - bar
+     - D3 (full run)
+     - release run of 1.1
+     - this bench
+   * - all modules
+     - 26 of 30
+     - 24
+     - 25
+     - 27 (survivors 4, 12, 29)
+   * - control logic
+     - 14 of 20
+     - 15
+     - 15
+     - 16 (survivors 90, 99, 100, 109)
+
+The two new catches are mutant 16 (``test=paths,seed=12``) and mutant 25
+(``test=resets,seed=4``), and 101 of the control draw is now caught by
+``resets`` too. The pending row of the draw was then removed. The 26 checks
+that reported before the stop passed (lock, size, structure, design,
+placement, equivalence, grid, crossings, coverage, parasitics, electrical,
+slack, corners, bench, RTL, gatesim, macros, exceptions, constrained, clocks,
+SDC, power, routing, LVS and IR drop, with frozen, rebuilt and antenna not
+applicable). DRC, levels, goals, faults and record were not reached, so
+``runs/signoff.csv`` was not renewed in this run. The layout and the bench's
+figures are those of the record, and the release run of 1.1.1
+(``release.rst``) ran every check.
+
 Not run or not checked
 ----------------------
 
