@@ -384,4 +384,15 @@ the count of gcell edges over capacity after global routing and repair.
      - 13,214, 49,593, 86,558
      - ``release.rst``
 
+   * - 1.1.1
+     - all three levels, rebuilt from a fresh clone of v1.1.1
+     - release sign-off, own checks
+     - as R21, R23 and D3
+     - 0
+     - as R21, R23 and D3
+     - 26, 118, 5
+     - 0
+     - 13,214, 49,593, 86,558
+     - ``release.rst``
+
 Areas are the design area that the layout reports, macros included at the top.

@@ -1,3 +1,82 @@
+Release 1.1.1
+=============
+
+The release run of 1.1.1 was made once, from a fresh clone of commit 25eebe0
+(tag ``v1.1.1``) beside the folder that holds the specification's locked
+limits, with an empty build folder, by ``make release THREADS=6``. It started
+at 07:20 and ended at 10:27 (3 h 7 min):
+
+.. code-block:: text
+
+   passed row_decoder hand-off (570 s, build/release/row_decoder_handoff.log)
+   passed row_decoder floorplan check (3 s, build/release/row_decoder_floorplan_check.log)
+   passed cell models of the own checks (3 s, build/release/check_cells.log)
+   passed juneberry_ecc_x4 hand-off (226 s, build/release/juneberry_ecc_x4_handoff.log)
+   passed juneberry_ecc_x4 floorplan check (4 s, build/release/juneberry_ecc_x4_floorplan_check.log)
+   passed juneberry_ecc hand-off (248 s, build/release/juneberry_ecc_handoff.log)
+   passed juneberry_ecc floorplan check (4 s, build/release/juneberry_ecc_floorplan_check.log)
+   passed row_decoder release run (3015 s, build/release/row_decoder_signoff.log)
+   passed juneberry_ecc_x4 own checks (4115 s, build/release/juneberry_ecc_x4_own_checks.log)
+   passed juneberry_ecc_x4 release run (4543 s, build/release/juneberry_ecc_x4_signoff.log)
+   passed juneberry_ecc own checks (4434 s, build/release/juneberry_ecc_own_checks.log)
+   passed juneberry_ecc release run (2863 s, build/release/juneberry_ecc_signoff.log)
+
+The three GDS files came out with their recorded digests (sha256
+``9647f11383d3``, ``df613b1b46ec`` and ``7d13cf942595``), so no layout changed.
+Only the testbench changed (the run ``paths`` in the derivative's bench, and
+two more phases of ``resets`` in both benches). The derivative is signed off
+for the first time, and 1.0's top is signed off again because its bench's
+``resets`` run changed. Every figure of the three runs lies within 2% of
+``runs/signoff.csv`` (``record``), and the lock check was applicable and
+passed at each level.
+
+.. code-block:: text
+
+   SIGNOFF PASS row_decoder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+   PASS  bench        13 of 13 items passed, 596 s
+           note: the runs took 58 s in all; over 40 s makes gatesim and mutants slow
+   PASS  mutants      2 of 2 items passed, 2937 s
+           note: survivor 4 (all): rtl/clock_gate.sv:12: ... test_enable inverted at pin SE of g_row_decoder[3].u_row_decoder.u_tree_gate.u_cell
+           note: survivor 12 (all): rtl/mbist_controller.sv:93: u_mbist_controller.acknowledge stuck at 0 ...
+           note: survivor 29 (all): rtl/row_decoder.sv:1180: 'state == S_IDLE && ctl_start_d' stuck at 1 ...
+   PASS  drc          3 of 3 items passed, 4522 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS juneberry_ecc_x4: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   note: the runs took 45 s in all; over 40 s makes gatesim and mutants slow
+   SIGNOFF PASS juneberry_ecc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The derivative's draw over all modules caught 27 of 30 and its control draw
+16 of 20 (1.1: 25 and 15). Its goals are the throughput (``bench_stage_cycles``
+14,478 against at most 14,700) and the frozen outline (die area 140,041 um2
+against at most 140,050). Setup +47.1 ps at SS and hold +8.9 ps at FF are
+those of 1.1.
+
+Every own check of both tops passed with 1.1's figures: for the derivative
+clock gating 97.53%, SLVT 0.00%, 28 scan chains (longest 1,691 cycles), flat
+timing +11.27 ps setup and +8.34 ps hold, power at idle 6.3% and at quarter
+load 29.7% of 49.75 mW, the IR map at 1.43% and 1.32%, MBIST in 15,868 cycles
+and the planted fault in tile 3 seen as flag 19 alone; for 1.0 clock gating
+97.55%, 16 chains (longest 1,689), flat timing +11.27 ps and +8.53 ps, power
+7.6% and 30.9% of 25.92 mW, the IR map at 1.61% and 1.51%.
+
+Not run or not checked
+----------------------
+
+- The work-tree sign-off run of the derivative with ``--record`` was stopped
+  after its mutant check (``derivative.rst``), so ``runs/signoff.csv`` was not
+  renewed. Its figures were compared in each release run here and lie within
+  2%.
+- ``make release`` from ``v1.0`` or ``v1.1`` was not run again.
+- DRC ran on the windows that sign-off draws, not on the whole die, with the
+  SRAMs as black boxes.
+- The benches take 58 s (derivative) and 45 s (1.0) against the 40 s that
+  sign-off advises (``bench_time`` in ``signoff/pending``).
+- Figures that rest on the SRAMs' typical-only views (power, IR drop) are
+  estimates.
+
 Release 1.1
 ===========
 

@@ -17,9 +17,50 @@ input buffer SRAMs in yellow, the output buffer SRAMs in teal, the standard
 cells in blue, the bus channel along the north edge and the pin edges with
 their buses.*
 
+## Release 1.1.1
+
+Release 1.1.1 is commit 25eebe0, tagged `v1.1.1`. It signs off the derivative
+`juneberry_ecc_x4` with a testbench that reaches every list path of every row
+decoder, and leaves the design and all three layouts as they were. One
+`make release THREADS=6` from a fresh clone of it, with an empty build folder,
+rebuilt the three levels to their recorded GDS, ran the sign-off command's
+release run at each level and the own checks of both tops
+(`runs/release.rst`):
+
+| level | layout | release run |
+|---|---|---|
+| `row_decoder` | R21, GDS `9647f11383d3` as recorded | `SIGNOFF PASS row_decoder: 28 passed` |
+| `juneberry_ecc_x4` | D3, GDS `7d13cf942595` as recorded | `SIGNOFF PASS juneberry_ecc_x4: 30 passed` (lock, mutants, `levels`, goals and record included) |
+| `juneberry_ecc` | R23, GDS `df613b1b46ec` as recorded | `SIGNOFF PASS juneberry_ecc: 30 passed` (lock, `levels`, goals and record included) |
+
+**All three levels are signed off**, and every own check of both tops passes.
+The derivative's mutant draw over all modules now catches 27 of 30 (90%,
+bar 85%) and its control draw 16 of 20 (80%, bar 70%); 1.1 had 25 and 15. Two
+testbench changes did it (`doc/verification.rst`, design review DR35 and DR36):
+
+- The run `paths` carries 23 rows drawn by `model/gen_path_rows.py`, in which
+  the path decided at the end sits in a chosen list slot when a partial-sum
+  build takes place, each row on four consecutive rows so that every decoder
+  decodes it. The model, which now follows the build per slot
+  (`doc/model.rst`), shows 102 of the 128 stuck bits of a slot's encoded
+  path-memory term with these rows; the 26 it does not show are named there,
+  all 16 of slot 7 among them. The run catches mutant 16, a stuck bit of list
+  path 6 in tile 3.
+- `resets` gains a core reset in the middle of stage 1 rows and a reference
+  codeword after it, which catches mutant 25, a row started at the depth that
+  the reset left. 1.0's bench runs `resets` too, so 1.0's top was signed off
+  again on the changed bench; its layout and figures are unchanged.
+
+The derivative's frozen outline is now a goal of its limits: die area at
+most 140,050 um2, met at 140,041 um2 (748.440 x 187.110 um). The one item
+open is advice: the derivative's nine bench runs took 58 s and 1.0's seven
+45 s in the release runs, against the 40 s that sign-off
+advises (`bench_time` in `signoff/pending`).
+
 ## Release 1.1
 
-Release 1.1 is commit 0a9bb63, tagged `v1.1`. It adds the derivative
+The derivative's verdict and mutant figures below are those of 1.1, before
+1.1.1's testbench. Release 1.1 is commit 0a9bb63, tagged `v1.1`. It adds the derivative
 `juneberry_ecc_x4`, a second top level of the same RTL with four copies of the
 1.0 row decoder tile (R21, reused as signed off) and the 22 SRAMs of the first
 plan (`doc/specification.rst`, section on the derivative;
@@ -58,7 +99,7 @@ on the south edge, the bus channel along the north edge with each tile's bus
 registers over its pins, the input buffer SRAMs in yellow and the output buffer
 SRAMs in teal between the inner tiles.*
 
-| target | specification | `juneberry_ecc_x4`, D3 (release run of 1.1 and its own checks) | `juneberry_ecc` 1.0, R23 |
+| target | specification | `juneberry_ecc_x4`, D3 (release runs of 1.1 and 1.1.1 and their own checks, equal unless stated) | `juneberry_ecc` 1.0, R23 |
 |---|---|---|---|
 | core clock, setup at SS with OCV | 0.952 ns, 30 ps uncertainty | +47.1 ps (sign-off); flat with the four tiles +11.27 ps | +103.8 ps; flat +11.27 ps |
 | hold at SS and FF | 8 ps uncertainty | +8.9 ps (sign-off, FF); flat +8.34 ps | +12.1 ps; flat +8.53 ps |
@@ -75,9 +116,10 @@ SRAMs in teal between the inner tiles.*
 | scan | every chain within 5% of the mean | 28 chains, longest 1,691, mean 1,690.5; shift through each | 16 chains, longest 1,689, mean 1,678.7 |
 | memory BIST through the TAP | passes, and a stuck bit in an outer tile is seen | 15,868 cycles; stuck bit in tile 3 read as its flag alone | 15,868 cycles |
 | standard-cell power idle, quarter load | 15%, 40% of full load | 6.3%, 29.7% of 49.75 mW (SRAMs 56.7 mW, estimate) | 7.6%, 30.9% of 25.92 mW |
-| mutants | 85% of 30, 70% of 20 | 83.3% (25 of 30) and 75% (15 of 20): the first **not met**, open in `signoff/pending` | 86.7%, 90% |
+| mutants | 85% of 30, 70% of 20 | 90% (27 of 30) and 80% (16 of 20) in 1.1.1's release run (1.1: 83.3% and 75%) | 86.7%, 90% |
 | coverage | 90% of lines and branches | 98.8% and 98.4% | 98.8% and 98.3% |
-| testbench run time | under 40 s (sign-off's advice) | 48 s for eight runs (release run) | 48 s (record), 50 s (1.0's release); open, in `signoff/pending` |
+| die area | at most 140,050 um2 (x4 goal) | 140,041 um2, met | 79,746 um2 |
+| testbench run time | under 40 s (sign-off's advice) | 58 s for nine runs (1.1.1's release run) | 45 s for seven runs (1.1.1's release run); open, in `signoff/pending` |
 
 ## Release 1.0
 
