@@ -45,40 +45,51 @@ module mbist_controller
   } run_phase_t;
 
   // REQUEST SYNCHRONIZER
+  // It has no reset, so that it follows the TAP's request through a core reset.
   logic request_sync;
 
   sync_2ff #(
     .WIDTH (1)
   ) u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (request),
     .q     (request_sync)
   );
 
   // HANDSHAKE
-  // After a core reset the synchronizer needs two edges before request_sync
-  // shows the TAP's level, so the decision on a pending request waits.
+  // An answer stands from the rise of acknowledge until the request is seen low: the TAP may take result and
+  // fail_flags in any tck cycle in which its synchronized copy of acknowledge is high, and that copy lags by up to
+  // two tck edges. A core reset therefore leaves acknowledge, result and fail_flags alone while the answer stands,
+  // and the controller drops the acknowledge once the request is low. A request that is still unanswered is decided
+  // in the third cycle after a core reset.
   control_state_t state;
   logic [1:0]     settle_count;
   logic           request_dropped;
+  logic           answer_stands;
   run_phase_t     phase;
+
+  assign answer_stands = acknowledge & request_sync;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= SETTLE;
       settle_count <= '0;
       request_dropped <= 1'b0;
-      acknowledge <= 1'b0;
-      result <= BIST_RESULT_NONE;
       bist_active <= 1'b0;
+      if (!answer_stands) begin
+        acknowledge <= 1'b0;
+        result <= BIST_RESULT_NONE;
+      end
     end
     else begin
       unique case (state)
         SETTLE: begin
           settle_count <= settle_count + 2'd1;
           if (settle_count == 2'd2) begin
-            if (request_sync) begin
+            if (acknowledge)
+              state <= ANSWER;
+            else if (request_sync) begin
               result <= BIST_RESULT_ABORTED;
               acknowledge <= 1'b1;
               state <= ANSWER;
@@ -224,8 +235,10 @@ module mbist_controller
   end
 
   // FAIL FLAGS
+  // The run clock ticks from the second edge of a core reset on, so a reset clears the flags unless the answer
+  // stands.
   always_ff @(posedge run_clk) begin
-    if (!rst_n)
+    if (!rst_n && !answer_stands)
       fail_flags <= '0;
     else if (bist_active && phase == DONE)
       fail_flags <= sram_fail;

@@ -68,7 +68,7 @@ from = ["trst_n"]
 modes = ["shift"]
 reason = "in test_mode the TAP's reset synchronizer is bypassed too, and the tester holds trst_n"
 
-# BIST handshake between tck and clk: two levels, each through sync_2ff, and the result held while acknowledged
+# BIST handshake between tck and clk: two levels, each through sync_2ff, and the answer held until the request falls
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_jtag_tap.mbist_request*"]
@@ -82,4 +82,4 @@ reason = "the BIST acknowledge level from clk, taken on tck by u_jtag_tap.u_ackn
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist_controller.result*", "u_mbist_controller.fail_flags*"]
-reason = "held stable while acknowledge is high, and loaded by the TAP only when its synchronized acknowledge is high"
+reason = "held stable from the rise of acknowledge until the controller sees the request low, through a core reset too, and loaded by the TAP only in a tck cycle in which its request and its synchronized acknowledge are high"
