@@ -29,6 +29,7 @@ module tb_juneberry_ecc;
   localparam int GRANT_CYCLES = 2000;
   localparam int BIST_MIN_CYCLES = 2560;        // March C- makes ten passes over a 256-word SRAM
   localparam int BIST_POLLS = 100;
+  localparam int ANSWER_RESET_DELAY = 47;       // clk cycles from in_ready's rise after a run to a core reset
   localparam logic [67:0] EMPTY_BEAT = {4'hF, 64'd0};
   localparam logic [35:0] EMPTY_STATUS = {4'hF, 32'd0};
   localparam logic [3:0] KIND_DECODED = 4'd1;
@@ -522,6 +523,30 @@ module tb_juneberry_ecc;
       fail($sformatf("SRAM fail flags %h, expected %h", status[24:0], expected_flags));
   endtask
 
+  // After a core reset while the acknowledge of a passing run is high, MBIST_STATUS reads that run's answer once
+  // the request is answered, and again 2 us later.
+  task automatic bist_answer_stands();
+    logic [31:0] status;
+    logic [31:0] later;
+    int polls;
+    tap.instruction(IR_MBIST_STATUS);
+    polls = 0;
+    do begin
+      tap.scan_dr(32, 32'd0, status);
+      polls = polls + 1;
+      if (polls > BIST_POLLS)
+        fail($sformatf("MBIST_STATUS unanswered after %0d reads, last %h", BIST_POLLS, status));
+    end while (status[31] !== 1'b0);
+    #2us;
+    tap.scan_dr(32, 32'd0, later);
+    $display("MBIST_STATUS %h after a core reset while the acknowledge was high, %h 2 us later", status, later);
+    if (status !== {1'b0, RESULT_PASS, 28'd0})
+      fail($sformatf("MBIST_STATUS %h after a core reset while the acknowledge was high, expected %h", status,
+                     {1'b0, RESULT_PASS, 28'd0}));
+    if (later !== status)
+      fail($sformatf("MBIST_STATUS %h 2 us after the answer, read first as %h", later, status));
+  endtask
+
   task automatic wait_grant(output longint granted);
     longint requested;
     requested = cycle;
@@ -754,6 +779,16 @@ module tb_juneberry_ecc;
     join
 
     check_paused_scans();
+
+    // core reset while the acknowledge is high, 47 cycles after in_ready rises: the answer stands
+    bist_request();
+    wait_grant(granted);
+    wait_bist_end(granted);
+    clock_cycles(ANSWER_RESET_DELAY);
+    assert_core_reset();
+    repeat (10) @(negedge clk);
+    rst_n = 1'b1;
+    bist_answer_stands();
 
     // TAP reset during a run
     bist_request();

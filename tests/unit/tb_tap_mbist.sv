@@ -23,17 +23,21 @@ module tb_tap_mbist;
   logic clk = 1'b0;
   logic tck = 1'b0;
   real  clk_half_ns;
+  real  clk_period_ns;
+  // tck is 20 ns until the sweep of core resets across the answer, which runs at each of its periods
+  real  tck_period_ns = 20.0;
 
   initial begin
     real period_ns;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.952;
     clk_half_ns = period_ns / 2.0;
+    clk_period_ns = period_ns;
     forever #(clk_half_ns) clk = ~clk;
   end
 
   initial begin
-    forever #10 tck = ~tck;
+    forever #(tck_period_ns / 2.0) tck = ~tck;
   end
 
   // DESIGN UNDER TEST
@@ -498,6 +502,64 @@ module tb_tap_mbist;
       fail("a clock gate is open while the memories are idle");
   endtask
 
+  // CORE RESET ACROSS THE ANSWER
+  // A run from idle, with a core reset of ten cycles at rst_n_pin that starts at each clk cycle from a few cycles
+  // before the acknowledge rises to a few past the third tck cycle after it. Each answer is read once the request is
+  // answered and again 2 us later: bit 31 low, and the run's own answer (result 1 with flags 0, or 2 with the
+  // planted fault's flag alone) or result 4 with flags 0, with no run after the reset.
+  localparam int ANSWER_RESET_CYCLES = 10;
+  localparam int EARLY_CYCLES = 4;
+  real answer_tck_ns [2] = '{20.0, 49.0};
+
+  task automatic reset_across_answer(input bit fault);
+    int          last_offset;
+    int          answered;
+    int          aborted;
+    int          starts;
+    logic [2:0]  own_result;
+    logic [31:0] own_flags;
+    logic [31:0] first_status;
+    logic [31:0] later_status;
+    own_result = fault ? BIST_RESULT_FAIL : BIST_RESULT_PASS;
+    own_flags = fault ? (32'(1) << TREE_BIT) : 32'h0;
+    last_offset = int'($ceil(3.0 * tck_period_ns / clk_period_ns)) + EARLY_CYCLES;
+    answered = 0;
+    aborted = 0;
+    for (int offset = -EARLY_CYCLES; offset <= last_offset; offset++) begin
+      inject_fault = fault;
+      request_bist();
+      wait (bist_active === 1'b1);
+      @(posedge clk);
+      // bist_active falls, and the acknowledge rises, RUN_CYCLES edges after the edge that raised bist_active
+      repeat (RUN_CYCLES - 1 + offset) @(posedge clk);
+      @(negedge clk);
+      rst_n_pin = 1'b0;
+      clk_cycles(ANSWER_RESET_CYCLES);
+      starts = active_starts;
+      rst_n_pin = 1'b1;
+      wait_for_answer(first_status);
+      inject_fault = 1'b0;
+      #2us;
+      load_ir(IR_MBIST_STATUS);
+      shift_dr(32, 32'h0, later_status);
+      if (first_status[31] !== 1'b0)
+        fail($sformatf("reset %0d cycles after the acknowledge: request still pending", offset));
+      else if (first_status[30:28] === own_result && 32'(first_status[24:0]) === own_flags)
+        answered++;
+      else if (first_status[30:28] === BIST_RESULT_ABORTED && first_status[24:0] === '0)
+        aborted++;
+      else
+        fail($sformatf("reset %0d cycles after the acknowledge (tck %0.1f ns): MBIST_STATUS %08h", offset,
+                       tck_period_ns, first_status));
+      expect_equal($sformatf("MBIST_STATUS 2 us after the answer of a reset %0d cycles after the acknowledge",
+                             offset), later_status, first_status);
+      if (active_starts != starts)
+        fail($sformatf("a run started after the reset %0d cycles after the acknowledge", offset));
+    end
+    $display("core reset across the answer%s at tck %0.1f ns: %0d answered with the run's result, %0d aborted",
+             fault ? " with a stuck cell" : "", tck_period_ns, answered, aborted);
+  endtask
+
   // SEQUENCE
   logic [31:0] status;
   logic [31:0] bypass_out;
@@ -638,6 +700,14 @@ module tb_tap_mbist;
     check_run_length();
     expect_gates_closed();
 
+    foreach (answer_tck_ns[i]) begin
+      @(negedge tck);
+      tck_period_ns = answer_tck_ns[i];
+      reset_across_answer(1'b0);
+      reset_across_answer(1'b1);
+    end
+    expect_gates_closed();
+
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -647,7 +717,7 @@ module tb_tap_mbist;
 
   // WATCHDOG
   initial begin
-    #200us;
+    #20ms;
     $fatal(1, "BENCH FAIL: watchdog");
   end
 
