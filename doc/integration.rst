@@ -599,7 +599,8 @@ holds IDCODE after a TAP reset. Registers shift least significant bit first.
 A run goes like this:
 
 #. Wait until no codeword is in flight, meaning that every accepted packet has
-   had all its data beats, its status word and its output beats transferred.
+   had all its data beats, its status word and its output beats transferred,
+   and the input is not dropping the beats of a failed packet.
 #. Scan ``1000`` into the instruction register, then scan 1 into the data
    register. The Update-DR makes the request.
 #. Scan ``1001`` into the instruction register and scan the 32-bit data
@@ -624,9 +625,14 @@ configuration, so codewords can follow without a new configuration packet.
    * - request while a codeword is in flight
      - result 3 at once, nothing changes, and the fail flags are those of the
        last run
-   * - core reset during a run, or a request pending when a core reset ends or
-       rising within three ``clk`` cycles after it
+   * - core reset during a run, or a request not yet answered when a core
+       reset ends, or one whose synchronized copy at the BIST controller rises
+       within three ``clk`` cycles after the synchronized reset ends (two
+       ``clk`` edges after ``rst_n`` rises)
      - result 4, fail flags 0, and no run starts
+   * - core reset while the answer of a run waits for the TAP (``in_ready``
+       has risen at the end of the run)
+     - the run's answer, result 1 or 2 with its flags, and no run starts
    * - TAP reset during a run
      - no answer. The run completes, with ``in_ready`` low until it ends, and
        bits 31:28 read 0.

@@ -201,9 +201,9 @@ arrived.
      - kind: 1 decoded, 2 configuration accepted, 3 configuration rejected,
        4 codeword not configured, 5 packet error
    * - 27:24
-     - Reed-Solomon failure of stage 4 to 1 (bit 24 is stage 1); decoded codewords only
+     - Reed-Solomon failure of stage 4 to 1 (bit 24 is stage 1); decoded codewords only, 0 for other kinds
    * - 23:16
-     - symbols corrected over the four stages; decoded codewords only
+     - symbols corrected over the four stages; decoded codewords only, 0 for other kinds
    * - 15:0
      - tag of the packet's header, 0 for a packet error whose header failed its check
 
@@ -227,14 +227,18 @@ at all.
 Ordering and shared resources
 -----------------------------
 
-The input buffer holds two codewords. A codeword header is accepted at once,
-and its data beats wait (``in_ready`` low) until a slot is free.
+The input buffer holds two codewords. A header waits (``in_ready`` low) only
+while the status queue is full or while the previous configuration is still
+being checked, which ends at most 18 cycles after that configuration's last
+beat. Besides that, ``in_ready`` is low for one cycle after every ``in_last``
+and two after every header, during a BIST run and during a core reset. A
+codeword's data beats wait until a slot is free.
 
-A configuration header is accepted at once. Its data beats wait until every
-earlier codeword has completed decoding, and the new configuration then applies
-to every later codeword. A rejected configuration leaves the old one in force.
-A codeword that arrives while no configuration has been accepted since the last
-core reset is read in full and reported as kind 4.
+A configuration's data beats wait until every earlier codeword has completed
+decoding, and the new configuration then applies to every later codeword. A
+rejected configuration leaves the old one in force. A codeword that arrives
+while no configuration has been accepted since the last core reset is read in
+full and reported as kind 4.
 
 The output buffer holds two decoded codewords. When both are full, decoding of
 the next codeword waits before its last stage.
@@ -307,15 +311,19 @@ the instruction is IDCODE.
 
 A BIST run is granted only when no codeword is in flight, that is, when no
 packet header has been accepted whose data beats, status word or output beats
-have not all been transferred. Otherwise it is refused (result 3) and nothing
-changes. From the cycle in which the run is granted, ``in_ready`` is low until
-the run ends. The run is March C- on every SRAM. It leaves the buffers empty
-and the configuration unchanged.
+have not all been transferred, and the input is not still dropping the beats of
+a failed packet. Otherwise it is refused (result 3) and nothing changes. From
+the cycle in which the run is granted, ``in_ready`` is low until the run ends.
+The run is March C- on every SRAM. It leaves the buffers empty and the
+configuration unchanged.
 
-A core reset during a run aborts it. A request that is pending when a core
-reset ends, or that rises within three ``clk`` cycles after it, is answered with
-result 4 and starts nothing. An MBIST_START update while a request is pending
-is ignored.
+A core reset during a run aborts it. A request that is not yet answered when a
+core reset ends, or whose synchronized copy at the BIST controller rises within
+three ``clk`` cycles after the synchronized reset ends (two ``clk`` edges after
+``rst_n`` rises), is answered with result 4 and fail flags 0, and starts
+nothing. An answer given before a core reset stands: the reset changes neither
+its result nor its flags, and the TAP takes it as given. An MBIST_START update
+while a request is pending is ignored. A TAP reset clears MBIST_STATUS to 0.
 
 .. list-table:: SRAM fail flags
    :header-rows: 1

@@ -154,14 +154,15 @@ decoder ``r mod ROW_DECODERS``.
 Schedule and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A stage takes about 14,000 cycles with four row decoders, in inverse
-proportion to their number. The goal is checked on the sustained workload run
-of the top testbench, which prints ``stage_cycles``, the mean interval between
-the status words of consecutive decoded codewords divided by four:
-``stage_cycles x ROW_DECODERS / 4`` must not exceed 14,700 cycles (14,000 and
-5%). With the bus and load overhead of each row this leaves a row time
-``T_row``, from ``ctl_start`` to ``res_request``, of at most 860 cycles at the
-reference configuration.
+A stage takes about 14,000 cycles with four row decoders, in inverse proportion
+to their number. The goal holds for back-to-back codewords of the reference
+configuration at the noise edge, with up to ``t_4`` repeat decodings each. It
+is checked on the sustained workload run of the top testbench, which prints
+``stage_cycles``, the mean interval between the status words of consecutive
+decoded codewords divided by four: ``stage_cycles x ROW_DECODERS / 4`` must not
+exceed 14,700 cycles (14,000 and 5%). With the bus and load overhead of each
+row this leaves a row time ``T_row``, from ``ctl_start`` to ``res_request``, of
+at most 860 cycles at the reference configuration.
 
 The row decoder keeps the channel LLRs of its row in flops and forms the depth
 1 values from them as it needs them. Its tree memory holds the depth 2 node of
@@ -497,8 +498,9 @@ Memory BIST and TAP ports
        ``codeword_in_flight``, ``bist_active``, BIST broadcast out,
        ``sram_fail[24:0]`` (in, from the collars)
 
-``result`` and ``fail_flags`` are stable while ``acknowledge`` is high, so the
-TAP samples them once its synchronized copy of ``acknowledge`` is high.
+``result`` and ``fail_flags`` are stable from the rise of ``acknowledge`` until
+the controller sees the request low, through a core reset as well, so the TAP
+samples them once its synchronized copy of ``acknowledge`` is high.
 ``codeword_in_flight`` is high from the cycle in which a packet header is
 accepted (that cycle included) until the packet's data beats, status word and
 output beats have all been transferred, so a grant never coincides with a new
@@ -548,10 +550,11 @@ Clocks, resets and modes
 - The request from the TAP to the BIST controller and the answer back are
   levels, each crossing through ``sync_2ff``. The TAP raises the request, the
   controller answers by raising the acknowledge with a stable result, and the
-  TAP then drops the request and the controller the acknowledge. After a core
-  reset the controller answers a request that is still high with result 4
-  (aborted) and starts nothing. A TAP reset drops the request; a run in
-  progress completes and then ends ``bist_active`` without an acknowledge.
+  TAP then drops the request and the controller the acknowledge. An answer
+  stands through a core reset until the TAP has taken it. After a core reset
+  the controller answers a request that is still high and not yet answered with
+  result 4 (aborted) and starts nothing. A TAP reset drops the request; a run
+  in progress completes and then ends ``bist_active`` without an acknowledge.
 
 Clock gating
 ------------

@@ -58,11 +58,17 @@ receiving domain:
    ``fail_flags`` into its own registers in that cycle, and drops the request.
 #. The controller sees the request low and drops the acknowledge.
 
-The TAP samples the result and fail flags only while its synchronized copy of
-the acknowledge is high, so these 28 bits cross without synchronizers. The
-acknowledge synchronizer in the TAP has no reset. It follows the acknowledge
-through a TAP reset, so a request made after the reset still waits for the
-previous acknowledge to fall.
+An answer stands from the rise of the acknowledge until the controller sees
+the request low. The TAP takes the result and fail flags only in a ``tck``
+cycle in which its request and its synchronized copy of the acknowledge are
+high, and they do not change from the acknowledge's rise until the request is
+seen low, so these 28 bits cross without synchronizers. A core reset leaves
+the acknowledge, the result and the fail flags alone while the acknowledge and
+the synchronized request are both high, because the TAP's copy of the
+acknowledge can show it high for two ``tck`` edges after it falls. Neither
+synchronizer has a reset: the controller's follows the request through a core
+reset, and the TAP's follows the acknowledge through a TAP reset, so a request
+made after that reset still waits for the previous acknowledge to fall.
 
 A request is refused (result 3) when ``codeword_in_flight`` is high in the
 cycle in which the controller decides. A refusal changes neither the fail
@@ -81,10 +87,18 @@ Reset cases
      - The controller, the broadcast pipeline and the collars are reset, and
        ``bist_active`` falls on the third ``clk`` edge after ``rst_n`` falls.
        The fail flags are cleared.
-   * - request pending when a core reset ends
-     - The controller waits three cycles for its request synchronizer to
-       refill, then answers the request with result 4 and starts nothing. A
-       request that rises inside those three cycles is answered the same way.
+   * - request not yet answered when a core reset ends
+     - The controller decides in the third cycle after the synchronized reset
+       ends (two ``clk`` edges after ``rst_n`` rises): it answers the request
+       with result 4, fail flags 0, and starts nothing. A request whose
+       synchronized copy rises inside those three cycles is answered the same
+       way.
+   * - core reset while the acknowledge is high
+     - While the synchronized request is high, the acknowledge, the result and
+       the fail flags hold through the reset, and the TAP takes the answer as
+       it was given (result 1, or 2 with its flags). Once the request is seen
+       low, during the reset the acknowledge falls and the result and flags
+       are cleared, and after it the acknowledge falls. No run starts.
    * - TAP reset during a run
      - The request falls. The run completes, ``bist_active`` falls at its
        normal time, and no acknowledge is raised. The fail flags are updated.
@@ -328,21 +342,35 @@ covers these cases:
 - a refusal while a codeword is in flight, with the flags of the last run kept
 - a clean run after a failing one, which clears the flags
 - a core reset during a run (result 4, and no new run in the 3000 cycles after)
+- a core reset of ten cycles across the answer of a clean run and of one with
+  the stuck cell: from 4 ``clk`` cycles before the acknowledge rises to 4 past
+  the third ``tck`` cycle after it, one ``clk`` cycle at a time, at ``tck``
+  periods of 20 ns and 49 ns (474 resets). Every answer must read bit 31 low
+  and the run's own result and flags, or result 4 with flags 0, twice 2 us
+  apart, with no run after the reset. The 8 resets that reach the controller
+  before the acknowledge rises read result 4, and the other 466 the run's
+  answer.
 - a TAP reset during a run, with ``tdo_en`` falling at once and no
   acknowledge, and a new request before the old run ends that gets a run of
   its own
 
 It prints ``BENCH PASS`` and otherwise ends with ``BENCH FAIL`` through
-``$fatal``. We ran it in Verilator (``--binary --timing``, with random initial
-values) and in the four-state simulator, and both passed. The synthesized
-netlists of these modules, with a copy of the kit's cell models renamed to
-the LVT cells, also passed in the four-state simulator, with the check of
-closed gates left out because the netlist renames the gated clocks. The
-testbench failed, in both simulators, for each of these faults placed in
-copies of the sources: a 256x64 model that ORs on a write, a 64x64 model that
-flips a bit of word 9, a drain of two cycles, an aborted request answered as a
-pass, a dropped request that is still answered, a controller that never
-refuses, and TDO flops without the asynchronous reset.
+``$fatal``. ``make unit-tests`` runs it in Verilator (``--binary --timing``,
+with random initial values); it also passes in the four-state simulator. The
+synthesized netlists of these modules, with a copy of the kit's cell models
+renamed to the LVT cells, passed the bench in the four-state simulator before
+the sweep of core resets across the answer was added, with the check of closed
+gates left out because the netlist renames the gated clocks; they were not run
+with the sweep. The testbench failed, in both simulators, for each of these
+faults placed in copies of the sources: a 256x64 model that ORs on a write, a
+64x64 model that flips a bit of word 9, a drain of two cycles, an aborted
+request answered as a pass, a dropped request that is still answered, a
+controller that never refuses, and TDO flops without the asynchronous reset.
+The sweep fails in both simulators on a controller whose core reset clears the
+acknowledge, the result and the fail flags at once: the 48 resets from 42 to
+53 cycles after the acknowledge at 20 ns and from 123 to 134 at 49 ns read
+``00000000``, or ``00000400`` (a flag with no result) at 53 and 134 with the
+stuck cell.
 
 Not checked here: the crossing and structure checks of sign-off, which need the
 top, and timing beyond a trial synthesis of each module (``clk`` at 0.952 ns,

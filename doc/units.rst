@@ -354,7 +354,8 @@ Choices where the specification is silent
 - A codeword that arrives without a configuration and whose framing fails is
   reported as a packet error (kind 5), not as kind 4.
 - A header is only taken while the status queue has room, so a stalled status
-  stream stops the input after eight unreported packets.
+  stream stops the input after eight unreported packets, or nine when one-beat
+  packets come back to back.
 - ``in_ready`` is low for two cycles after every header and for one after
   every ``in_last``.
 - ``codeword_in_flight`` includes a beat taken at the port in the same cycle,
