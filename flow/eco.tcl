@@ -89,6 +89,62 @@ if {[info exists eco_scan_in_buffers] && $eco_scan_in_buffers} {
   repair_design
 }
 
+# CLOCK SINKS FAR FROM THEIR LEAF
+# Repair at global routing can move a register well away from the leaf buffer that the tree gave it. Four bus
+# pipeline registers of R24 ended 17 to 33 um from their buffer, and sign-off read 112.5 ps of clock slew at their
+# pins at the typical corner, against 60. Such a pin moves to the nearest leaf buffer that hangs on the same parent
+# net, so its latency stays that of a leaf. This session has the slow and fast corners alone; on these leaf wires
+# the slow corner's slew is about 1.37 times the typical one (78.1 against 57.3 ps on R24's net), so a pin is taken
+# as over the typical limit above 80 ps at the slow corner.
+set clock_sink_slew_limit 80.0
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+proc iterm_xy {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} continue
+  set driver [leaf_driver $net]
+  if {$driver eq "NULL"} continue
+  set parent [[[$driver getInst] findITerm A] getNet]
+  if {$parent eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set slew [get_property [get_pins $pin_name] slew_max]
+    if {$slew <= $clock_sink_slew_limit} continue
+    lassign [iterm_xy $iterm] x y
+    set best $net
+    lassign [iterm_xy $driver] dx dy
+    set best_distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    foreach sibling [$parent getITerms] {
+      if {[$sibling isOutputSignal]} continue
+      set output [[$sibling getInst] findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set leaf [$output getNet]
+      if {![string match clknet_leaf_* [$leaf getName]] || $leaf eq $net} continue
+      lassign [iterm_xy $output] sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq $net} {
+      puts "ECO: clock pin $pin_name at [format %.1f $slew] ps has no nearer leaf"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    puts "ECO: clock pin $pin_name at [format %.1f $slew] ps moved from [$net getName] to [$best getName]"
+  }
+}
+
 # REPAIR
 # Only endpoints that miss, or stand within the margins, are touched. Cells that repair adds or resizes are
 # legalized next to where they stand.
