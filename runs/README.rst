@@ -394,5 +394,35 @@ the count of gcell edges over capacity after global routing and repair.
      - 0
      - 13,214, 49,593, 86,558
      - ``release.rst``
+   * - D4
+     - juneberry_ecc_x4, BIST answer held through a core reset
+     - final, GDS, sign-off
+     - +16.3
+     - 0
+     - +5.3
+     - 6
+     - 0
+     - 86,586
+     - ``bist_answer.rst``
+   * - R24
+     - juneberry_ecc, BIST answer held through a core reset
+     - final, GDS, sign-off (clocks failed)
+     - +22.3
+     - 0
+     - +11.5
+     - 2,020
+     - 0
+     - 
+     - ``bist_answer.rst``
+   * - R25
+     - juneberry_ecc, R24 with the clock pins moved in the ECO stage
+     - final, GDS, sign-off
+     - +21.9
+     - 0
+     - +11.4
+     - 2,020
+     - 0
+     - 49,715
+     - ``bist_answer.rst``
 
 Areas are the design area that the layout reports, macros included at the top.

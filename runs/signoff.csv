@@ -9,20 +9,20 @@ juneberry_ecc,bench_row_decoders,2
 juneberry_ecc,bench_stage_cycles,28622
 juneberry_ecc,bench_steady_end_ns,219263
 juneberry_ecc,bench_steady_start_ns,110274
-juneberry_ecc,cell_area_um2,5762.41
+juneberry_ecc,cell_area_um2,5885.03
 juneberry_ecc,core_area_um2,78225.6
 juneberry_ecc,die_area_um2,79745.8
 juneberry_ecc,excepted_endpoints,180
 juneberry_ecc,exceptions,19
-juneberry_ecc,hold_slack_ns,0.012098
+juneberry_ecc,hold_slack_ns,0.011436
 juneberry_ecc,max_delays_ns,0.952
 juneberry_ecc,period_ns,0.952
-juneberry_ecc,power_mw,54.6823
-juneberry_ecc,setup_slack_ns,0.103754
+juneberry_ecc,power_mw,54.6836
+juneberry_ecc,setup_slack_ns,0.021879
 juneberry_ecc,stage_cycles_per_four_decoders,14311
-juneberry_ecc,synth_cells,26932
+juneberry_ecc,synth_cells,26939
 juneberry_ecc,timed_endpoints,50938
-juneberry_ecc,wire_length_um,322787
+juneberry_ecc,wire_length_um,373780
 juneberry_ecc_x4,bench_cycles,117726
 juneberry_ecc_x4,bench_decode_cycles,59665
 juneberry_ecc_x4,bench_idle_end_ns,19438.4
@@ -33,19 +33,19 @@ juneberry_ecc_x4,bench_row_decoders,4
 juneberry_ecc_x4,bench_stage_cycles,14478
 juneberry_ecc_x4,bench_steady_end_ns,111542
 juneberry_ecc_x4,bench_steady_start_ns,56413.1
-juneberry_ecc_x4,cell_area_um2,5852.03
+juneberry_ecc_x4,cell_area_um2,6027.98
 juneberry_ecc_x4,core_area_um2,138024
 juneberry_ecc_x4,die_area_um2,140041
 juneberry_ecc_x4,excepted_endpoints,180
 juneberry_ecc_x4,exceptions,19
-juneberry_ecc_x4,hold_slack_ns,0.008915
+juneberry_ecc_x4,hold_slack_ns,0.005265
 juneberry_ecc_x4,max_delays_ns,0.952
 juneberry_ecc_x4,period_ns,0.952
-juneberry_ecc_x4,power_mw,106.374
-juneberry_ecc_x4,setup_slack_ns,0.047098
-juneberry_ecc_x4,synth_cells,27708
+juneberry_ecc_x4,power_mw,106.366
+juneberry_ecc_x4,setup_slack_ns,0.016308
+juneberry_ecc_x4,synth_cells,27796
 juneberry_ecc_x4,timed_endpoints,54073
-juneberry_ecc_x4,wire_length_um,363781
+juneberry_ecc_x4,wire_length_um,370656
 row_decoder,bench_row_cycles_repeat,823
 row_decoder,bench_row_cycles_stage1,856
 row_decoder,bench_row_cycles_stage2,852
