@@ -185,8 +185,8 @@ Results on the layouts of record
 --------------------------------
 
 The five checks above ran again on the final netlists and DEFs of both levels,
-with two row decoders: the row decoder of run R21 and the top of run R23
-(``runs/fourth_route.rst``). The figures in the sections above come from
+with two row decoders: the row decoder of run R21 and the top of run R25
+(``runs/bist_answer.rst``). The figures in the sections above come from
 earlier netlists and stay as the record of how each check was seen to fail.
 
 .. list-table::
@@ -198,7 +198,7 @@ earlier netlists and stay as the record of how each check was seen to fail.
      - PASS, 97.55% of 26,941 flops (6,687 of 6,755 at the top on ``clk``, 0 of
        80 on ``tck``, 9,797 of 10,053 in each row decoder)
    * - ``vt-mix``
-     - PASS, no SLVT cell among 199,695 standard cells (the ECO stage needed
+     - PASS, no SLVT cell among 201,066 standard cells (the ECO stage needed
        none at either level)
    * - ``scan-shift``
      - PASS, 256 bits through each of the 16 chains, longest 1,689 cycles
@@ -211,9 +211,11 @@ earlier netlists and stay as the record of how each check was seen to fail.
      - PASS on the RTL and on the final netlists, 0 unknown values on 405 edges
        (``rst_n``) and 53 edges (``trst_n``), IDCODE read as ``1EC00001``
    * - ``mbist-netlist``
-     - PASS, ``+test=mbist +seed=10`` in 15,868 cycles
+     - PASS, ``+test=mbist +seed=10`` in 22,737 cycles
 
-R18 and R20 had given the same results but for ``vt-mix`` (0.02%, 15 SLVT
+R23 had given the same results but for 199,695 standard cells and the
+``mbist`` run's 15,868 cycles, before it gained a core reset while its answer
+waits. R18 and R20 had given the same results but for ``vt-mix`` (0.02%, 15 SLVT
 cells in each row decoder), the longest chain (3,351 cycles) and
 ``scan-chains``, which did not exist then and fails on them. The layouts of
 commit 0add35a (R14 and R15) had given the same results but for
@@ -285,7 +287,7 @@ Results
 
 The figures come from the final netlists and SPEF of both levels
 (``build/row_decoder/final/``, ``build/juneberry_ecc/final/``) of runs R21 and
-R23 (``runs/fourth_route.rst``), with two row decoders. Paths through the SRAMs
+R25 (``runs/bist_answer.rst``), with two row decoders. Paths through the SRAMs
 rest on their typical-only views with the 10% derate, so those figures are
 estimates. Slack is in ps.
 
@@ -300,39 +302,39 @@ estimates. Slack is in ps.
      - worst setup path
    * - func, mbist
      - SS
-     - +11.27
+     - +7.35
      - +26.10
-     - +93.40, +50.91
-     - inside row decoder 0, tree memory read to a depth 3 value
+     - +98.20, +57.39
+     - input buffer state register to the address of SRAM 2 (an estimate)
    * - func, mbist
      - FF
      - +310.21
      - +8.53
-     - +272.42, +22.56
+     - +278.79, +24.94
      - inside row decoder 0, tree memory read to a depth 6 value
    * - shift
      - SS
-     - +762.77
+     - +793.28
      - +26.10
-     - +3,370.37, +50.91
+     - +3,401.52, +57.39
      - ``u_jtag_tap.mbist_request`` to the request synchronizer
    * - shift
      - FF
-     - +855.00
+     - +871.40
      - +8.53
-     - +4,109.21, +22.56
+     - +4,115.00, +24.17
      - as at SS
 
-TNS is 0 everywhere. The worst hold path at FF is a scan shift path
-inside the row decoder (``SI`` pin), the same as in the row decoder alone, and
-at SS a scan path in the sequencer.
-Register-to-register paths inside the row decoder gave the same slack flat as
-alone to within 0.01 ps in every mode, and across the tile boundary the flat
-design and the top against the row decoder's view agreed to within 0.7 ps in
-func and mbist (into the tiles +150.61 and +55.87, out of them +127.39 and
-+148.38, setup at SS and hold at FF). In shift the view is 12 to 19 ps more
-pessimistic than the flat design at the tiles' scan inputs (+28.05 against
-+40.26 ps of hold at FF). R18 and R20 had given +5.09 ps of setup and +6.10 ps
+TNS is 0 everywhere. The worst hold path is a scan shift path inside the row
+decoder (``SI`` pin), the same as in the row decoder alone. Register-to-register
+paths inside the row decoder gave the same slack flat as alone to within
+0.01 ps in every mode (+11.27 ps of setup at SS), and across the tile boundary
+the flat design and the top against the row decoder's view agreed to within
+0.7 ps in func and mbist (into the tiles +166.52 and +50.08, out of them
++122.82 and +128.40, setup at SS and hold at FF). In shift the view is 26 ps
+more pessimistic than the flat design at the tiles' scan inputs (+24.17
+against +50.08 ps of hold at FF). R23 had given +11.27 ps of setup (inside
+row decoder 0) and +8.53 ps of hold. R18 and R20 had given +5.09 ps of setup and +6.10 ps
 of hold, and R22 failed on hold in shift into the tiles (-70.18 ps against the
 view at SS, design review DR29). The layouts of commit 0add35a (R14, R15) had
 given +3.61 ps of setup and +9.36 ps of hold.
@@ -475,10 +477,10 @@ macro power group that is not the SRAMs' sum.
 Results
 ~~~~~~~
 
-The final netlists of ``juneberry_ecc`` (sha256 ``7a2873f29851``) and
-``row_decoder`` (``0868c33112fb``), with their SPEF (``f2e3b58970a8`` and
-``ddc362af720e``), gave the figures below. These are the layouts of runs R23
-and R21 (``runs/fourth_route.rst``).
+The final netlists of ``juneberry_ecc`` (sha256 ``85220a03c091``) and
+``row_decoder`` (``0868c33112fb``), with their SPEF (``062f4865f96e`` and
+``ddc362af720e``), gave the figures below. These are the layouts of runs R25
+and R21 (``runs/bist_answer.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -489,7 +491,7 @@ and R21 (``runs/fourth_route.rst``).
      - SRAMs (mW, estimate)
      - standard cells against full load
    * - full
-     - 55.22
+     - 55.23
      - 25.92
      - 29.31
      - 100%
@@ -508,8 +510,8 @@ and R21 (``runs/fourth_route.rst``).
 
   power PASS: standard cells at idle 7.6% and at quarter load 30.9% of full load (25.92 mW), limits 15% and 40%
 
-Every run gave activity to every pin. R20 and R18 had given 7.7% and 31.0% of
-25.75 mW, and the layouts of commit e05556f 7.6% and 31.0% of 26.14 mW. The SRAM figures and totals are estimates, because
+Every run gave activity to every pin. R23 had given the same figures but for
+55.22 mW in all at full load, R20 and R18 7.7% and 31.0% of 25.75 mW, and the layouts of commit e05556f 7.6% and 31.0% of 26.14 mW. The SRAM figures and totals are estimates, because
 they rest on the kit's typical-only fakeram Liberty. Note that the simulation
 has no cell delays, so glitches are not counted. They add mostly to the busy
 logic, so the idle and quarter shares are, if anything, on the high side.
@@ -654,7 +656,7 @@ rules, since the platform gives them none.
 Results
 ~~~~~~~
 
-On the final databases of R23 and R21, with the power file of the full-load
+On the final databases of R25 and R21, with the power file of the full-load
 run above, the check gave:
 
 .. list-table::
@@ -667,27 +669,29 @@ run above, the check gave:
      - sum (mV)
      - sum (% of 0.63 V)
    * - VDD
-     - 7.55
+     - 9.56
      - 3.61, 3.92
      - 2.57, 2.59
-     - 10.14
-     - 1.61
+     - 12.15
+     - 1.93
    * - VSS
-     - 6.66
+     - 8.10
      - 4.20, 4.32
      - 2.77, 2.84
-     - 9.50
-     - 1.51
+     - 10.95
+     - 1.74
 
 ::
 
-  ir_map PASS: VDD 10.14 mV (1.61%), VSS 9.50 mV (1.51%) of 0.63 V, top plus row decoder at 1.25 x full load, against 3%
+  ir_map PASS: VDD 12.15 mV (1.93%), VSS 10.95 mV (1.74%) of 0.63 V, top plus row decoder at 1.25 x full load, against 3%; centre of the die VDD 9.56 mV, VSS 8.10 mV
 
 The power at 1.25 times was 62.40 mW in all, of which 20.5 mW in each row
-decoder. On R20 and R18 the sums had been 9.40 mV (1.49%) and 8.48 mV
-(1.35%). The worst points are clock buffers: a leaf buffer at the top
-(283.8, 105.6) and, inside the row decoder, a buffer of the clock tree near
-the middle of the tile. The SRAM figures are the specification's, and the
+decoder. On R23 the sums had been 10.14 mV (1.61%) and 9.50 mV (1.51%), and
+on R20 and R18 9.40 mV (1.49%) and 8.48 mV (1.35%). The worst points are
+clock buffers: at the top a buffer of the clock wire at (284.7, 130.4) on VDD
+and the root buffer of a gated clock at (284.1, 88.6) on VSS, both in the
+middle of the die, and inside the row decoder a leaf buffer near the middle
+of the tile. The SRAM figures are the specification's, and the
 SRAMs' share of the drop is an estimate. Inside the row decoder the drop is
 2.84 mV at 1.25 times, or 2.27 mV at full load, which is 0.32% of 0.7 V and so
 above the row decoder's 0.3% share. Sign-off read 1.61 mV (0.230%) on the same
@@ -723,7 +727,7 @@ alone on its own scale, for the instance with the larger drop. Each bin of 1 um
 shows its worst instance pin, each SRAM is filled with its own entry, and the
 sources are marked in red.
 
-The committed map was drawn from the final databases of R23 and R21 with the
+The committed map was drawn from the final databases of R25 and R21 with the
 full-load power file above. Its SRAM figures are the specification's, so the
 drop at the SRAMs is an estimate.
 
@@ -766,7 +770,7 @@ The check passes only when the BIST reports FAIL with that tile's flag alone.
 The IR map also gives the top's worst drop in the stretch of the die between
 the inner tiles, where the top's logic stands.
 
-On the final netlists of D3 (``runs/derivative.rst``) the checks printed:
+On the final netlists of D4 (``runs/bist_answer.rst``) the checks printed:
 
 .. code-block:: text
 
@@ -775,17 +779,17 @@ On the final netlists of D3 (``runs/derivative.rst``) the checks printed:
    reset_x PASS: trst_n: 0 unknown values on 53 sampled edges
    sram_idle PASS: 0 clock edges and 0 enabled samples on 22 SRAMs over 5000 idle cycles
    clock_gating PASS: 97.53% of 47416 flops behind a clock gate (at least 95%)
-   vt_mix PASS: 0.00% SLVT of 358514 standard cells, 4 row decoders counted (at most 32%)
+   vt_mix PASS: 0.00% SLVT of 360238 standard cells, 4 row decoders counted (at most 32%)
    scan_chains PASS: 28 chains within 5% of the mean
    scan_shift PASS: 256 bits through each of 28 chains, longest 1691 cycles
-   flat_timing PASS: worst setup +11.27 ps (setup/func/slow), worst hold +8.34 ps (hold/func/fast) in 6 runs
-   power PASS: standard cells at idle 6.3% and at quarter load 29.7% of full load (49.75 mW), limits 15% and 40%
-   ir_map PASS: VDD 9.00 mV (1.43%), VSS 8.32 mV (1.32%) of 0.63 V, top plus row decoder at 1.25 x full load, against 3%; centre of the die VDD 6.34 mV, VSS 5.45 mV
-   mbist_netlist PASS: +test=mbist +seed=10 +period_ns=0.952 on build/row_decoder/final/row_decoder.v and build/juneberry_ecc_x4/final/juneberry_ecc_x4.v, 15868 cycles
+   flat_timing PASS: worst setup +11.27 ps (setup/func/slow), worst hold +8.44 ps (hold/func/fast) in 6 runs
+   power PASS: standard cells at idle 6.4% and at quarter load 29.7% of full load (49.75 mW), limits 15% and 40%
+   ir_map PASS: VDD 7.95 mV (1.26%), VSS 8.51 mV (1.35%) of 0.63 V, top plus row decoder at 1.25 x full load, against 3%; centre of the die VDD 5.29 mV, VSS 5.64 mV
+   mbist_netlist PASS: +test=mbist +seed=10 +period_ns=0.952 on build/row_decoder/final/row_decoder.v and build/juneberry_ecc_x4/final/juneberry_ecc_x4.v, 22737 cycles
    mbist_fault PASS: MBIST_STATUS 20080000, result FAIL with flag 19 alone, for the stuck bit in g_row_decoder[3].u_row_decoder.u_tree_memory.u_macro
 
-The same plusargs on the plain ``mbist-netlist`` check make it fail, as they
-should:
+On D3 the same plusargs on the plain ``mbist-netlist`` check made it fail, as
+they should:
 
 .. code-block:: text
 
@@ -802,8 +806,9 @@ The flat timing of the derivative reads +4.56 ps of hold at FF in shift from
 ``scan_in[6]`` into tile 0, against +69.98 ps for the top alone, on an earlier
 layout of the derivative; the port rule judges ports by the top alone. This
 margin is thin and is listed as a weakness. The activity of the power runs
-covered 100% of the pins on D3; an earlier layout left 91 pins on scan input
-hold buffers without a simulated net, which passed under the 95% rule.
+covered 100% of the pins on D3 and on D4; an earlier layout left 91 pins on
+scan input hold buffers without a simulated net, which passed under the 95%
+rule.
 
 On 1.0's final netlists every check gave the figures of the release record,
 and ``mbist-fault`` gave ``MBIST_STATUS 20002000``, flag 13 alone (tile 1).

@@ -522,6 +522,23 @@ cases taken into it. The numbers below are the derivative's own.
      - phases 2 and 3 of ``resets``; the mutant build of the derivative's draw
      - mutant 25 fails ``resets`` (phase 3: status word 1 is ``1001040d``,
        expected ``1000040d``), which passes with no mutant
+   * - DR37
+     - high
+     - A core reset while the BIST acknowledge is high, in both tops, must not
+       lose the answer or let the TAP take a result and flags that change in
+       its sampling cycle. The TAP's acknowledge synchronizer has no reset, so
+       it can show the acknowledge high for two ``tck`` edges after the core
+       reset cleared it.
+     - The controller's request synchronizer has no reset, and while the
+       acknowledge and the synchronized request are high a core reset leaves
+       the acknowledge, the result and the fail flags alone; the acknowledge
+       falls once the request is seen low.
+     - the unit bench's sweep of 474 core resets across the answer at ``tck``
+       20 and 49 ns, with and without a stuck cell; ``mbist`` in both tops'
+       benches
+     - before the change 48 resets of the sweep read ``00000000`` or
+       ``00000400`` and ``mbist`` failed at both tops (``00000000``); after it
+       every read gives the run's answer or result 4 with flags 0
 
 Two cases were noted without a fault. The idle share rises with four tiles, and
 the top's logic works twice as hard in a centre half as wide, so the drop map is

@@ -19,7 +19,8 @@ the north edge, and the pin markers of each edge with the buses they carry.
 The bar at the bottom right is 50 um long.
 
 The figures in this note that come from a layout are those of layouts R21
-(row decoder) and R23 (top) and their sign-off runs.
+(row decoder) and R25 (top, ``runs/bist_answer.rst``) and their sign-off
+runs.
 
 Placement and pins
 ------------------
@@ -228,7 +229,7 @@ The timing views count from the edge at the block's ``clk`` pin, so every arc
 includes the block's own clock tree. The budgets above count from the port
 registers, which lie one insertion delay behind the pin. The table gives a few
 arcs of the top's views at 20 ps of clock and data transition and 10 fF of
-load, from layout R23.
+load, from layout R25.
 
 .. list-table::
    :header-rows: 1
@@ -237,21 +238,21 @@ load, from layout R23.
      - slow (ps)
      - fast (ps)
    * - ``clk`` insertion delay, min to max clock tree path
-     - 305.5 to 525.4
-     - 183.7 to 313.4
+     - 333.8 to 547.8
+     - 198.4 to 332.9
    * - ``in_data[0]`` setup to ``clk``
-     - -116.6
-     - -82.0
+     - -147.6
+     - -101.1
    * - ``in_data[0]`` hold to ``clk``
-     - 209.8
-     - 135.3
+     - 241.3
+     - 155.6
    * - ``clk`` to ``out_data[0]``, min and max
-     - 430.1, 454.6
-     - 252.0, 261.6
+     - 486.2, 491.8
+     - 282.0, 282.3
 
-The negative setup means that ``in_data[0]`` may reach the pin up to 117 ps
+The negative setup means that ``in_data[0]`` may reach the pin up to 148 ps
 after the capturing edge at ``clk`` (slow), and the hold means that it must not
-change until 210 ps after that edge (135 ps at fast). The window sits that late
+change until 241 ps after that edge (156 ps at fast). The window sits that late
 because the port register sees the clock an insertion delay after the pin.
 
 What this leaves for the chip depends on where its own flops facing the block
@@ -266,14 +267,14 @@ are clocked:
   the input budgets.
 - If the chip clocks those flops at the time of the block's ``clk`` pin, it
   gains the insertion delay on its input paths but must pay it in hold. At fast,
-  new data on ``in_data[0]`` must then reach the pin no earlier than 135 ps
+  new data on ``in_data[0]`` must then reach the pin no earlier than 156 ps
   after the edge, which takes hold buffers on every input of the stream. On the output side
-  ``out_data[0]`` leaves 455 ps after the edge at slow, so a chip flop clocked
-  at the pin keeps 952 - 455 = 497 ps, less its setup and the uncertainty, for
+  ``out_data[0]`` leaves 492 ps after the edge at slow, so a chip flop clocked
+  at the pin keeps 952 - 492 = 460 ps, less its setup and the uncertainty, for
   the wire. Other outputs may leave later.
 
 We recommend the first way, because the budgets were closed for it. Note that
-the block's own hold margin at its input ports is small (+22.6 ps at FF in the flat
+the block's own hold margin at its input ports is small (+24.2 ps at FF in the flat
 timing of the top alone), so
 the chip's minimum delay must honour the 0 ps budget.
 
@@ -376,12 +377,12 @@ the block) is therefore what the block's measured drop leaves of the 3%.
      - 0.230%
    * - both levels together, own map at 1.25 x full load
      - 3% (18.9 mV)
-     - 10.14 mV (1.61%)
-     - 9.50 mV (1.51%)
+     - 12.15 mV (1.93%)
+     - 10.95 mV (1.74%)
    * - left for the chip at 1.25 x full load
      -
-     - 8.76 mV
-     - 9.40 mV
+     - 6.75 mV
+     - 7.95 mV
 
 Sign-off gives its figures against 0.7 V. The own map takes the drop against
 0.63 V, the slow corner's supply, where a given power draws the most current,
@@ -406,7 +407,7 @@ parasitics, with the activity of the testbench's own runs of each load.
      - standard cells against full load
      - limit
    * - full
-     - 55.22
+     - 55.23
      - 25.92
      - 29.31
      - 100%
@@ -537,7 +538,7 @@ cycles, and the mean is 1,678.7 flops.
 The shift clock is 10 ns. The project's scan shift check changes ``scan_in``
 1 ns after each falling edge of ``clk`` and samples ``scan_out`` 1 ns before
 each rising edge, with ``rst_n`` high and ``trst_n`` low, and it shifts 256
-random bits through every chain. On the hand-off netlists of R21 and R23 it
+random bits through every chain. On the hand-off netlists of R21 and R25 it
 passed, 256 bits through each of the 16 chains.
 To enter scan test:
 
@@ -694,7 +695,8 @@ decoder tiles and 22 SRAMs. Its ports, clocks, resets, modes and port budgets
 are those above, with 28 scan chains in place of 16. Its hand-off views come
 from ``make handoff LEVEL=juneberry_ecc_x4`` under the cell name
 ``juneberry_ecc_x4`` in every file, and its IDCODE reads ``0x1EC04001``. The
-figures here come from layout D3 (``runs/derivative.rst``) and its checks.
+figures here come from layout D4 (``runs/bist_answer.rst``), the derivative's
+hand-off layout, its sign-off run and its own checks.
 
 .. image:: layout_x4.png
    :width: 100%
@@ -728,7 +730,7 @@ Chains 2 and 3 and every odd-numbered tile chain invert from ``scan_in`` to
 
 Memory BIST covers the 22 SRAMs through the same TAP registers. The fail flags
 are bits 7:0 (input buffer), 9:8 (output buffer) and 10 + 3k to 12 + 3k (row
-decoder k) of ``MBIST_STATUS``. The testbench's ``mbist`` run took 15,868
+decoder k) of ``MBIST_STATUS``. The testbench's ``mbist`` run took 22,737
 cycles on the final netlists, as 1.0's did, because every SRAM is tested in
 parallel and the drain covers the farthest tile.
 
@@ -748,45 +750,47 @@ SRAM figures are estimates.
      - 56.73
      - 106.48
    * - quarter
-     - 14.75 (29.7%)
+     - 14.76 (29.7%)
      - 15.92
-     - 30.68
+     - 30.69
    * - idle
-     - 3.16 (6.3%)
+     - 3.17 (6.4%)
      - 2.84
-     - 5.99
+     - 6.01
 
 The static drop at 1.25 x full load with the specification's SRAM powers is
-9.00 mV on VDD (1.43% of 0.63 V) and 8.32 mV on VSS (1.32%) for the top and a
+7.95 mV on VDD (1.26% of 0.63 V) and 8.51 mV on VSS (1.35%) for the top and a
 row decoder together, against 3%. At the centre of the die, between the inner
-tiles where the top's logic stands, the top's own drop is 6.34 mV on VDD and
-5.45 mV on VSS. That leaves the chip about 9.9 mV on VDD and 10.6 mV on VSS of
-the 3% at that load (``doc/ir_map_x4.png``).
+tiles where the top's logic stands, the top's own drop is 5.29 mV on VDD and
+5.64 mV on VSS. That leaves the chip about 11.0 mV on VDD and 10.4 mV on VSS
+of the 3% at that load (``doc/ir_map_x4.png``).
 
-In sign-off of D3 the derivative has +47.1 ps of setup at SS and +8.9 ps of
+The derivative is signed off on D4 (``SIGNOFF PASS juneberry_ecc_x4``, with
+its mutant draws at 27 of 30 and 16 of 20 and its ``levels`` check against the
+row decoder's run). In that run it has +16.3 ps of setup at SS and +5.3 ps of
 hold at FF, with the tiles timed by their views, and flat with the four tiles
-+11.27 ps and +8.34 ps. Its timing views are written like 1.0's. The
-derivative's sign-off is not complete: the mutant draw of its testbench is
-open, and the row decoder's sign-off must be run again on the current package
-before the derivative's levels check passes (see the README).
++11.27 ps and +8.44 ps. Its timing views are written like 1.0's. The README
+gives the state of every level at the current commit.
 
 Misses and estimates
 --------------------
 
 These stand against the hand-off layouts:
 
-- The derivative's testbench caught 24 of the 30 mutants drawn in its sign-off
-  (80%, against 85%), so the derivative is not signed off. The survivors are
-  listed in ``signoff/pending`` and ``runs/derivative.rst``.
-- The derivative's worst hold in sign-off is +8.9 ps at FF, and flat with the
-  tiles +8.34 ps. An earlier layout read +4.56 ps flat from ``scan_in[6]``
+- The derivative's testbench leaves 3 of the 30 mutants drawn over all
+  modules and 4 of the 20 of its control draw, above the bars of 85% and 70%;
+  ``doc/verification.rst`` examines the survivors.
+- The derivative's worst hold in sign-off is +5.3 ps at FF, and flat with the
+  tiles +8.44 ps. An earlier layout read +4.56 ps flat from ``scan_in[6]``
   into tile 0 in shift.
 
-- The testbench's seven runs take 48 s together in sign-off, against the
-  40 s that sign-off advises. This is the one row of ``signoff/pending``. It
-  concerns the run time of the testbench, not the design.
-- The top's worst hold margin in sign-off is +12.1 ps at FF, on a scan path
-  inside the sequencer. Every port has at least +22.6 ps at FF.
+- The testbench's seven runs took 28.2 s together in the sign-off run of R25,
+  and the derivative's nine 38.9 s in that of D4 (the simulator's wall times),
+  under the 40 s that sign-off advises. On the machine of release 1.1.1 they
+  took 45 s and 58 s, so the derivative's margin rests on the machine.
+- The top's worst hold margin in sign-off is +11.4 ps at FF, between the BIST
+  collars of two input buffer SRAMs. Every port has at least +24.2 ps at FF in
+  the flat timing of the top alone.
 - The SRAMs have typical-only timing views, which carry a 10% derate in place
   of 5%. Every slack through an SRAM is an estimate.
 - SRAM power, and so the totals of the power table and the drop at the SRAMs,

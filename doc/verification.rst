@@ -135,14 +135,17 @@ core reset starts with its first beat already offered in the cycle in which
        March C- passes over 256 words), and MBIST_STATUS must give result 1
        with no fail flag. IDCODE is then read three times through Pause-DR
        (from Capture-DR at once, after 13 bits and after all 32 bits), each
-       time after an instruction scan through Pause-IR. A second run is
+       time after an instruction scan through Pause-IR. A second run ends
+       with a 10-cycle core reset 47 cycles after ``in_ready`` rises, while
+       the acknowledge is high: MBIST_STATUS must read ``10000000`` once the
+       request is answered and again 2 us later. A third run is
        started and ``trst_n`` pulled low during it: IDCODE is read after the
        release, and MBIST_STATUS must then show no request and no result. A
-       third run is aborted by a 10-cycle core reset and must give result 4.
+       fourth run is aborted by a 10-cycle core reset and must give result 4.
        Phase 1 (a configuration) follows at once, and the source pauses after
        8 of its beats, while a request must be refused.
      -
-     - DR5, DR3, DR13
+     - DR5, DR3, DR13, DR37
    * - all
      - Every run prints ``FIGURE cycles`` with its length in ``clk`` cycles.
      - ``cycles``
@@ -282,6 +285,11 @@ about 58% of the time of the previous ones, with 67% of their cycles. The
 table gives the last of them. In the sign-off command's bench check the runs
 took 43, 53 and 54 s in three runs at different loads, all over the 40 s that
 the command asks for. We did not measure them on a quiet machine.
+
+The ``mbist`` run has since gained a core reset while the answer of its
+second run waits, which takes it to 22,741 cycles. In the sign-off runs of
+R25 and D4 the simulator's wall times of the runs added up to 28.2 s for
+1.0's seven and 38.9 s for the derivative's nine, under the 40 s.
 
 The workload gives ``stage_cycles`` 28,622, and the quarter run measures
 ``decode_cycles`` 116,240 for its reference codeword. Each BIST run holds
@@ -478,10 +486,12 @@ fail, because no design that grants BIST there was run.
 Open items
 ----------
 
-- The runs take 43 to 54 s in the sign-off command's count on this shared
-  machine, above the 40 s it asks for. Three reference decodes (workload and
-  quarter) and the quarter run's idle time are more than half of it, and
-  both are needed for the power activity.
+- The runs took 28.2 s (1.0) and 38.9 s (derivative) in the sign-off runs of
+  R25 and D4, under the 40 s that the sign-off command asks for, and 45 s and
+  58 s in release 1.1.1's runs on an earlier machine; the derivative's margin
+  rests on the machine. Three reference decodes (workload and quarter) and
+  the quarter run's idle time are more than half of it, and both are needed
+  for the power activity.
 - The specification's rule that ``p_s = 0`` always succeeds is not exercised,
   because no configuration of the cases has a stage without parity. No
   decoded codeword has a stage without symbol errors either, because every
