@@ -11,11 +11,86 @@ A derivative top, `juneberry_ecc_x4`, places the same row decoder four times.
 
 ![Routed top level](doc/layout.png)
 
-*The routed top level (564.7 x 141.2 um) of run R23 (`runs/fourth_route.rst`),
+*The routed top level (564.7 x 141.2 um) of run R25 (`runs/bist_answer.rst`),
 drawn by `make picture`: the two row decoder tiles in green at the ends, the
 input buffer SRAMs in yellow, the output buffer SRAMs in teal, the standard
 cells in blue, the bus channel along the north edge and the pin edges with
 their buses.*
+
+## Current state: the BIST answer stands through a core reset
+
+A core reset while the memory BIST's acknowledge was high could lose the
+answer: the controller cleared `acknowledge`, `result` and `fail_flags` at
+once, while the TAP's acknowledge synchronizer could still show the old
+acknowledge, so the TAP took the cleared values and MBIST_STATUS read
+`00000000`, or a flag with no result. The controller's request synchronizer
+now has no reset, and a core reset leaves the acknowledge, the result and the
+fail flags alone while the acknowledge and the synchronized request are high;
+result and flags never change while the TAP may take them
+(`doc/test_access.rst`, BIST handshake and reset cases; design review DR37).
+The unit bench sweeps 474 core resets across the answer at `tck` 20 and 49 ns
+(48 of them failed before the change), and both tops' `mbist` runs end a run
+with a core reset while its answer waits.
+
+Both tops were laid out anew from synthesis with their floorplans and flow
+(`runs/bist_answer.rst`). 1.0's first layout, R24, failed sign-off's clock
+slew on four registers that repair had moved away from their leaf buffer; the
+flow's scripted ECO stage (`flow/eco.tcl`) now moves such a clock pin onto a
+sibling leaf, which gave R25 and left the derivative's D4 byte for byte as it
+was. No ECO script or metal patch of an earlier layout stands outside the
+flow, so none is kept for R23 or D3. The row decoder does not change.
+
+**All three levels are signed off** in this session's work-tree sign-off
+runs (with `--record`), whose inputs are those of commit 1d9ee80 except
+`signoff/pending`, which still held the `bench_time` row that no check used:
+
+| level | layout | sign-off run |
+|---|---|---|
+| `row_decoder` | R21, rebuilt to GDS `9647f11383d3` as recorded | `SIGNOFF PASS row_decoder: 27 passed` |
+| `juneberry_ecc_x4` | D4, GDS `7bdf5dd29b74` | `SIGNOFF PASS juneberry_ecc_x4: 29 passed` (lock, mutants, `levels` and goals included) |
+| `juneberry_ecc` | R25, GDS `d1d9f0db69a7` | `SIGNOFF PASS juneberry_ecc: 29 passed` (lock, mutants, `levels` and goals included) |
+
+The record check is not applicable in a `--record` run, which renews
+`runs/signoff.csv`. Every own check of both tops passes on R25 and D4. This
+state is not a release: no `make release` from a fresh clone of it was run
+and no tag set, so `v1.1.1` (R23 and D3) stays the last release. Open or
+thin, and listed in the run record:
+
+- Setup margins are smaller than in R23 and D3: +21.9 ps (R25) and +16.3 ps
+  (D4) in sign-off, and flat +7.35 ps at 1.0's top on a path into an SRAM,
+  whose typical-only view makes it an estimate.
+- R25's global routing left 2,020 gcell edges over capacity after repair
+  (R23 118); detailed routing and DRC pass.
+- The derivative's nine bench runs took 38.9 s against the 40 s advised, and
+  58 s in release 1.1.1 on an earlier machine; the margin rests on the machine.
+- The unit bench's sweep was not run on synthesized netlists of the TAP and
+  the controller.
+
+Figures that rest on the SRAMs' typical-only views (power, IR drop, paths
+through the SRAMs) are estimates.
+
+| target | specification | `juneberry_ecc_x4`, D4 | `juneberry_ecc` 1.0, R25 |
+|---|---|---|---|
+| core clock, setup at SS with OCV | 0.952 ns, 30 ps uncertainty | +16.3 ps (sign-off); flat with the four tiles +11.27 ps | +21.9 ps; flat +7.35 ps |
+| hold at SS and FF | 8 ps uncertainty | +5.3 ps (sign-off, FF); flat +8.44 ps | +11.4 ps; flat +8.53 ps |
+| throughput | `stage_cycles` at most 14,700 (x4, bare); `stage_cycles x row_decoders / 4` (1.0) | 14,478 (workload run) | 14,311 (28,622 with two decoders) |
+| SRAMs | 22 (x4), 16 (1.0) | 22 | 16 |
+| outline | 4:1, 62% starting utilization | 748.4 x 187.1 um (140,041 um2), frozen | 564.7 x 141.2 um (79,746 um2), frozen |
+| size | top at most 60,000 cells (x4), 1.0 as its limits | 27,796 at the top's synthesis, 264,674 in all levels | 26,939 at the top's synthesis, 145,375 in all levels |
+| static IR drop at full load (sign-off) | 2.1% at the top, 0.3% in the row decoder | VDD 1.67%, VSS 1.74% at the top; row decoder 0.230% | 1.63%, 1.44%; row decoder 0.230% |
+| static IR drop at 1.25 x full load, own map | 3% for both levels | VDD 1.26%, VSS 1.35%; centre 5.29 and 5.64 mV (`doc/ir_map_x4.png`) | 1.93%, 1.74% (`doc/ir_map.png`) |
+| flops behind clock gates | at least 95% | 97.53% of 47,416 | 97.55% of 26,941 |
+| SLVT cells | at most 32% | 0% | 0% |
+| SRAMs while idle | none enabled, clocks stopped | 0 edges, 0 enables on 22 SRAMs | on 16 SRAMs |
+| control outputs after reset | never unknown | 0 unknown (RTL and final netlists) | 0 unknown |
+| scan | every chain within 5% of the mean | 28 chains, longest 1,691, mean 1,690.5; shift through each | 16 chains, longest 1,689, mean 1,678.7 |
+| memory BIST through the TAP | passes, and a stuck bit in an outer tile is seen | 22,737 cycles on the final netlists; stuck bit in tile 3 read as its flag alone | 22,737 cycles |
+| BIST answer across a core reset | the run's result and flags, or result 4 with flags 0 | `mbist` run (RTL and final netlists); unit sweep of 474 resets | the same |
+| standard-cell power idle, quarter load | 15%, 40% of full load | 6.4%, 29.7% of 49.75 mW (SRAMs 56.7 mW, estimate) | 7.6%, 30.9% of 25.92 mW |
+| mutants | 85% of 30, 70% of 20 | 90% (27 of 30) and 80% (16 of 20) | 90% (27 of 30) and 95% (19 of 20) |
+| coverage | 90% of lines and branches | 98.8% and 98.4% | 98.8% and 98.4% |
+| die area | at most 140,050 um2 (x4 goal) | 140,041 um2, met | 79,746 um2 |
+| testbench run time | under 40 s (sign-off's advice) | 38.9 s for nine runs | 28.2 s for seven runs |
 
 ## Release 1.1.1
 
@@ -98,6 +173,9 @@ drawn by `make picture-juneberry_ecc_x4`: the four row decoder tiles in green
 on the south edge, the bus channel along the north edge with each tile's bus
 registers over its pins, the input buffer SRAMs in yellow and the output buffer
 SRAMs in teal between the inner tiles.*
+
+The table below holds the figures of D3 and R23, the layouts of releases 1.1
+and 1.1.1, which R25 and D4 replace.
 
 | target | specification | `juneberry_ecc_x4`, D3 (release runs of 1.1 and 1.1.1 and their own checks, equal unless stated) | `juneberry_ecc` 1.0, R23 |
 |---|---|---|---|
