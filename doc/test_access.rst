@@ -69,6 +69,11 @@ acknowledge can show it high for two ``tck`` edges after it falls. Neither
 synchronizer has a reset: the controller's follows the request through a core
 reset, and the TAP's follows the acknowledge through a TAP reset, so a request
 made after that reset still waits for the previous acknowledge to fall.
+Since a core reset clears the answer only once the request is seen low, the
+controller's acknowledge, result and fail flags keep their power-up values
+until the TAP has been reset once (by ``trst_n`` or by five ``tck`` cycles
+with TMS high), which drops the request. They reach the TAP only through an
+answer, so no port shows them.
 
 A request is refused (result 3) when ``codeword_in_flight`` is high in the
 cycle in which the controller decides. A refusal changes neither the fail
