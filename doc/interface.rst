@@ -323,7 +323,8 @@ three ``clk`` cycles after the synchronized reset ends (two ``clk`` edges after
 ``rst_n`` rises), is answered with result 4 and fail flags 0, and starts
 nothing. An answer given before a core reset stands: the reset changes neither
 its result nor its flags, and the TAP takes it as given. An MBIST_START update
-while a request is pending is ignored. A TAP reset clears MBIST_STATUS to 0.
+while a request is pending is ignored. A TAP reset by ``trst_n`` clears
+MBIST_STATUS to 0; Test-Logic-Reset entered through TMS leaves it as it was.
 
 .. list-table:: SRAM fail flags
    :header-rows: 1

@@ -71,9 +71,9 @@ reset, and the TAP's follows the acknowledge through a TAP reset, so a request
 made after that reset still waits for the previous acknowledge to fall.
 Since a core reset clears the answer only once the request is seen low, the
 controller's acknowledge, result and fail flags keep their power-up values
-until the TAP has been reset once (by ``trst_n`` or by five ``tck`` cycles
-with TMS high), which drops the request. They reach the TAP only through an
-answer, so no port shows them.
+until ``trst_n`` has reset the TAP, which drops the request; the power-up
+order of the integration note holds ``trst_n`` low with ``rst_n``.
+Test-Logic-Reset entered through TMS drops no request.
 
 A request is refused (result 3) when ``codeword_in_flight`` is high in the
 cycle in which the controller decides. A refusal changes neither the fail
