@@ -191,6 +191,16 @@ power at idle 7.6% and quarter load 30.9% of 25.92 mW, the IR map at 1.93%
 and 1.74%, clock gating 97.55%, no SLVT cell, 16 chains (longest 1,689) and
 MBIST on the final netlists in 22,737 cycles.
 
+Rebuild and CI
+--------------
+
+A fresh clone of commit a86678c, with an empty build folder, rebuilt the row
+decoder and both tops to their hand-off views at six threads
+(``make handoff``), and the three GDS files came out with the digests above
+(``9647f11383d3``, ``7bdf5dd29b74``, ``d1d9f0db69a7``). ``.ci/run`` in another
+fresh clone of that commit, with an empty home folder and a bare path, passed
+all 28 steps.
+
 Not run
 -------
 

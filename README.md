@@ -51,7 +51,9 @@ runs (with `--record`), whose inputs are those of commit 1d9ee80 except
 | `juneberry_ecc` | R25, GDS `d1d9f0db69a7` | `SIGNOFF PASS juneberry_ecc: 29 passed` (lock, mutants, `levels` and goals included) |
 
 The record check is not applicable in a `--record` run, which renews
-`runs/signoff.csv`. Every own check of both tops passes on R25 and D4. This
+`runs/signoff.csv`. A fresh clone of commit a86678c rebuilt the three levels to
+these GDS digests at six threads, and `.ci/run` passed all 28 steps in another
+fresh clone of it. Every own check of both tops passes on R25 and D4. This
 state is not a release: no `make release` from a fresh clone of it was run
 and no tag set, so `v1.1.1` (R23 and D3) stays the last release. Open or
 thin, and listed in the run record:
