@@ -197,9 +197,9 @@ Rebuild and CI
 A fresh clone of commit a86678c, with an empty build folder, rebuilt the row
 decoder and both tops to their hand-off views at six threads
 (``make handoff``), and the three GDS files came out with the digests above
-(``9647f11383d3``, ``7bdf5dd29b74``, ``d1d9f0db69a7``). ``.ci/run`` in another
-fresh clone of that commit, with an empty home folder and a bare path, passed
-all 28 steps.
+(``9647f11383d3``, ``7bdf5dd29b74``, ``d1d9f0db69a7``). ``.ci/run`` in a fresh
+clone of commit 9ea656d, with an empty home folder and a bare path, passed all
+28 steps; the commits after it change documents only.
 
 Not run
 -------

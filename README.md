@@ -52,8 +52,8 @@ runs (with `--record`), whose inputs are those of commit 1d9ee80 except
 
 The record check is not applicable in a `--record` run, which renews
 `runs/signoff.csv`. A fresh clone of commit a86678c rebuilt the three levels to
-these GDS digests at six threads, and `.ci/run` passed all 28 steps in another
-fresh clone of it. Every own check of both tops passes on R25 and D4. This
+these GDS digests at six threads, and `.ci/run` passed all 28 steps in a fresh
+clone of 9ea656d, before two commits that change documents only. Every own check of both tops passes on R25 and D4. This
 state is not a release: no `make release` from a fresh clone of it was run
 and no tag set, so `v1.1.1` (R23 and D3) stays the last release. Open or
 thin, and listed in the run record:
