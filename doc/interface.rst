@@ -234,10 +234,10 @@ configuration is still being checked, which ends at most 18 cycles after that
 configuration's last beat. Besides that, ``in_ready`` is low for one cycle
 after every ``in_last`` and two after every header, during a BIST run, and
 during a core reset until the third ``clk`` edge after ``rst_n`` rises. A
-packet counts as unreported from the third cycle after its header is taken, so
-a one-beat packet offered right after another one-beat packet (three cycles
-after its header) can still be taken with seven held, and nine packets can
-then be unreported. A codeword's data beats wait until a slot is free.
+header offered right after a one-beat packet, three cycles after that packet's
+header, is judged before that packet counts, so it can be taken with seven
+held, and nine packets can then be unreported. A codeword's data beats wait
+until a slot is free.
 
 A configuration's data beats wait until every earlier codeword has completed
 decoding, and the new configuration then applies to every later codeword. A
