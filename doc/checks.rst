@@ -213,16 +213,6 @@ earlier netlists and stay as the record of how each check was seen to fail.
    * - ``mbist-netlist``
      - PASS, ``+test=mbist +seed=10`` in 22,737 cycles
 
-R23 had given the same results but for 199,695 standard cells and the
-``mbist`` run's 15,868 cycles, before it gained a core reset while its answer
-waits. R18 and R20 had given the same results but for ``vt-mix`` (0.02%, 15 SLVT
-cells in each row decoder), the longest chain (3,351 cycles) and
-``scan-chains``, which did not exist then and fails on them. The layouts of
-commit 0add35a (R14 and R15) had given the same results but for
-``vt-mix`` (0.33%, 326 SLVT cells in each row decoder) and ``reset-x-netlist``,
-which failed with ``rst_n: 1 unknown values on 405 sampled edges, first
-out_last=x at 2.856 ns`` (see the four-state reset section).
-
 Flat timing
 -----------
 
@@ -333,11 +323,7 @@ the flat design and the top against the row decoder's view agreed to within
 0.7 ps in func and mbist (into the tiles +166.52 and +50.08, out of them
 +122.82 and +128.40, setup at SS and hold at FF). In shift the view is 26 ps
 more pessimistic than the flat design at the tiles' scan inputs (+24.17
-against +50.08 ps of hold at FF). R23 had given +11.27 ps of setup (inside
-row decoder 0) and +8.53 ps of hold. R18 and R20 had given +5.09 ps of setup and +6.10 ps
-of hold, and R22 failed on hold in shift into the tiles (-70.18 ps against the
-view at SS, design review DR29). The layouts of commit 0add35a (R14, R15) had
-given +3.61 ps of setup and +9.36 ps of hold.
+against +50.08 ps of hold at FF).
 
 The first run of the check, on the layouts before the fixes of DR18 and DR19,
 failed on ``rst_n`` to ``in_ready`` in shift (-457.87 ps at SS). The next,
@@ -510,8 +496,8 @@ and R21 (``runs/bist_answer.rst``).
 
   power PASS: standard cells at idle 7.6% and at quarter load 30.9% of full load (25.92 mW), limits 15% and 40%
 
-Every run gave activity to every pin. R23 had given the same figures but for
-55.22 mW in all at full load, R20 and R18 7.7% and 31.0% of 25.75 mW, and the layouts of commit e05556f 7.6% and 31.0% of 26.14 mW. The SRAM figures and totals are estimates, because
+Every run gave activity to every pin. The SRAM figures and totals are
+estimates, because
 they rest on the kit's typical-only fakeram Liberty. Note that the simulation
 has no cell delays, so glitches are not counted. They add mostly to the busy
 logic, so the idle and quarter shares are, if anything, on the high side.
@@ -522,8 +508,7 @@ records far more slowly after a decode than in the idle run. The idle run and
 each router session take under a minute. One run at a time on two CPUs, the
 whole check took 94 minutes. ``POWER_JOBS`` (2 by default) sets how many runs
 go side by side, each on two threads, so the default needs four CPUs and its
-time is set by the quarter run. On R20 and R18 the default took 55 minutes
-beside a sign-off run.
+time is set by the quarter run.
 
 Files
 ~~~~~
@@ -686,8 +671,7 @@ run above, the check gave:
   ir_map PASS: VDD 12.15 mV (1.93%), VSS 10.95 mV (1.74%) of 0.63 V, top plus row decoder at 1.25 x full load, against 3%; centre of the die VDD 9.56 mV, VSS 8.10 mV
 
 The power at 1.25 times was 62.40 mW in all, of which 20.5 mW in each row
-decoder. On R23 the sums had been 10.14 mV (1.61%) and 9.50 mV (1.51%), and
-on R20 and R18 9.40 mV (1.49%) and 8.48 mV (1.35%). The worst points are
+decoder. The worst points are
 clock buffers: at the top a buffer of the clock wire at (284.7, 130.4) on VDD
 and the root buffer of a gated clock at (284.1, 88.6) on VSS, both in the
 middle of the die, and inside the row decoder a leaf buffer near the middle
@@ -802,13 +786,11 @@ The IR map ran while the quarter-load power run was still going, from the
 full-load instance powers that the power check writes from the workload run
 alone. The power check then rewrote the same file.
 
-The flat timing of the derivative reads +4.56 ps of hold at FF in shift from
-``scan_in[6]`` into tile 0, against +69.98 ps for the top alone, on an earlier
-layout of the derivative; the port rule judges ports by the top alone. This
-margin is thin and is listed as a weakness. The activity of the power runs
-covered 100% of the pins on D3 and on D4; an earlier layout left 91 pins on
-scan input hold buffers without a simulated net, which passed under the 95%
-rule.
+The derivative's worst flat hold, +8.44 ps at FF, is a scan shift path
+between two bus registers at the top, and its ports have at least +30.22 ps
+at FF against the top alone. The activity of the power runs covered 100% of
+the pins. The check passes from 95%, so up to 5% of the pins can go without a
+simulated net.
 
 On 1.0's final netlists every check gave the figures of the release record,
 and ``mbist-fault`` gave ``MBIST_STATUS 20002000``, flag 13 alone (tile 1).

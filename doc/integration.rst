@@ -781,13 +781,12 @@ These stand against the hand-off layouts:
   modules and 4 of the 20 of its control draw, above the bars of 85% and 70%;
   ``doc/verification.rst`` examines the survivors.
 - The derivative's worst hold in sign-off is +5.3 ps at FF, and flat with the
-  tiles +8.44 ps. An earlier layout read +4.56 ps flat from ``scan_in[6]``
-  into tile 0 in shift.
+  tiles +8.44 ps.
 
 - The testbench's seven runs took 28.2 s together in the sign-off run of R25,
   and the derivative's nine 38.9 s in that of D4 (the simulator's wall times),
-  under the 40 s that sign-off advises. On the machine of release 1.1.1 they
-  took 45 s and 58 s, so the derivative's margin rests on the machine.
+  under the 40 s that sign-off advises. The derivative's margin of 1.1 s
+  depends on the machine.
 - The top's worst hold margin in sign-off is +11.4 ps at FF, between the BIST
   collars of two input buffer SRAMs. Every port has at least +24.2 ps at FF in
   the flat timing of the top alone.

@@ -373,9 +373,9 @@ The top testbench was run with all its runs (``workload``, ``quarter``,
 decoders, and every run passed. The workload run printed ``stage_cycles`` 28,622, which is 14,311 for
 four decoders and meets the specification's goal of 14,700. With the previous
 row decoder schedule, which took about 1,100 cycles a row, the same run gave
-36,877, or 18,439 for four decoders. The runs took 46 seconds in all in the sign-off run of R20, over the
-40 seconds that the bench check advises, nearly all of it in the row decoders. The same runs also passed in the four-state simulator, where the
-workload gave the same ``stage_cycles``.
+36,877, or 18,439 for four decoders. Nearly all of the runs' time is spent in
+the row decoders. The same runs also passed in the four-state simulator, where
+the workload gave the same ``stage_cycles``.
 
 From a random start state the ports may show stale values in the first two
 cycles, until the reset synchronizer output falls. The testbench reads the

@@ -487,9 +487,8 @@ Open items
 ----------
 
 - The runs took 28.2 s (1.0) and 38.9 s (derivative) in the sign-off runs of
-  R25 and D4, under the 40 s that the sign-off command asks for, and 45 s and
-  58 s in release 1.1.1's runs on an earlier machine; the derivative's margin
-  rests on the machine. Three reference decodes (workload and quarter) and
+  R25 and D4, under the 40 s that the sign-off command asks for. The
+  derivative's margin of 1.1 s depends on the machine. Three reference decodes (workload and quarter) and
   the quarter run's idle time are more than half of it, and both are needed
   for the power activity.
 - The specification's rule that ``p_s = 0`` always succeeds is not exercised,
