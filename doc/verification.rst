@@ -382,18 +382,16 @@ contradictory rows instead of erased ones, which catches the adder bit, and
 the rows of ``backpressure`` Y are chosen as described above, which catches the
 flag. Each of these was rerun alone against the mutant it was aimed at.
 
-The four survivors of the top level's draw over all modules are a BIST
-pattern bit stuck at 1 on its way to one row decoder, ``ctl_full`` sampled in
-every cycle, pointer rows that are not clocked during reset and BIST, and the
-vector clock gate always enabled. We found no port sequence that shows any of
-them, because a row decoder's BIST compares against the same pattern bit it
-writes and every SRAM is written before it is read after a run, ``ctl_full`` does
-not change while a decoder is busy, every pointer row is set when its chunk is
-written, and the vector registers hold their values on the extra edges. The
-two control survivors are a partial-sum chunk that is read from memory after a
-short wait instead of from the open segment, which only delays the pass, and
-the Reed-Solomon failure flag written in every state, which only the states
-before ``FINISH`` can change. This is an analysis, not a proof.
+The three survivors of the top level's draw over all modules, in the sign-off
+run of R25, are a BIST pattern bit stuck at 1 on its way to one row decoder
+(mutant 6), ``ctl_full`` sampled in every cycle (18), and pointer rows that are
+not clocked during reset and BIST (19). We found no port sequence that shows
+any of them, because a row decoder's BIST compares against the same pattern
+bit it writes and every SRAM is written before it is read after a run,
+``ctl_full`` does not change while a decoder is busy, and every pointer row is
+set when its chunk is written. The control survivor (96) reads a partial-sum
+chunk from memory after a short wait instead of from the open segment, which
+only delays the pass. This is an analysis, not a proof.
 
 At the row decoder level the BIST sequence catches a collar that never
 compares, a fail flag that never sets and a partial-sum collar that ignores
@@ -635,7 +633,8 @@ control draw 16 of 20 (80%, bar 70%). The survivors are 4, 12 and 29, each
 explained above. This was the fourth attempt at the draw: the bench of D3 (24
 of 30), ``mbist_fault`` (25, mutant 9), a run of six more noise-edge
 codewords (25, not kept), and the rows for each list slot with the reset in
-the middle of rows (27).
+the middle of rows (27). The sign-off run of D4 (``runs/bist_answer.rst``)
+caught as many, and its survivors carry the same numbers and changes.
 
 Running
 -------
