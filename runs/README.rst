@@ -425,4 +425,15 @@ the count of gcell edges over capacity after global routing and repair.
      - 49,715
      - ``bist_answer.rst``
 
+   * - 1.2
+     - all three levels, rebuilt from a fresh clone of v1.2
+     - release sign-off, own checks
+     - as R21, D4 and R25
+     - 0
+     - as R21, D4 and R25
+     - 26, 6, 2,020
+     - 0
+     - 13,214, 86,586, 49,715
+     - ``release.rst``
+
 Areas are the design area that the layout reports, macros included at the top.

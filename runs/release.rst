@@ -1,3 +1,65 @@
+Release 1.2
+===========
+
+The release run of 1.2 was made once, from a fresh clone of commit 0134a6d
+(tag ``v1.2``) beside the folder that holds the specification's locked
+limits, with an empty build folder, by ``make release THREADS=6``. It started
+at 02:56 and ended at 04:50 (1 h 54 min):
+
+.. code-block:: text
+
+   passed row_decoder hand-off (226 s, build/release/row_decoder_handoff.log)
+   passed row_decoder floorplan check (1 s, build/release/row_decoder_floorplan_check.log)
+   passed cell models of the own checks (1 s, build/release/check_cells.log)
+   passed juneberry_ecc_x4 hand-off (86 s, build/release/juneberry_ecc_x4_handoff.log)
+   passed juneberry_ecc_x4 floorplan check (2 s, build/release/juneberry_ecc_x4_floorplan_check.log)
+   passed juneberry_ecc hand-off (484 s, build/release/juneberry_ecc_handoff.log)
+   passed juneberry_ecc floorplan check (2 s, build/release/juneberry_ecc_floorplan_check.log)
+   passed row_decoder release run (1452 s, build/release/row_decoder_signoff.log)
+   passed juneberry_ecc_x4 own checks (1723 s, build/release/juneberry_ecc_x4_own_checks.log)
+   passed juneberry_ecc own checks (1664 s, build/release/juneberry_ecc_own_checks.log)
+   passed juneberry_ecc_x4 release run (2713 s, build/release/juneberry_ecc_x4_signoff.log)
+   passed juneberry_ecc release run (1943 s, build/release/juneberry_ecc_signoff.log)
+
+The three GDS files came out with the digests of R21, D4 and R25 (sha256
+``9647f11383d3``, ``7bdf5dd29b74`` and ``d1d9f0db69a7``), the layouts of
+``bist_answer.rst``, which changed the BIST answer across a core reset and
+laid out both tops anew. The record check against ``runs/signoff.csv`` and
+the lock check were applicable and passed at each level.
+
+.. code-block:: text
+
+   SIGNOFF PASS row_decoder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS juneberry_ecc_x4: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS juneberry_ecc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Setup and hold in sign-off were +18.4 and +9.2 ps (row decoder), +16.3 and
++5.3 ps (derivative) and +21.9 and +11.4 ps (1.0). The mutant draws caught
+29 of 30 and 17 of 20 (row decoder), 27 of 30 and 16 of 20 (derivative) and
+27 of 30 and 19 of 20 (1.0), with the survivors that ``doc/verification.rst``
+examines. The benches took 35.8 s (derivative, nine runs) and 23.7 s (1.0,
+seven runs).
+
+Every own check of both tops passed with the figures of ``bist_answer.rst``:
+for the derivative clock gating 97.53%, SLVT 0.00%, 28 scan chains (longest
+1,691 cycles), flat timing +11.27 ps setup and +8.44 ps hold, power at idle
+6.4% and at quarter load 29.7% of 49.75 mW, the IR map at 1.26% and 1.35%,
+MBIST in 22,737 cycles and the planted fault in tile 3 seen as flag 19 alone;
+for 1.0 clock gating 97.55%, 16 chains (longest 1,689), flat timing +7.35 ps
+and +8.53 ps, power 7.6% and 30.9% of 25.92 mW, the IR map at 1.93% and 1.74%,
+MBIST in 22,737 cycles.
+
+Not run or not checked
+----------------------
+
+- ``make release`` from an earlier tag was not run again.
+- DRC ran on the windows that sign-off draws, not on the whole die, with the
+  SRAMs as black boxes.
+- The unit testbench's sweep of core resets across the BIST answer was not
+  run on synthesized netlists of the TAP and the controller.
+- Figures that rest on the SRAMs' typical-only views (power, IR drop, paths
+  through the SRAMs) are estimates.
+
 Release 1.1.1
 =============
 

@@ -19,18 +19,15 @@ their buses.*
 
 ## Current state
 
-All three levels are signed off. The sign-off command gave
-`SIGNOFF PASS row_decoder` (27 passed) on layout R21,
-`SIGNOFF PASS juneberry_ecc_x4` (29 passed) on D4 and
-`SIGNOFF PASS juneberry_ecc` (29 passed) on R25, in runs with `--record`
-whose inputs are those of commit 1d9ee80 apart from `signoff/pending`, which
-was emptied after them (`runs/signoff.csv`, `runs/bist_answer.rst`). Every own
-check of both tops passes on R25 and D4. A fresh clone of commit a86678c
-rebuilt the three layouts to their recorded GDS digests (`9647f11383d3`,
-`7bdf5dd29b74`, `d1d9f0db69a7`) at six threads, and `.ci/run` passed all its
-steps on a fresh clone of 9ea656d. The last release is `v1.1.1`, on the
-earlier layouts R23 and D3 (`runs/release.rst`); no release run of this state
-has been made.
+All three levels are signed off, and this is release 1.2 (commit 0134a6d,
+tag `v1.2`). One `make release THREADS=6` from a fresh clone of that commit,
+with an empty build folder, rebuilt the three layouts to GDS, R21 to digest
+`9647f11383d3`, D4 to `7bdf5dd29b74` and R25 to `d1d9f0db69a7`, and the
+sign-off command's release runs gave `SIGNOFF PASS row_decoder` (28 passed),
+`SIGNOFF PASS juneberry_ecc_x4` (30 passed) and `SIGNOFF PASS juneberry_ecc`
+(30 passed), with the lock and the record checked. Every own check of both
+tops passed in the same run (`runs/release.rst`). The figures below come
+from that run. Later commits change documents only.
 
 Open or thin:
 
@@ -39,8 +36,8 @@ Open or thin:
   view makes that figure an estimate.
 - R25's global routing left 2,020 gcell edges over capacity after repair.
   Detailed routing and DRC pass.
-- The derivative's nine testbench runs take 38.9 s against the 40 s that
-  sign-off advises, so the margin rests on the machine.
+- The derivative's nine testbench runs took 35.8 s against the 40 s that
+  sign-off advises, so the margin depends on the machine.
 - The unit testbench's sweep of core resets across the BIST answer has not
   been run on synthesized netlists of the TAP and the controller.
 
@@ -73,7 +70,7 @@ both tops.
 | standard-cell power idle, quarter load | 15%, 40% of full load | 6.4%, 29.7% of 49.75 mW (SRAMs 56.7 mW) | 7.6%, 30.9% of 25.92 mW |
 | mutants caught | 85% of 30, 70% of 20 | 27 of 30, 16 of 20; row decoder 29 of 30, 17 of 20 | 27 of 30, 19 of 20 |
 | coverage | 90% of lines and branches | 98.8%, 98.4%; row decoder 99.8%, 99.8% | 98.8%, 98.4% |
-| testbench run time | under 40 s (sign-off's advice) | 38.9 s for nine runs | 28.2 s for seven runs |
+| testbench run time | under 40 s (sign-off's advice) | 35.8 s for nine runs | 23.7 s for seven runs |
 
 ## Building and testing
 
