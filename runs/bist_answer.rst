@@ -204,8 +204,8 @@ clone of commit 9ea656d, with an empty home folder and a bare path, passed all
 Not run
 -------
 
-- No release run from a fresh clone of this state was made, and no tag was
-  set; the figures come from the work-tree runs above.
+- The figures come from the work-tree runs above. The release run of 1.2
+  (``release.rst``) later repeated them from a fresh clone.
 - The unit bench's sweep was not run on the synthesized netlists of the TAP
   and the controller.
 - The sign-off runs were made with the row ``bench_time`` still in
