@@ -49,6 +49,10 @@ for 1.0 clock gating 97.55%, 16 chains (longest 1,689), flat timing +7.35 ps
 and +8.53 ps, power 7.6% and 30.9% of 25.92 mW, the IR map at 1.93% and 1.74%,
 MBIST in 22,737 cycles.
 
+``.ci/run`` then passed all 28 steps in a fresh clone of commit 737c227
+(documents changed since 0134a6d), with an empty home folder and the
+system's default path, in 28 minutes.
+
 Not run or not checked
 ----------------------
 
