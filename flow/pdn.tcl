@@ -54,6 +54,93 @@ if {[info exists block_master]} {
 
 pdngen
 
+# SLIVERS
+# Where a tile's or an SRAM's halo cuts a strap along its length, the grid generator keeps the strip beside the halo
+# at the layer's minimum width: 24 nm of M5, 32 nm of M7, and short M6 stubs, each with its own vias. A V7 array on
+# such an M7 strip has only 4 nm of M7 beyond its last cut, where V7.M7.EN.1 asks for 11 nm on two opposite sides.
+# Every strap piece narrower than its layer's strap width is removed here, with the vias and via pads inside it; the
+# full straps beside the halo carry the current.
+set strap_widths [dict create M5 0.12 M6 0.288 M7 0.544]
+proc inside_box {box x y} {
+  expr {$x >= [lindex $box 0] && $x <= [lindex $box 2] && $y >= [lindex $box 1] && $y <= [lindex $box 3]}
+}
+set removed_slivers 0
+set removed_vias 0
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    set slivers {}
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} continue
+      set layer [[$sbox getTechLayer] getName]
+      if {![dict exists $strap_widths $layer]} continue
+      set narrow [expr {min([$sbox getDX], [$sbox getDY])}]
+      if {$narrow < round([dict get $strap_widths $layer] * $dbu)} {
+        lappend slivers [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] $sbox
+      }
+    }
+    if {![llength $slivers]} continue
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [$sbox getWireShapeType] ne "DRCFILL"} continue
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      foreach {box sliver} $slivers {
+        if {[inside_box $box $x $y]} {
+          odb::dbSBox_destroy $sbox
+          incr removed_vias
+          break
+        }
+      }
+    }
+    foreach {box sliver} $slivers {
+      odb::dbSBox_destroy $sliver
+      incr removed_slivers
+    }
+  }
+}
+puts "Grid: removed $removed_slivers strap slivers and $removed_vias vias and via pads on them"
+
+# M3 VIA PADS
+# At each crossing of an M2 rail with an M5 strap, the M3 of the via stack is a pad 90 nm wide and 34 nm tall. By the
+# design rule manual an edge of 36 nm or less is a tip, and M3.S.2 keeps a wire's side 25 nm from a tip. The router
+# reads only the technology LEF's 18 nm spacing there, and ran signal wires 19 to 23 nm from the pads' ends. A taller
+# pad, whose ends would be sides, brings its long edges 2 nm nearer to the signal vias above and below it, which stand
+# 26 nm away, so the pads keep their height. Instead, where the nearest M3 track that the router may use beside a pad
+# would put a wire's side 18 to 24 nm from the pad's end, the pad is widened to 17 nm from that wire's side. The router
+# then keeps that track clear beside the pad, and every wire it may run past a pad's end stands 25 nm or more away.
+set m3 [[ord::get_db_tech] findLayer M3]
+set m3_tracks [lsort -integer -unique [[$block findTrackGrid $m3] getGridX]]
+set m3_half [expr {[$m3 getWidth] / 2}]
+set m3_space [$m3 getSpacing]
+set tip_space [expr {round(0.025 * $dbu)}]
+set widened_pads 0
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M3"} continue
+      if {[$sbox getDX] <= [$sbox getDY] || [$sbox getDY] > round(0.036 * $dbu)} continue
+      set left [$sbox xMin]
+      set right [$sbox xMax]
+      # the first track to the right whose wire keeps the router's spacing from the pad
+      set at [lsearch -integer -sorted -bisect $m3_tracks [expr {$right + $m3_half + $m3_space - 1}]]
+      set track [lindex $m3_tracks [expr {$at + 1}]]
+      if {$track ne "" && $track - $m3_half - $right < $tip_space} {
+        set right [expr {$track - $m3_half - $m3_space + 1}]
+      }
+      # and to the left
+      set at [lsearch -integer -sorted -bisect $m3_tracks [expr {$left - $m3_half - $m3_space}]]
+      set track [lindex $m3_tracks $at]
+      if {$at >= 0 && $left - $track - $m3_half < $tip_space} {
+        set left [expr {$track + $m3_half + $m3_space - 1}]
+      }
+      if {$left == [$sbox xMin] && $right == [$sbox xMax]} continue
+      odb::dbSBox_create $swire [$sbox getTechLayer] $left [$sbox yMin] $right [$sbox yMax] DRCFILL
+      odb::dbSBox_destroy $sbox
+      incr widened_pads
+    }
+  }
+}
+puts "Grid: $widened_pads M3 via pads widened to keep the nearest track clear"
+
 # BUMPS
 # Bumps sit on a grid centred on the die, VDD and VSS alternating in both directions. Each bump feeds the
 # M9 straps of its own supply under its pad, at three points along each strap, and the list is written
