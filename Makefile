@@ -262,11 +262,13 @@ power-sources-check: $(BUILD)/$(LEVEL)/floorplan/$(LEVEL).odb
 # checks of what sign-off does not measure.
 -include checks/checks.mk
 
-OWN_CHECKS ?= floorplan-check-row_decoder floorplan-check-juneberry_ecc reset-x reset-x-netlist sram-idle \
-    sram-idle-netlist clock-gating vt-mix scan-shift flat-timing power ir-map mbist-netlist
+OWN_CHECKS ?= floorplan-check-row_decoder floorplan-check-juneberry_ecc short-edges-row_decoder \
+    short-edges-juneberry_ecc reset-x reset-x-netlist sram-idle sram-idle-netlist clock-gating vt-mix scan-shift \
+    flat-timing power ir-map mbist-netlist
 # The derivative's, which the checks take with CHECK_LEVEL=juneberry_ecc_x4
-OWN_CHECKS_X4 ?= floorplan-check-row_decoder floorplan-check-juneberry_ecc_x4 reset-x reset-x-netlist sram-idle \
-    sram-idle-netlist clock-gating vt-mix scan-shift flat-timing power ir-map mbist-netlist mbist-fault
+OWN_CHECKS_X4 ?= floorplan-check-row_decoder floorplan-check-juneberry_ecc_x4 short-edges-row_decoder \
+    short-edges-juneberry_ecc_x4 reset-x reset-x-netlist sram-idle sram-idle-netlist clock-gating vt-mix scan-shift \
+    flat-timing power ir-map mbist-netlist mbist-fault
 
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command, and SIGNOFF_JOBS its parallel checks.
 SIGNOFF_FLAGS ?=
@@ -319,15 +321,15 @@ release:
 	    RELEASE_X4_JOBS="$(RELEASE_X4_JOBS)" RELEASE_CHECK_THREADS="$(RELEASE_CHECK_THREADS)" \
 	    RELEASE_CPUS_SIGNOFF="$(RELEASE_CPUS_SIGNOFF)" RELEASE_CPUS_CHECKS="$(RELEASE_CPUS_CHECKS)" \
 	    ROW_DECODER_VIEWS="$(RELEASE_ROW_DECODER_VIEWS)" CHECK_CELLS="$(CHECK_CELLS)" \
-	    OWN_CHECKS_TOP="$(filter-out floorplan-check-%,$(OWN_CHECKS))" \
-	    OWN_CHECKS_X4="$(filter-out floorplan-check-%,$(OWN_CHECKS_X4))" sh flow/release.sh
+	    OWN_CHECKS_TOP="$(filter-out floorplan-check-% short-edges-row_decoder,$(OWN_CHECKS))" \
+	    OWN_CHECKS_X4="$(filter-out floorplan-check-% short-edges-row_decoder,$(OWN_CHECKS_X4))" sh flow/release.sh
 
 # CONTINUOUS INTEGRATION
 # Three groups run side by side on their own cores: the tests of the row decoder and 1.0's top, the derivative's
 # bench, and the flow of every level in order. Each step runs even when an earlier one failed, and the closing line
 # counts them. The flow goes through detailed routing and fill at every level, and the tops are laid out against the
 # views of the routed row decoder.
-CI_TESTS := model-tests unit-tests bench-row_decoder bench-juneberry_ecc
+CI_TESTS := model-tests unit-tests short-edges-cases bench-row_decoder bench-juneberry_ecc
 CI_TESTS_X4 := bench-juneberry_ecc_x4
 CI_FLOW := synth-row_decoder final-row_decoder route-check-row_decoder handoff-views-row_decoder \
     equiv-row_decoder early-row_decoder floorplan-check-row_decoder \

@@ -1,19 +1,20 @@
 #!/bin/sh
 # Release build, called by 'make release' from an empty build folder.
 #
-# The row decoder's layout goes first on all cores, to GDS and hand-off views, with its floorplan check. The two
-# tops' layouts, which read its views, then run side by side. Two lanes follow, each pinned to cores of its own: the
-# sign-off command's release runs one after the other (two at once outgrow the machine's 47 GB), the row decoder's
-# first, because the tops' runs read its verdict; and the own checks of both tops. From the tops' layouts on, the
-# row decoder's views are taken as built (make -o), so that no two makes ever rebuild one file. Every step runs even
-# when another failed; the closing lines list each step's result, and the script fails when any step failed.
+# The row decoder's layout goes first on all cores, to GDS and hand-off views, with its floorplan and short-edge
+# checks. The two tops' layouts, which read its views, then run side by side. Two lanes follow, each pinned to cores
+# of its own: the sign-off command's release runs one after the other (two at once outgrow the machine's 47 GB), the
+# row decoder's first, because the tops' runs read its verdict; and the own checks of both tops. From the tops'
+# layouts on, the row decoder's views are taken as built (make -o), so that no two makes ever rebuild one file. Every
+# step runs even when another failed; the closing lines list each step's result, and the script fails when any step
+# failed.
 #
 # Settings from the environment, as make passes them: MAKE, BUILD, THREADS, RELEASE_JOBS (sign-off jobs of the row
 # decoder's run), RELEASE_TOP_JOBS and RELEASE_X4_JOBS (sign-off jobs of each top's run), RELEASE_CHECK_JOBS (own
 # checks at a time), RELEASE_CHECK_THREADS (threads of each own check), RELEASE_CPUS_SIGNOFF and
-# RELEASE_CPUS_CHECKS (the cores of each lane), ROW_DECODER_VIEWS (the row decoder's hand-off views), CHECK_CELLS (the cell
-# models that the own checks of both tops share), OWN_CHECKS_TOP and OWN_CHECKS_X4 (each top's own checks, floorplan
-# checks aside).
+# RELEASE_CPUS_CHECKS (the cores of each lane), ROW_DECODER_VIEWS (the row decoder's hand-off views), CHECK_CELLS
+# (the cell models that the own checks of both tops share), OWN_CHECKS_TOP and OWN_CHECKS_X4 (each top's own checks,
+# the floorplan checks and the row decoder's short-edge check aside).
 set -u
 : "${MAKE:?}" "${BUILD:?}" "${THREADS:?}" "${RELEASE_JOBS:?}" "${RELEASE_TOP_JOBS:?}" "${RELEASE_CHECK_JOBS:?}"
 : "${RELEASE_X4_JOBS:?}" "${RELEASE_CHECK_THREADS:?}"
@@ -49,6 +50,8 @@ step "row_decoder hand-off" "$LOGS/row_decoder_handoff.log" \
     $MAKE --no-print-directory LEVEL=row_decoder THREADS="$THREADS" handoff
 step "row_decoder floorplan check" "$LOGS/row_decoder_floorplan_check.log" \
     $MAKE --no-print-directory LEVEL=row_decoder THREADS="$THREADS" floorplan-check
+step "row_decoder short-edge check" "$LOGS/row_decoder_short_edges.log" \
+    $MAKE --no-print-directory LEVEL=row_decoder THREADS="$THREADS" short-edges
 step "cell models of the own checks" "$LOGS/check_cells.log" $MAKE --no-print-directory "$CHECK_CELLS"
 
 # TOPS
