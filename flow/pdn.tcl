@@ -54,50 +54,52 @@ if {[info exists block_master]} {
 
 pdngen
 
-# SLIVERS
-# Where a tile's or an SRAM's halo cuts a strap along its length, the grid generator keeps the strip beside the halo
-# at the layer's minimum width: 24 nm of M5, 32 nm of M7, and short M6 stubs, each with its own vias. A V7 array on
-# such an M7 strip has only 4 nm of M7 beyond its last cut, where V7.M7.EN.1 asks for 11 nm on two opposite sides.
-# Every strap piece narrower than its layer's strap width is removed here, with the vias and via pads inside it; the
-# full straps beside the halo carry the current.
-set strap_widths [dict create M5 0.12 M6 0.288 M7 0.544]
-proc inside_box {box x y} {
-  expr {$x >= [lindex $box 0] && $x <= [lindex $box 2] && $y >= [lindex $box 1] && $y <= [lindex $box 3]}
+# NARROW M7 STRIPS
+# Where a tile's halo cuts an M7 strap along its length, the grid generator keeps the strip beside the halo at M7's
+# minimum width of 32 nm, with its own vias; in the derivative such strips feed the short rows in the gaps between
+# tiles 0 and 1 and between tiles 2 and 3. A V7 cut is as wide as the strip, so V7.M7.EN.1 (11 nm of M7 on two
+# opposite sides) asks for 11 nm of the strip beyond the array's end cuts, and a strip that ends at the edge of an M8
+# strap has only the array's own 4 nm. Each M7 piece narrower than the strap width is lengthened here to reach 11 nm
+# past every V7 array on it.
+proc via_bottom_layer {sbox} {
+  set via [$sbox getTechVia]
+  if {$via eq "NULL" || $via eq ""} {
+    set via [$sbox getBlockVia]
+  }
+  return [[$via getBottomLayer] getName]
 }
-set removed_slivers 0
-set removed_vias 0
+set m7_strap [expr {round(0.544 * $dbu)}]
+set v7_enclosure [expr {round(0.011 * $dbu)}]
+set lengthened_strips 0
 foreach supply {VDD VSS} {
   foreach swire [[$block findNet $supply] getSWires] {
-    set slivers {}
+    set strips {}
+    set v7_vias {}
     foreach sbox [$swire getWires] {
-      if {[$sbox isVia]} continue
-      set layer [[$sbox getTechLayer] getName]
-      if {![dict exists $strap_widths $layer]} continue
-      set narrow [expr {min([$sbox getDX], [$sbox getDY])}]
-      if {$narrow < round([dict get $strap_widths $layer] * $dbu)} {
-        lappend slivers [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] $sbox
+      if {[$sbox isVia]} {
+        if {[via_bottom_layer $sbox] eq "M7"} { lappend v7_vias $sbox }
+      } elseif {[[$sbox getTechLayer] getName] eq "M7" && [$sbox getDX] < $m7_strap && [$sbox getDY] > [$sbox getDX]} {
+        lappend strips $sbox
       }
     }
-    if {![llength $slivers]} continue
-    foreach sbox [$swire getWires] {
-      if {![$sbox isVia] && [$sbox getWireShapeType] ne "DRCFILL"} continue
-      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
-      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
-      foreach {box sliver} $slivers {
-        if {[inside_box $box $x $y]} {
-          odb::dbSBox_destroy $sbox
-          incr removed_vias
-          break
-        }
+    foreach sbox $strips {
+      set bottom [$sbox yMin]
+      set top [$sbox yMax]
+      foreach via $v7_vias {
+        set x [expr {([$via xMin] + [$via xMax]) / 2}]
+        set y [expr {([$via yMin] + [$via yMax]) / 2}]
+        if {$x < [$sbox xMin] || $x > [$sbox xMax] || $y < [$sbox yMin] || $y > [$sbox yMax]} continue
+        set bottom [expr {min($bottom, [$via yMin] - $v7_enclosure)}]
+        set top [expr {max($top, [$via yMax] + $v7_enclosure)}]
       }
-    }
-    foreach {box sliver} $slivers {
-      odb::dbSBox_destroy $sliver
-      incr removed_slivers
+      if {$bottom == [$sbox yMin] && $top == [$sbox yMax]} continue
+      odb::dbSBox_create $swire [$sbox getTechLayer] [$sbox xMin] $bottom [$sbox xMax] $top [$sbox getWireShapeType]
+      odb::dbSBox_destroy $sbox
+      incr lengthened_strips
     }
   }
 }
-puts "Grid: removed $removed_slivers strap slivers and $removed_vias vias and via pads on them"
+puts "Grid: $lengthened_strips narrow M7 strips lengthened past their V7 arrays"
 
 # M3 VIA PADS
 # At each crossing of an M2 rail with an M5 strap, the M3 of the via stack is a pad 90 nm wide and 34 nm tall. By the
