@@ -314,7 +314,7 @@ chains. The cases that showed no fault are listed after the table.
        chains meets 5% at 3 to 5 decoders, so the target holds at 2.
      - the package evaluated at 2 to 5 decoders in the RTL simulator and in the
        floorplan check; ``make scan-chains``
-     - R21 and R25: chains of 1,675 to 1,689 flops against a mean of 1,678.7 (+0.6% at most); ``make scan-chains`` and the scan shift check pass
+     - R26 and R27: chains of 1,675 to 1,689 flops against a mean of 1,678.7 (+0.6% at most); ``make scan-chains`` and the scan shift check pass
    * - DR23
      - low
      - With a larger decoder (11,813 flops at 4 decoders) the rounded share
@@ -384,7 +384,7 @@ chains. The cases that showed no fault are listed after the table.
      - The top's ECO stage also repairs hold with the shift constraints, and
        reads the functional ones back.
      - ``make flat-timing``; sign-off's slack check of the top in shift
-     - R25: -42.5 ps to +12.0 ps in the ECO (902 hold buffers); flat timing passes, +24.2 ps at the tile's scan pins against the view at FF
+     - R27: -38.6 ps to +8.0 ps in the ECO (818 hold buffers); flat timing passes, +25.7 ps at the tile's scan pins against the view at FF
 
 No fault was found in these cases. The tile's north edge takes the six more
 scan pins (174 signal pins on 151 um of M5). Each decoder chain starts and
@@ -431,7 +431,7 @@ cases taken into it. The numbers below are the derivative's own.
      - budget table in the specification; the derivative's workload run and
        its goal ``bench_stage_cycles`` at most 14,700
      - met: 14,478 cycles a stage in the derivative's workload run (RTL, and
-       ``bench_stage_cycles`` in sign-off of D4), 1.5% under the goal; the
+       ``bench_stage_cycles`` in sign-off of D5), 1.5% under the goal; the
        budget matched the trace to the cycle
    * - DR31
      - medium
@@ -444,9 +444,9 @@ cases taken into it. The numbers below are the derivative's own.
        the 62 um that the 4:1 outline leaves.
      - the floorplan check (every bus register inside its box, seen to fail on
        a moved register); placed and routed timing of the derivative at SS
-     - met: 702 bus registers inside their eight boxes (floorplan check of D4);
-       setup +103.8 ps at placement where the full-width boxes of D1 gave
-       -150 ps; sign-off of D4 +16.3 ps at SS and +5.3 ps of hold at FF
+     - met: 699 bus registers inside their eight boxes (floorplan check of D5);
+       setup +96.7 ps at placement where the full-width boxes of D1 gave
+       -150 ps; sign-off of D5 +37.9 ps at SS and +5.9 ps of hold at FF
    * - DR32
      - medium
      - Four top chains balance within 5% only while the top holds at most about
@@ -459,7 +459,7 @@ cases taken into it. The numbers below are the derivative's own.
        every chain on the derivative's final netlist
      - met: 28 chains of 1,690 or 1,691 flops (mean 1,690.5), 15 of the
        top's flops behind each tile chain, 256 bits shifted through each on
-       the final netlists of D4
+       the final netlists of D5
    * - DR33
      - medium
      - The BIST bus gains a register stage to the outer tiles. A wait timed

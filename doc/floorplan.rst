@@ -236,6 +236,31 @@ Two via arrays get a set cut pitch to keep within the via spacing rules: 0.34 x 
 M6 and M7 (also onto the tiles), and 0.114 um between M8 and M9. The platform gives M8 and M9 no
 resistance, so the flow sets them to 8.4e-3 and 8.9e-3 ohm/um, the values of the extraction rules.
 
+Grid repairs
+~~~~~~~~~~~~
+
+Two repairs follow the grid generator in ``flow/pdn.tcl``, at the floorplan, so that the router
+sees their result.
+
+Narrow M7 strips. Where a tile's halo cuts an M7 strap along its length, the generator keeps the
+strip beside the halo at M7's minimum width of 32 nm, with its own vias. The derivative has three,
+in the 3.5 um gaps between tiles 0 and 1 and between tiles 2 and 3, where they feed the short rows
+of the gaps through M6 stubs. A V7 cut is as wide as such a strip, so V7.M7.EN.1 (11 nm of M7 on two
+opposite sides) asks for 11 nm of the strip beyond the end cuts of each V7 array, and a strip that
+ends at the edge of an M8 strap has only the array's own 4 nm. Each M7 piece narrower than the strap
+width is lengthened to reach 11 nm past every V7 array on it. The row decoder and 1.0 have none.
+
+M3 via pads. At each crossing of an M2 rail with an M5 strap, the M3 of the via stack is a pad 90 nm
+wide and 34 nm tall. By the design rule manual an edge of 36 nm or less is a tip, and M3.S.2 keeps a
+wire's side 25 nm from a tip. The router reads only the LEF's 18 nm there, and would run signal
+wires 19 to 23 nm from the pads' ends. A pad 38 nm tall would have sides for ends, but its long
+edges would come within 24 nm of the signal vias above and below it, which stand 26 nm from a 34 nm
+pad. So the pads keep their height, and where the nearest M3 track that the router may use would
+put a wire's side 18 to 24 nm from a pad's end, that pad is widened to 17 nm from the wire's side,
+by up to 7 nm. The router then keeps that track clear beside the pad, and every wire it runs past a
+pad's end stands 25 nm or more away. The repair widens 3,974 pads in the row decoder, 10,837 in 1.0 and 19,499 in the
+derivative. ``make short-edges`` measures these gaps over the whole die (``doc/checks.rst``).
+
 Bumps
 ~~~~~
 
