@@ -38,6 +38,11 @@ without its ``PASS`` line all count as failures.
    * - ``ir-map``
      - static drop on VDD and VSS at 1.25 x full load, both levels
      - top worst plus row decoder worst at most 3% of 0.63 V on each rail
+   * - ``short-edges``
+     - side-to-side, tip-to-side and tip-to-tip gaps of M1 to M3, M8 and M9,
+       over the whole die of one level's GDS (``short-edges-row_decoder``,
+       ``short-edges-juneberry_ecc``, ``short-edges-juneberry_ecc_x4``)
+     - no gap under the design rule manual's bound for its two edges
 
 The ``-netlist`` targets and the clock gating check take the last netlist of
 each level (routed, else placed, else synthesized). ``vt-mix`` prefers the
@@ -185,8 +190,8 @@ Results on the layouts of record
 --------------------------------
 
 The five checks above ran again on the final netlists and DEFs of both levels,
-with two row decoders: the row decoder of run R21 and the top of run R25
-(``runs/bist_answer.rst``). The figures in the sections above come from
+with two row decoders: the row decoder of run R26 and the top of run R27
+(``runs/grid_rules.rst``). The figures in the sections above come from
 earlier netlists and stay as the record of how each check was seen to fail.
 
 .. list-table::
@@ -198,8 +203,8 @@ earlier netlists and stay as the record of how each check was seen to fail.
      - PASS, 97.55% of 26,941 flops (6,687 of 6,755 at the top on ``clk``, 0 of
        80 on ``tck``, 9,797 of 10,053 in each row decoder)
    * - ``vt-mix``
-     - PASS, no SLVT cell among 201,066 standard cells (the ECO stage needed
-       none at either level)
+     - PASS, 7.06% SLVT among 198,352 standard cells, all of them in the row
+       decoders, whose ECO stage put 7,006 cells on SLVT
    * - ``scan-shift``
      - PASS, 256 bits through each of the 16 chains, longest 1,689 cycles
    * - ``scan-chains``
@@ -276,8 +281,8 @@ Results
 ~~~~~~~
 
 The figures come from the final netlists and SPEF of both levels
-(``build/row_decoder/final/``, ``build/juneberry_ecc/final/``) of runs R21 and
-R25 (``runs/bist_answer.rst``), with two row decoders. Paths through the SRAMs
+(``build/row_decoder/final/``, ``build/juneberry_ecc/final/``) of runs R26 and
+R27 (``runs/grid_rules.rst``), with two row decoders. Paths through the SRAMs
 rest on their typical-only views with the 10% derate, so those figures are
 estimates. Slack is in ps.
 
@@ -292,38 +297,40 @@ estimates. Slack is in ps.
      - worst setup path
    * - func, mbist
      - SS
-     - +7.35
-     - +26.10
-     - +98.20, +57.39
-     - input buffer state register to the address of SRAM 2 (an estimate)
+     - +3.71
+     - +28.27
+     - +93.92, +53.33
+     - inside row decoder 1, partial-sum SRAM read data to a leaf register (an
+       estimate)
    * - func, mbist
      - FF
-     - +310.21
-     - +8.53
-     - +278.79, +24.94
-     - inside row decoder 0, tree memory read to a depth 6 value
+     - +303.81
+     - +8.07
+     - +271.32, +20.75
+     - the same in row decoder 0
    * - shift
      - SS
-     - +793.28
-     - +26.10
-     - +3,401.52, +57.39
+     - +805.16
+     - +28.27
+     - +3,668.66, +53.33
      - ``u_jtag_tap.mbist_request`` to the request synchronizer
    * - shift
      - FF
-     - +871.40
-     - +8.53
-     - +4,115.00, +24.17
-     - as at SS
+     - +879.23
+     - +8.07
+     - +4,268.93, +20.75
+     - the BIST result to ``u_jtag_tap.result_held``
 
-TNS is 0 everywhere. The worst hold path is a scan shift path inside the row
-decoder (``SI`` pin), the same as in the row decoder alone. Register-to-register
-paths inside the row decoder gave the same slack flat as alone to within
-0.01 ps in every mode (+11.27 ps of setup at SS), and across the tile boundary
-the flat design and the top against the row decoder's view agreed to within
-0.7 ps in func and mbist (into the tiles +166.52 and +50.08, out of them
-+122.82 and +128.40, setup at SS and hold at FF). In shift the view is 26 ps
-more pessimistic than the flat design at the tiles' scan inputs (+24.17
-against +50.08 ps of hold at FF).
+TNS is 0 everywhere. The worst hold path at SS is a scan shift path inside
+row decoder 1 (``SI`` pin), and at FF a scan shift path at the top into the
+BIST collar of input buffer SRAM 7. The worst setup path is the row decoder's
+own, with the slack that the row decoder alone gives in the flow (+3.71 ps).
+Across the tile boundary the top against the row decoder's view gave, in func
+and mbist, +159.69 ps of setup at SS and +57.38 ps of hold at FF into the
+tiles and +150.13 and +106.07 ps out of them; in shift the hold at the tiles'
+scan inputs is +25.74 ps at FF against the view. The comparison of those
+boundary figures with the flat design, path by path, was made on earlier
+layouts and not repeated on R27.
 
 The first run of the check, on the layouts before the fixes of DR18 and DR19,
 failed on ``rst_n`` to ``in_ready`` in shift (-457.87 ps at SS). The next,
@@ -463,10 +470,10 @@ macro power group that is not the SRAMs' sum.
 Results
 ~~~~~~~
 
-The final netlists of ``juneberry_ecc`` (sha256 ``85220a03c091``) and
-``row_decoder`` (``0868c33112fb``), with their SPEF (``062f4865f96e`` and
-``ddc362af720e``), gave the figures below. These are the layouts of runs R25
-and R21 (``runs/bist_answer.rst``).
+The final netlists of ``juneberry_ecc`` (sha256 ``c0b304b22f17``) and
+``row_decoder`` (``5efd0d73b4c7``), with their SPEF (``e7ad4f871506`` and
+``3911087028a6``), gave the figures below. These are the layouts of runs R27
+and R26 (``runs/grid_rules.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -477,24 +484,24 @@ and R21 (``runs/bist_answer.rst``).
      - SRAMs (mW, estimate)
      - standard cells against full load
    * - full
-     - 55.23
-     - 25.92
+     - 55.33
+     - 26.02
      - 29.31
      - 100%
    * - quarter
-     - 16.79
-     - 8.02
+     - 16.96
+     - 8.18
      - 8.78
-     - 30.9%
+     - 31.5%
    * - idle
-     - 4.03
-     - 1.97
+     - 4.15
+     - 2.09
      - 2.06
-     - 7.6%
+     - 8.0%
 
 ::
 
-  power PASS: standard cells at idle 7.6% and at quarter load 30.9% of full load (25.92 mW), limits 15% and 40%
+  power PASS: standard cells at idle 8.0% and at quarter load 31.5% of full load (26.02 mW), limits 15% and 40%
 
 Every run gave activity to every pin. The SRAM figures and totals are
 estimates, because
@@ -641,7 +648,7 @@ rules, since the platform gives them none.
 Results
 ~~~~~~~
 
-On the final databases of R25 and R21, with the power file of the full-load
+On the final databases of R27 and R26, with the power file of the full-load
 run above, the check gave:
 
 .. list-table::
@@ -654,32 +661,31 @@ run above, the check gave:
      - sum (mV)
      - sum (% of 0.63 V)
    * - VDD
-     - 9.56
-     - 3.61, 3.92
-     - 2.57, 2.59
-     - 12.15
-     - 1.93
+     - 9.55
+     - 3.62, 3.93
+     - 2.87, 2.84
+     - 12.42
+     - 1.97
    * - VSS
-     - 8.10
-     - 4.20, 4.32
-     - 2.77, 2.84
-     - 10.95
-     - 1.74
+     - 7.62
+     - 4.21, 4.33
+     - 2.52, 2.55
+     - 10.17
+     - 1.61
 
 ::
 
-  ir_map PASS: VDD 12.15 mV (1.93%), VSS 10.95 mV (1.74%) of 0.63 V, top plus row decoder at 1.25 x full load, against 3%; centre of the die VDD 9.56 mV, VSS 8.10 mV
+  ir_map PASS: VDD 12.42 mV (1.97%), VSS 10.17 mV (1.61%) of 0.63 V, top plus row decoder at 1.25 x full load, against 3%; centre of the die VDD 9.55 mV, VSS 7.62 mV
 
-The power at 1.25 times was 62.40 mW in all, of which 20.5 mW in each row
-decoder. The worst points are
-clock buffers: at the top a buffer of the clock wire at (284.7, 130.4) on VDD
-and the root buffer of a gated clock at (284.1, 88.6) on VSS, both in the
-middle of the die, and inside the row decoder a leaf buffer near the middle
-of the tile. The SRAM figures are the specification's, and the
-SRAMs' share of the drop is an estimate. Inside the row decoder the drop is
-2.84 mV at 1.25 times, or 2.27 mV at full load, which is 0.32% of 0.7 V and so
-above the row decoder's 0.3% share. Sign-off read 1.61 mV (0.230%) on the same
-database: this check draws its current at 0.63 V, where a given power needs
+The power at 1.25 times was 62.52 mW in all, of which 20.6 and 20.5 mW in
+the row decoders. The worst points are at the top a clock wire at
+(284.3, 129.9) on VDD and (284.3, 129.6) on VSS, in the middle of the die,
+and inside the row decoder clock buffers, a leaf buffer at (117.9, 91.5) on
+VDD and one at (27.0, 118.8) on VSS. The SRAM figures are the
+specification's, and the SRAMs' share of the drop is an estimate. Inside the
+row decoder the drop is 2.87 mV at 1.25 times, or 2.30 mV at full load, which
+is 0.33% of 0.7 V and so above the row decoder's 0.3% share. Sign-off read
+1.54 mV (0.220%) on the same database: this check draws its current at 0.63 V, where a given power needs
 11% more, and feeds the tile at the top's vias rather than over its whole M6
 pins. The sum of both levels is what this check judges, and it passes.
 
@@ -711,12 +717,66 @@ alone on its own scale, for the instance with the larger drop. Each bin of 1 um
 shows its worst instance pin, each SRAM is filled with its own entry, and the
 sources are marked in red.
 
-The committed map was drawn from the final databases of R25 and R21 with the
+The committed map was drawn from the final databases of R27 and R26 with the
 full-load power file above. Its SRAM figures are the specification's, so the
 drop at the SRAMs is an estimate.
 
 .. image:: ir_map.png
    :width: 100%
+
+Short-edge spacing
+------------------
+
+The kit's design rule manual sets the gap between two edges of M1, M2 or M3 by
+the lengths of both edges: 18 nm between two sides (edges over 36 nm, S.1),
+25 nm from a tip (36 nm or less) to a side (S.2), 27 nm between two tips of 24
+to 36 nm (S.3) and 31 nm where a tip is under 24 nm (S.4, S.5). M8 and M9 have
+the same kind of rules with 80 nm as the bound between tips and sides: 40,
+43 and 46 nm (S.1 to S.3), and 60 nm from an edge of 60 to 80 nm (S.4).
+
+The KLayout deck that sign-off runs finds the pairs of edges under each bound
+and then drops every pair that touches an edge of the other class, or keeps a
+pair by the length of the part that faces the other edge. A tip's ends are the
+corners of two long sides, so on M1 to M3 the deck reports no tip-to-side or
+tip-to-tip gap at all, and no side-to-side gap that runs up to a wire's end.
+Sign-off also runs the deck on a draw of the die's 10 um windows, a fifth of
+them on a large die.
+
+``checks/short_edges.py`` reads the level's hand-off GDS flat with KLayout's
+Python module, merges each layer, classes every edge by its whole length, and
+measures each pair of classes that a rule names with the projection metric
+(the part of each edge that faces the other). M1 is the cells' own layer, and
+the kit's cells break S.2 and S.4 among themselves and where they abut, so on
+M1 a pair counts only where one of its edges lies on metal drawn by the
+layout itself: the top cell's shapes and its vias, that is the rails and the
+vias onto the cells' pins. The row decoder ends at M6 and is measured on M1 to
+M3. Every gap under its bound goes to ``build/LEVEL/checks/short_edges.txt``
+with its place, and the check fails on any of them, on a GDS without the top
+cell or without drawing on a layer it measures.
+
+``make short-edges-cases`` is the check's bad input.
+``tests/cases/short_edges/make_cases.py`` writes a GDS with one gap just under
+the bound of each of ten rules and three gaps at their bound, with the list of
+rules that the check must report. The target passes only when the check fails
+on that GDS and reports exactly those gaps, and CI runs it. On the same GDS the
+kit's deck reported none of the M1 to M3 gaps and the M8 tip-to-side gap only
+under other rules (S.4 and S.8).
+
+On R21 and D4, the layouts before the grid's via pad repair
+(``doc/floorplan.rst``, Grid repairs), the check reported 1,886 and 9,170
+M3.S.2 gaps of 19 to 23 nm, each at the end of a via pad, the derivative's
+tiles included. On the layouts of record (``runs/grid_rules.rst``) every level
+passes:
+
+.. code-block:: text
+
+   SHORT EDGES PASS: no gap under its bound on M1,M2,M3, the whole die measured          (row decoder R26)
+   SHORT EDGES PASS: no gap under its bound on M1,M2,M3,M8,M9, the whole die measured    (1.0, R27)
+   SHORT EDGES PASS: no gap under its bound on M1,M2,M3,M8,M9, the whole die measured    (derivative, D5)
+
+The check measures only the rules named above. The deck's other rules on the
+die outside sign-off's windows are not run by it (``runs/grid_rules.rst``
+gives a whole-die run of the deck's M4 to M9 rules on D5).
 
 Running
 -------
@@ -754,21 +814,22 @@ The check passes only when the BIST reports FAIL with that tile's flag alone.
 The IR map also gives the top's worst drop in the stretch of the die between
 the inner tiles, where the top's logic stands.
 
-On the final netlists of D4 (``runs/bist_answer.rst``) the checks printed:
+On the final netlists of D5 (``runs/grid_rules.rst``) the checks printed:
 
 .. code-block:: text
 
    FLOORPLAN CHECK PASSED (juneberry_ecc_x4, place)
+   SHORT EDGES PASS: no gap under its bound on M1,M2,M3,M8,M9, the whole die measured
    reset_x PASS: rst_n: 0 unknown values on 405 sampled edges
    reset_x PASS: trst_n: 0 unknown values on 53 sampled edges
    sram_idle PASS: 0 clock edges and 0 enabled samples on 22 SRAMs over 5000 idle cycles
    clock_gating PASS: 97.53% of 47416 flops behind a clock gate (at least 95%)
-   vt_mix PASS: 0.00% SLVT of 360238 standard cells, 4 row decoders counted (at most 32%)
+   vt_mix PASS: 7.84% SLVT of 357374 standard cells, 4 row decoders counted (at most 32%)
    scan_chains PASS: 28 chains within 5% of the mean
    scan_shift PASS: 256 bits through each of 28 chains, longest 1691 cycles
-   flat_timing PASS: worst setup +11.27 ps (setup/func/slow), worst hold +8.44 ps (hold/func/fast) in 6 runs
-   power PASS: standard cells at idle 6.4% and at quarter load 29.7% of full load (49.75 mW), limits 15% and 40%
-   ir_map PASS: VDD 7.95 mV (1.26%), VSS 8.51 mV (1.35%) of 0.63 V, top plus row decoder at 1.25 x full load, against 3%; centre of the die VDD 5.29 mV, VSS 5.64 mV
+   flat_timing PASS: worst setup +3.71 ps (setup/func/slow), worst hold +9.30 ps (hold/func/fast) in 6 runs
+   power PASS: standard cells at idle 6.8% and at quarter load 30.2% of full load (49.95 mW), limits 15% and 40%
+   ir_map PASS: VDD 9.68 mV (1.54%), VSS 7.86 mV (1.25%) of 0.63 V, top plus row decoder at 1.25 x full load, against 3%; centre of the die VDD 6.79 mV, VSS 5.29 mV
    mbist_netlist PASS: +test=mbist +seed=10 +period_ns=0.952 on build/row_decoder/final/row_decoder.v and build/juneberry_ecc_x4/final/juneberry_ecc_x4.v, 22737 cycles
    mbist_fault PASS: MBIST_STATUS 20080000, result FAIL with flag 19 alone, for the stuck bit in g_row_decoder[3].u_row_decoder.u_tree_memory.u_macro
 
@@ -786,11 +847,15 @@ The IR map ran while the quarter-load power run was still going, from the
 full-load instance powers that the power check writes from the workload run
 alone. The power check then rewrote the same file.
 
-The derivative's worst flat hold, +8.44 ps at FF, is a scan shift path
-between two bus registers at the top, and its ports have at least +30.22 ps
-at FF against the top alone. The activity of the power runs covered 100% of
-the pins. The check passes from 95%, so up to 5% of the pins can go without a
-simulated net.
+The derivative's worst flat setup, +3.71 ps at SS, runs from the read data
+of a tile's partial-sum SRAM to a register in that tile, so it rests on the
+SRAM's typical-only view and is an estimate. Its worst flat hold, +9.30 ps at
+FF, is a scan shift path between two bus registers at the top, and its ports
+have at least +19.74 ps at FF against the top alone. The activity of the
+power runs covered 100% of the pins. The check passes from 95%, so up to 5%
+of the pins can go without a simulated net.
 
-On 1.0's final netlists every check gave the figures of the release record,
-and ``mbist-fault`` gave ``MBIST_STATUS 20002000``, flag 13 alone (tile 1).
+On 1.0's final netlists of R27 every check of 1.0's list passed with the
+figures given in the sections above. ``mbist-fault`` is not in that list; on
+the earlier netlists of R25 it gave ``MBIST_STATUS 20002000``, flag 13 alone
+(tile 1), and it was not run on R27.

@@ -18,8 +18,8 @@ buffer SRAMs in teal, the standard cells in blue, the 10 um bus channel along
 the north edge, and the pin markers of each edge with the buses they carry.
 The bar at the bottom right is 50 um long.
 
-The figures in this note that come from a layout are those of layouts R21
-(row decoder) and R25 (top, ``runs/bist_answer.rst``) and their sign-off
+The figures in this note that come from a layout are those of layouts R26
+(row decoder) and R27 (top, ``runs/grid_rules.rst``) and their sign-off
 runs.
 
 Placement and pins
@@ -229,7 +229,9 @@ The timing views count from the edge at the block's ``clk`` pin, so every arc
 includes the block's own clock tree. The budgets above count from the port
 registers, which lie one insertion delay behind the pin. The table gives a few
 arcs of the top's views at 20 ps of clock and data transition and 10 fF of
-load, from layout R25.
+load, from layout R27. Where the rise and fall arcs differ, the table gives
+the later constraint for setup and hold, and the range of the arcs for the
+clock tree and the output.
 
 .. list-table::
    :header-rows: 1
@@ -238,21 +240,21 @@ load, from layout R25.
      - slow (ps)
      - fast (ps)
    * - ``clk`` insertion delay, min to max clock tree path
-     - 333.8 to 547.8
-     - 198.4 to 332.9
+     - 359.9 to 550.8
+     - 215.2 to 327.7
    * - ``in_data[0]`` setup to ``clk``
-     - -147.6
-     - -101.1
+     - -177.6
+     - -114.8
    * - ``in_data[0]`` hold to ``clk``
-     - 241.3
-     - 155.6
+     - 275.2
+     - 171.2
    * - ``clk`` to ``out_data[0]``, min and max
-     - 486.2, 491.8
-     - 282.0, 282.3
+     - 483.4, 509.1
+     - 283.2, 293.6
 
-The negative setup means that ``in_data[0]`` may reach the pin up to 148 ps
+The negative setup means that ``in_data[0]`` may reach the pin up to 178 ps
 after the capturing edge at ``clk`` (slow), and the hold means that it must not
-change until 241 ps after that edge (156 ps at fast). The window sits that late
+change until 275 ps after that edge (171 ps at fast). The window sits that late
 because the port register sees the clock an insertion delay after the pin.
 
 What this leaves for the chip depends on where its own flops facing the block
@@ -267,16 +269,16 @@ are clocked:
   the input budgets.
 - If the chip clocks those flops at the time of the block's ``clk`` pin, it
   gains the insertion delay on its input paths but must pay it in hold. At fast,
-  new data on ``in_data[0]`` must then reach the pin no earlier than 156 ps
+  new data on ``in_data[0]`` must then reach the pin no earlier than 171 ps
   after the edge, which takes hold buffers on every input of the stream. On the output side
-  ``out_data[0]`` leaves 492 ps after the edge at slow, so a chip flop clocked
-  at the pin keeps 952 - 492 = 460 ps, less its setup and the uncertainty, for
+  ``out_data[0]`` leaves 509 ps after the edge at slow, so a chip flop clocked
+  at the pin keeps 952 - 509 = 443 ps, less its setup and the uncertainty, for
   the wire. Other outputs may leave later.
 
 We recommend the first way, because the budgets were closed for it. Note that
-the block's own hold margin at its input ports is small (+24.2 ps at FF in the flat
-timing of the top alone), so
-the chip's minimum delay must honour the 0 ps budget.
+the block's own hold margin at its input ports is small (+20.75 ps at FF in the
+flat timing of the top alone), so the chip's minimum delay must honour the 0 ps
+budget.
 
 Supply
 ------
@@ -370,26 +372,26 @@ the block) is therefore what the block's measured drop leaves of the 3%.
    * - top, sign-off at full load
      - 2.1%
      - 1.63%
-     - 1.44%
+     - 1.45%
    * - row decoder, sign-off at full load
      - 0.3%
-     - 0.208%
-     - 0.230%
+     - 0.220%
+     - 0.204%
    * - both levels together, own map at 1.25 x full load
      - 3% (18.9 mV)
-     - 12.15 mV (1.93%)
-     - 10.95 mV (1.74%)
+     - 12.42 mV (1.97%)
+     - 10.17 mV (1.61%)
    * - left for the chip at 1.25 x full load
      -
-     - 6.75 mV
-     - 7.95 mV
+     - 6.48 mV
+     - 8.73 mV
 
 Sign-off gives its figures against 0.7 V. The own map takes the drop against
 0.63 V, the slow corner's supply, where a given power draws the most current,
 and it adds the top's worst drop to the worst drop inside a row decoder. Every
 SRAM is taken as enabled, at the specification's power for its size, so the
 drop at the SRAMs is an estimate. The map
-drew 62.40 mW at 1.25 times full load.
+drew 62.52 mW at 1.25 times full load.
 
 Power
 -----
@@ -407,22 +409,22 @@ parasitics, with the activity of the testbench's own runs of each load.
      - standard cells against full load
      - limit
    * - full
-     - 55.23
-     - 25.92
+     - 55.33
+     - 26.02
      - 29.31
      - 100%
      -
    * - quarter
-     - 16.79
-     - 8.02
+     - 16.96
+     - 8.18
      - 8.78
-     - 30.9%
+     - 31.5%
      - 40%
    * - idle
-     - 4.03
-     - 1.97
+     - 4.15
+     - 2.09
      - 2.06
-     - 7.6%
+     - 8.0%
      - 15%
 
 Full load is back-to-back retry codewords at the noise edge with every stage
@@ -538,7 +540,7 @@ cycles, and the mean is 1,678.7 flops.
 The shift clock is 10 ns. The project's scan shift check changes ``scan_in``
 1 ns after each falling edge of ``clk`` and samples ``scan_out`` 1 ns before
 each rising edge, with ``rst_n`` high and ``trst_n`` low, and it shifts 256
-random bits through every chain. On the hand-off netlists of R21 and R25 it
+random bits through every chain. On the hand-off netlists of R26 and R27 it
 passed, 256 bits through each of the 16 chains.
 To enter scan test:
 
@@ -695,7 +697,7 @@ decoder tiles and 22 SRAMs. Its ports, clocks, resets, modes and port budgets
 are those above, with 28 scan chains in place of 16. Its hand-off views come
 from ``make handoff LEVEL=juneberry_ecc_x4`` under the cell name
 ``juneberry_ecc_x4`` in every file, and its IDCODE reads ``0x1EC04001``. The
-figures here come from layout D4 (``runs/bist_answer.rst``), the derivative's
+figures here come from layout D5 (``runs/grid_rules.rst``), the derivative's
 hand-off layout, its sign-off run and its own checks.
 
 .. image:: layout_x4.png
@@ -746,30 +748,31 @@ SRAM figures are estimates.
      - SRAMs (mW, estimate)
      - total (mW)
    * - full (workload)
-     - 49.75
-     - 56.73
-     - 106.48
+     - 49.95
+     - 56.74
+     - 106.69
    * - quarter
-     - 14.76 (29.7%)
-     - 15.92
-     - 30.69
+     - 15.08 (30.2%)
+     - 15.93
+     - 31.00
    * - idle
-     - 3.17 (6.4%)
+     - 3.39 (6.8%)
      - 2.84
-     - 6.01
+     - 6.22
 
 The static drop at 1.25 x full load with the specification's SRAM powers is
-7.95 mV on VDD (1.26% of 0.63 V) and 8.51 mV on VSS (1.35%) for the top and a
+9.68 mV on VDD (1.54% of 0.63 V) and 7.86 mV on VSS (1.25%) for the top and a
 row decoder together, against 3%. At the centre of the die, between the inner
-tiles where the top's logic stands, the top's own drop is 5.29 mV on VDD and
-5.64 mV on VSS. That leaves the chip about 11.0 mV on VDD and 10.4 mV on VSS
+tiles where the top's logic stands, the top's own drop is 6.79 mV on VDD and
+5.29 mV on VSS. That leaves the chip about 9.2 mV on VDD and 11.0 mV on VSS
 of the 3% at that load (``doc/ir_map_x4.png``).
 
-The derivative is signed off on D4 (``SIGNOFF PASS juneberry_ecc_x4``, with
+The derivative is signed off on D5 (``SIGNOFF PASS juneberry_ecc_x4``, with
 its mutant draws at 27 of 30 and 16 of 20 and its ``levels`` check against the
-row decoder's run). In that run it has +16.3 ps of setup at SS and +5.3 ps of
+row decoder's run). In that run it has +37.9 ps of setup at SS and +5.9 ps of
 hold at FF, with the tiles timed by their views, and flat with the four tiles
-+11.27 ps and +8.44 ps. Its timing views are written like 1.0's. The README
++3.71 ps (inside a tile, through its partial-sum SRAM, an estimate) and
++9.30 ps. Its timing views are written like 1.0's. The README
 gives the state of every level at the current commit.
 
 Misses and estimates
@@ -780,24 +783,31 @@ These stand against the hand-off layouts:
 - The derivative's testbench leaves 3 of the 30 mutants drawn over all
   modules and 4 of the 20 of its control draw, above the bars of 85% and 70%;
   ``doc/verification.rst`` examines the survivors.
-- The derivative's worst hold in sign-off is +5.3 ps at FF, and flat with the
-  tiles +8.44 ps.
+- The derivative's worst hold in sign-off is +5.9 ps at FF, and flat with the
+  tiles +9.30 ps.
+- The row decoder's setup in sign-off is +7.9 ps at SS, and both tops' flat
+  setup is +3.71 ps on a path inside a tile from its partial-sum SRAM, whose
+  typical-only view makes that figure an estimate.
 
-- The testbench's seven runs took 28.2 s together in the sign-off run of R25,
-  and the derivative's nine 38.9 s in that of D4 (the simulator's wall times),
-  under the 40 s that sign-off advises. The derivative's margin of 1.1 s
-  depends on the machine.
-- The top's worst hold margin in sign-off is +11.4 ps at FF, between the BIST
-  collars of two input buffer SRAMs. Every port has at least +24.2 ps at FF in
-  the flat timing of the top alone.
+- The testbench's seven runs took 34.3 s together in the sign-off run of R27,
+  and the derivative's nine 47.7 s in that of D5 (the simulator's wall times),
+  while other checks ran on the machine; alone on it, in the release run of
+  1.2, they took 23.7 s and 35.8 s. The derivative's bench is over the 40 s
+  that sign-off advises on a busy machine.
+- The top's worst hold margin in sign-off is +7.6 ps at FF, a scan shift path
+  into the BIST collar of input buffer SRAM 7. Every port has at least
+  +20.75 ps at FF in the flat timing of the top alone.
 - The SRAMs have typical-only timing views, which carry a 10% derate in place
   of 5%. Every slack through an SRAM is an estimate.
 - SRAM power, and so the totals of the power table and the drop at the SRAMs,
   rest on the same views or on the specification's figures and are estimates.
-- The GDS has empty SRAM cells. DRC was run on the windows that sign-off draws,
-  not on the whole die.
-- Inside a row decoder the own drop map and sign-off differ (0.45% at 1.25 x full
-  load of 0.63 V against 0.230% of 0.7 V at full load, with a share of 0.3%), because the map feeds
+- The GDS has empty SRAM cells. The kit's deck ran in sign-off on the windows
+  that it draws, a fifth of a large die. The project's short-edge check
+  measures the spacing rules at wire ends, which that deck does not report,
+  over the whole die, and a scratch run of the deck's M4 to M9 rules covered
+  the whole of D5; the deck's other rules have not run on the whole die.
+- Inside a row decoder the own drop map and sign-off differ (0.46% at 1.25 x full
+  load of 0.63 V against 0.220% of 0.7 V at full load, with a share of 0.3%), because the map feeds
   the tile at the top's vias and draws its current at 0.63 V. The limit judges
   the sum of both levels.
 - The flat timing of both levels leaves out pulse width and crosstalk

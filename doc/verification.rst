@@ -288,8 +288,10 @@ the command asks for. We did not measure them on a quiet machine.
 
 The ``mbist`` run has since gained a core reset while the answer of its
 second run waits, which takes it to 22,741 cycles. In the sign-off runs of
-R25 and D4 the simulator's wall times of the runs added up to 28.2 s for
-1.0's seven and 38.9 s for the derivative's nine, under the 40 s.
+R27 and D5 the simulator's wall times of the runs added up to 34.3 s for
+1.0's seven and 47.7 s for the derivative's nine, while the own checks ran
+on the machine's other cores; in the release run of 1.2, alone on the
+machine, they took 23.7 s and 35.8 s.
 
 The workload gives ``stage_cycles`` 28,622, and the quarter run measures
 ``decode_cycles`` 116,240 for its reference codeword. Each BIST run holds
@@ -383,7 +385,7 @@ the rows of ``backpressure`` Y are chosen as described above, which catches the
 flag. Each of these was rerun alone against the mutant it was aimed at.
 
 The three survivors of the top level's draw over all modules, in the sign-off
-run of R25, are a BIST pattern bit stuck at 1 on its way to one row decoder
+runs of R25 and R27, are a BIST pattern bit stuck at 1 on its way to one row decoder
 (mutant 6), ``ctl_full`` sampled in every cycle (18), and pointer rows that are
 not clocked during reset and BIST (19). We found no port sequence that shows
 any of them, because a row decoder's BIST compares against the same pattern
@@ -484,9 +486,10 @@ fail, because no design that grants BIST there was run.
 Open items
 ----------
 
-- The runs took 28.2 s (1.0) and 38.9 s (derivative) in the sign-off runs of
-  R25 and D4, under the 40 s that the sign-off command asks for. The
-  derivative's margin of 1.1 s depends on the machine. Three reference decodes (workload and quarter) and
+- The runs took 34.3 s (1.0) and 47.7 s (derivative) in the sign-off runs of
+  R27 and D5, on a loaded machine, and 23.7 s and 35.8 s in the release run
+  of 1.2; the derivative's bench is over the 40 s that the sign-off command
+  asks for when the machine is busy. Three reference decodes (workload and quarter) and
   the quarter run's idle time are more than half of it, and both are needed
   for the power activity.
 - The specification's rule that ``p_s = 0`` always succeeds is not exercised,
@@ -634,7 +637,8 @@ explained above. This was the fourth attempt at the draw: the bench of D3 (24
 of 30), ``mbist_fault`` (25, mutant 9), a run of six more noise-edge
 codewords (25, not kept), and the rows for each list slot with the reset in
 the middle of rows (27). The sign-off run of D4 (``runs/bist_answer.rst``)
-caught as many, and its survivors carry the same numbers and changes.
+caught as many, and its survivors carry the same numbers and changes, as do
+those of D5 (``runs/grid_rules.rst``).
 
 Running
 -------

@@ -424,6 +424,36 @@ the count of gcell edges over capacity after global routing and repair.
      - 0
      - 49,715
      - ``bist_answer.rst``
+   * - R26
+     - row_decoder, grid repairs (M3 via pads widened)
+     - final, GDS, sign-off
+     - +7.9
+     - 0
+     - +9.3
+     - 24
+     - 0
+     - 13,028
+     - ``grid_rules.rst``
+   * - D5
+     - juneberry_ecc_x4, grid repairs and narrow M7 strips lengthened
+     - final, GDS, sign-off
+     - +37.9
+     - 0
+     - +5.9
+     - 3
+     - 0
+     - 86,511
+     - ``grid_rules.rst``
+   * - R27
+     - juneberry_ecc, grid repairs
+     - final, GDS, sign-off
+     - +103.1
+     - 0
+     - +7.6
+     - 64
+     - 0
+     - 49,547
+     - ``grid_rules.rst``
 
    * - 1.2
      - all three levels, rebuilt from a fresh clone of v1.2

@@ -9,20 +9,20 @@ juneberry_ecc,bench_row_decoders,2
 juneberry_ecc,bench_stage_cycles,28622
 juneberry_ecc,bench_steady_end_ns,219263
 juneberry_ecc,bench_steady_start_ns,110274
-juneberry_ecc,cell_area_um2,5885.03
+juneberry_ecc,cell_area_um2,5717.04
 juneberry_ecc,core_area_um2,78225.6
 juneberry_ecc,die_area_um2,79745.8
 juneberry_ecc,excepted_endpoints,180
 juneberry_ecc,exceptions,19
-juneberry_ecc,hold_slack_ns,0.011436
+juneberry_ecc,hold_slack_ns,0.007632
 juneberry_ecc,max_delays_ns,0.952
 juneberry_ecc,period_ns,0.952
-juneberry_ecc,power_mw,54.6836
-juneberry_ecc,setup_slack_ns,0.021879
+juneberry_ecc,power_mw,54.7678
+juneberry_ecc,setup_slack_ns,0.103065
 juneberry_ecc,stage_cycles_per_four_decoders,14311
-juneberry_ecc,synth_cells,26939
+juneberry_ecc,synth_cells,26909
 juneberry_ecc,timed_endpoints,50938
-juneberry_ecc,wire_length_um,373780
+juneberry_ecc,wire_length_um,308526
 juneberry_ecc_x4,bench_cycles,117726
 juneberry_ecc_x4,bench_decode_cycles,59665
 juneberry_ecc_x4,bench_idle_end_ns,19438.4

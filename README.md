@@ -11,7 +11,7 @@ A derivative top, `juneberry_ecc_x4`, places the same row decoder four times.
 
 ![Routed top level](doc/layout.png)
 
-*The routed top level (564.7 x 141.2 um) of run R25 (`runs/bist_answer.rst`),
+*The routed top level (564.7 x 141.2 um) of run R27 (`runs/grid_rules.rst`),
 drawn by `make picture`: the two row decoder tiles in green at the ends, the
 input buffer SRAMs in yellow, the output buffer SRAMs in teal, the standard
 cells in blue, the bus channel along the north edge and the pin edges with
@@ -19,58 +19,73 @@ their buses.*
 
 ## Current state
 
-All three levels are signed off, and this is release 1.2 (commit 0134a6d,
-tag `v1.2`). One `make release THREADS=6` from a fresh clone of that commit,
-with an empty build folder, rebuilt the three layouts to GDS, R21 to digest
-`9647f11383d3`, D4 to `7bdf5dd29b74` and R25 to `d1d9f0db69a7`, and the
-sign-off command's release runs gave `SIGNOFF PASS row_decoder` (28 passed),
-`SIGNOFF PASS juneberry_ecc_x4` (30 passed) and `SIGNOFF PASS juneberry_ecc`
-(30 passed), with the lock and the record checked. Every own check of both
-tops passed in the same run (`runs/release.rst`). The figures below come
-from that run. Later commits change documents only.
+All three levels are signed off on new layouts, in work-tree runs of commit
+563467b (`runs/grid_rules.rst`): `SIGNOFF PASS row_decoder` (27 passed,
+R26), `SIGNOFF PASS juneberry_ecc_x4` (29 passed, D5) and `SIGNOFF PASS
+juneberry_ecc` (29 passed, R27), each with `--record`, and every own check
+of both tops passed on the same layouts. The power grid now keeps M3 signal
+wires 25 nm from the ends of its via pads (M3.S.2) and lengthens the narrow
+M7 strips beside the derivative's tiles past their V7 arrays (V7.M7.EN.1),
+and a new own check, `make short-edges`, measures the spacing at short edges
+of M1 to M3, M8 and M9 over the whole die, which the kit's deck as sign-off
+runs it does not report. No release run has been made of these layouts:
+release 1.2 (tag `v1.2`) holds the earlier layouts R21, D4 and R25. In them
+the short-edge check finds 1,886 M3.S.2 gaps in the row decoder and 9,170 in
+the derivative, tiles included (R25's top was not measured), and D4 breaks
+V7.M7.EN.1 at (594.512, 1.300) um. The figures below come from the runs of
+`runs/grid_rules.rst`.
 
 Open or thin:
 
-- Setup margins are small: +21.9 ps (R25) and +16.3 ps (D4) in sign-off, and
-  +7.35 ps in flat timing of 1.0 on a path into an SRAM, whose typical-only
-  view makes that figure an estimate.
-- R25's global routing left 2,020 gcell edges over capacity after repair.
-  Detailed routing and DRC pass.
-- The derivative's nine testbench runs took 35.8 s against the 40 s that
-  sign-off advises, so the margin depends on the machine.
+- Setup margins are small in the row decoder: +7.9 ps in sign-off (R21 had
+  +18.4 ps), and +3.71 ps in the flat timing of both tops, on one path inside
+  a tile from its partial-sum SRAM, whose typical-only view makes that figure
+  an estimate. R26 read -6.31 ps before its ECO stage (R21 +11.35 ps), and
+  the stage's repair put 7,006 of its cells on SLVT.
+- DRC: sign-off runs the kit's deck on a draw of 10 um windows (a fifth of a
+  large die). A scratch run of the deck's M4 to M9 rules on the whole of D5
+  found no marker outside the rules that stock blocks break; those stand at
+  502 (M4.S.3), 344 (M4.S.4), 44,908 (M4.S.5) and 11,426 (M5.S.5), tip-to-tip
+  and parallel-run rules that the LEF does not give the router, and they are
+  not repaired. The deck's M1 to M3 and device rules have not been run on the
+  whole die.
+- The derivative's nine testbench runs took 47.7 s in its sign-off run, over
+  the 40 s that sign-off advises (35.8 s in the release run of 1.2, alone on
+  the machine); the run shared the machine with the own checks.
 - The unit testbench's sweep of core resets across the BIST answer has not
   been run on synthesized netlists of the TAP and the controller.
 
 Figures that rest on the SRAMs' typical-only views (power, IR drop, paths
-through the SRAMs) are estimates. The row decoder (R21) is the same tile in
+through the SRAMs) are estimates. The row decoder (R26) is the same tile in
 both tops.
 
-| target | specification | `juneberry_ecc_x4`, D4 | `juneberry_ecc` 1.0, R25 |
+| target | specification | `juneberry_ecc_x4`, D5 | `juneberry_ecc` 1.0, R27 |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.952 ns, 30 ps uncertainty | +16.3 ps; flat with the four tiles +11.27 ps | +21.9 ps; flat +7.35 ps |
-| hold at SS and FF | 8 ps uncertainty | +5.3 ps (FF); flat +8.44 ps | +11.4 ps; flat +8.53 ps |
-| row decoder setup and hold | as above | +18.4 ps, +9.2 ps | the same tile |
+| core clock, setup at SS with OCV | 0.952 ns, 30 ps uncertainty | +37.9 ps; flat with the four tiles +3.71 ps | +103.1 ps; flat +3.71 ps |
+| hold at SS and FF | 8 ps uncertainty | +5.9 ps (FF); flat +9.30 ps | +7.6 ps; flat +8.07 ps |
+| row decoder setup and hold | as above | +7.9 ps, +9.3 ps | the same tile |
 | throughput | `stage_cycles` at most 14,700 (x4); `stage_cycles x row_decoders / 4` at most 14,700 (1.0) | 14,478 (workload run) | 14,311 (28,622 with two decoders) |
 | row time in stage 1 | 860 cycles | 856 (row decoder testbench) | the same tile |
 | SRAMs | 22 (x4), 16 (1.0) | 22 | 16 |
 | outline | 4:1, 62% starting utilization | 748.4 x 187.1 um, frozen | 564.7 x 141.2 um, frozen |
 | die area | at most 140,050 um2 (x4), 79,750 um2 (1.0) | 140,041 um2 | 79,746 um2 |
-| size at synthesis | 1.5 x the limits' cells: 90,000 (x4 top), 60,000 (1.0 top), 180,000 (row decoder) | 27,796; row decoder 59,506 | 26,939 |
-| size of the block | about 147,000 cells with two decoders | 264,674 in all levels | 145,375 in all levels |
+| size at synthesis | 1.5 x the limits' cells: 90,000 (x4 top), 60,000 (1.0 top), 180,000 (row decoder) | 27,828; row decoder 59,506 | 26,909 |
+| size of the block | about 147,000 cells with two decoders | 264,706 in all levels | 145,345 in all levels |
 | pin edges | LLRs south, output and status north, test west | floorplan check passes | passes |
-| static IR drop at full load (sign-off) | 2.1% at the top, 0.3% in the row decoder | VDD 1.67%, VSS 1.74%; row decoder 0.230% | 1.63%, 1.44% |
-| static IR drop at 1.25 x full load, own map | 3% for both levels | VDD 1.26%, VSS 1.35% (`doc/ir_map_x4.png`) | 1.93%, 1.74% (`doc/ir_map.png`) |
+| spacing at short edges (own check, whole die) | the design rule manual | none under its bound, every level | none |
+| static IR drop at full load (sign-off) | 2.1% at the top, 0.3% in the row decoder | VDD 1.68%, VSS 1.75%; row decoder 0.220% | 1.63%, 1.45% |
+| static IR drop at 1.25 x full load, own map | 3% for both levels | VDD 1.54%, VSS 1.25% (`doc/ir_map_x4.png`) | 1.97%, 1.61% (`doc/ir_map.png`) |
 | flops behind clock gates | at least 95% | 97.53% of 47,416 | 97.55% of 26,941 |
-| SLVT cells | at most 32% | 0% | 0% |
+| SLVT cells | at most 32% | 7.84% (all in the tiles) | 7.06% |
 | SRAMs while idle | none enabled, clocks stopped | 0 edges, 0 enables on 22 SRAMs | on 16 SRAMs |
 | control outputs after reset | never unknown | 0 unknown (RTL and final netlists) | 0 unknown |
 | scan | every chain within 5% of the mean | 28 chains, longest 1,691, mean 1,690.5; shift through each | 16 chains, longest 1,689, mean 1,678.7 |
 | memory BIST through the TAP | passes, and a stuck bit in an outer tile is seen | 22,737 cycles on the final netlists; stuck bit in tile 3 read as its flag alone | 22,737 cycles |
 | BIST answer across a core reset | the run's result and flags, or result 4 with flags 0 | `mbist` run on the RTL and final netlists; unit sweep of 474 resets | the same |
-| standard-cell power idle, quarter load | 15%, 40% of full load | 6.4%, 29.7% of 49.75 mW (SRAMs 56.7 mW) | 7.6%, 30.9% of 25.92 mW |
+| standard-cell power idle, quarter load | 15%, 40% of full load | 6.8%, 30.2% of 49.95 mW (SRAMs 56.7 mW) | 8.0%, 31.5% of 26.02 mW |
 | mutants caught | 85% of 30, 70% of 20 | 27 of 30, 16 of 20; row decoder 29 of 30, 17 of 20 | 27 of 30, 19 of 20 |
 | coverage | 90% of lines and branches | 98.8%, 98.4%; row decoder 99.8%, 99.8% | 98.8%, 98.4% |
-| testbench run time | under 40 s (sign-off's advice) | 35.8 s for nine runs | 23.7 s for seven runs |
+| testbench run time | under 40 s (sign-off's advice) | 47.7 s for nine runs, on a loaded machine | 34.3 s for seven runs, on a loaded machine |
 
 ## Building and testing
 
@@ -78,11 +93,11 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's tests, the unit testbenches, the sign-off command's
-design, bench, coverage and mutant checks at every level, and the flow of
-every level through detailed routing, the ECO stage and fill, with the route
-check, equivalence of the routed netlists, the early sign-off check and the
-floorplan check. Other targets:
+It runs the model's tests, the unit testbenches, the short-edge check on its
+bad input, the sign-off command's design, bench, coverage and mutant checks
+at every level, and the flow of every level through detailed routing, the
+ECO stage and fill, with the route check, equivalence of the routed netlists,
+the early sign-off check and the floorplan check. Other targets:
 
 | target | does |
 |---|---|
@@ -90,7 +105,8 @@ floorplan check. Other targets:
 | `make handoff-row_decoder` | the hand-off views of a level: GDS, DEF, LEF, Liberty at three corners, netlist, SPEF under each sign-off corner, SDC of each mode and the final database |
 | `make bench-juneberry_ecc` | the testbench through the sign-off command |
 | `make cases` | regenerates the testbench cases from the reference model |
-| `make own-checks` | the project's own checks of 1.0 (reset, gating, Vt mix, SRAM idle, scan shift, flat timing, power, IR map, MBIST on the final netlists) |
+| `make own-checks` | the project's own checks of 1.0 (floorplan, short-edge spacing, reset, gating, Vt mix, SRAM idle, scan shift, flat timing, power, IR map, MBIST on the final netlists) |
+| `make short-edges-juneberry_ecc_x4`, `make short-edges-cases` | the spacing at short edges of M1 to M3, M8 and M9 over the whole die of one level's GDS, and the check's run on its planted bad input (in CI) |
 | `make own-checks-x4` | the same checks of the derivative, and MBIST with a stuck bit planted in an outer tile |
 | `make final-juneberry_ecc_x4`, `make handoff-juneberry_ecc_x4` | the derivative's layout and hand-off views, against the row decoder's |
 | `make signoff THREADS=6` | every level to GDS and sign-off, then the own checks; the router repeats the layouts of record only at six threads (`SIGNOFF_FLAGS=--record` renews the record) |
