@@ -755,9 +755,9 @@ with its place, and the check fails on any of them, on a GDS without the top
 cell or without drawing on a layer it measures.
 
 ``make short-edges-cases`` is the check's bad input.
-``tests/cases/short_edges/make_cases.py`` writes a GDS with one gap just under
-the bound of each of ten rules and three gaps at their bound, with the list of
-rules that the check must report. The target passes only when the check fails
+``tests/cases/short_edges/make_cases.py`` writes a GDS with eleven gaps just
+under the bounds of ten rules and three legal ones, two of them exactly at
+their bound, with the list of rules that the check must report. The target passes only when the check fails
 on that GDS and reports exactly those gaps, and CI runs it. On the same GDS the
 kit's deck reported none of the M1 to M3 gaps and the M8 tip-to-side gap only
 under other rules (S.4 and S.8).
@@ -786,6 +786,7 @@ Running
    make reset-x reset-x-netlist sram-idle sram-idle-netlist
    make clock-gating vt-mix
    make scan-shift
+   make short-edges-row_decoder short-edges-juneberry_ecc short-edges-cases
 
 Logs go to ``build/checks/<check>/``. ``CPUS`` pins a run as for the other
 targets.

@@ -1,5 +1,6 @@
-"""Writes the bad input of the short-edge spacing check (checks/short_edges.py): a GDS with one gap under each
-rule's bound, and one at each bound that must pass, beside the list of the rules that the check has to report.
+"""Writes the bad input of the short-edge spacing check (checks/short_edges.py): a GDS with eleven gaps under the
+bounds of ten rules and three legal gaps, two of them at their bound, beside the list of the rules that the check has
+to report.
 
     python3 tests/cases/short_edges/make_cases.py --gds OUT.gds --expected OUT.txt
 
