@@ -54,6 +54,10 @@ Open or thin:
   the machine); the run shared the machine with the own checks.
 - The unit testbench's sweep of core resets across the BIST answer has not
   been run on synthesized netlists of the TAP and the controller.
+- `make own-checks -j 2` can start two makes on the row decoder's view stamp
+  at once, and one then fails (seen once, on the derivative's floorplan check,
+  which passed when run alone). The release build runs the floorplan checks
+  on their own.
 
 Figures that rest on the SRAMs' typical-only views (power, IR drop, paths
 through the SRAMs) are estimates. The row decoder (R26) is the same tile in
