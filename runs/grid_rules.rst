@@ -253,6 +253,23 @@ parallel-run rule on M4 and M5, and the grid's via arrays under wide straps
 break the AUX rules on every block. They are not repaired. The deck's M1 to
 M3 and device rules did not run on the whole die.
 
+Sign-off's DRC with the draw of seed 9
+--------------------------------------
+
+``signoff run signoff/juneberry_ecc_x4.toml --only drc --seed 9`` draws a
+set of windows that holds the place where D4 broke V7.M7.EN.1. On D5 it
+passed (5,766 s at five jobs, beside other runs):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5766 s
+           note: the deck ran on 285 of the die's 1425 windows; --seed draws others
+           note: 231707 markers lie in 18 rules that stock blocks break too, and are not judged
+   SIGNOFF PARTIAL juneberry_ecc_x4 (not signed off): 1 passed; not run: ...
+
+Its marker list holds stock markers in the window from (590, 0) to
+(600, 10) um, so that window was checked, and no V7.M7.EN.1.
+
 Not run
 -------
 

@@ -43,7 +43,8 @@ Open or thin:
   an estimate. R26 read -6.31 ps before its ECO stage (R21 +11.35 ps), and
   the stage's repair put 7,006 of its cells on SLVT.
 - DRC: sign-off runs the kit's deck on a draw of 10 um windows (a fifth of a
-  large die). A scratch run of the deck's M4 to M9 rules on the whole of D5
+  large die). Its draw of seed 9, which holds D4's V7.M7.EN.1 place, passes
+  on D5 (`--only drc --seed 9`). A scratch run of the deck's M4 to M9 rules on the whole of D5
   found no marker outside the rules that stock blocks break; those stand at
   502 (M4.S.3), 344 (M4.S.4), 44,908 (M4.S.5) and 11,426 (M5.S.5), tip-to-tip
   and parallel-run rules that the LEF does not give the router, and they are
