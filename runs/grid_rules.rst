@@ -270,6 +270,13 @@ passed (5,766 s at five jobs, beside other runs):
 Its marker list holds stock markers in the window from (590, 0) to
 (600, 10) um, so that window was checked, and no V7.M7.EN.1.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 729c427, with an empty home folder and
+the system's default path, passed all 29 steps (the 28 of before and
+``short-edges-cases``) in 30 minutes.
+
 Not run
 -------
 
